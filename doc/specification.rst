@@ -383,3 +383,33 @@ Scan
 Full scan with mux-D flip-flops. Chains never mix clock domains. Each
 partition has four chains (``scan_in[4p+3:4p]``), the top has two core
 chains (16 and 17) and one ring chain (18).
+
+Partition interface timing
+--------------------------
+
+Every partition output that the top uses is driven by a flip-flop in the
+partition, and every top output into a partition comes from a flip-flop in the
+top, except ``route_entry``, which comes straight from the table SRAM.
+
+=====================  ===================================================
+Signal                 Timing
+=====================  ===================================================
+``lookup_valid``,      request flip-flops; held until taken. A request is
+``lookup_dest``        taken in a cycle with ``lookup_valid`` and
+                       ``lookup_turn`` both high.
+``lookup_turn``        registered in the top; high in the cycles in which
+                       the port's table copy reads for the port
+``route_entry``        the table entry of a request taken in cycle ``t``,
+                       valid in cycle ``t + 1`` only
+``req_*``              request flip-flops, one request per cycle
+``grant_valid``,       grant flip-flops in the top; in cycle ``t + 1`` they
+``grant_vc``           give the outcome of the request presented in cycle
+                       ``t``
+``tail_*``             registered; one strobe per tail that leaves on the
+                       east link, in the next cycle
+``credit_level``,      registered in the top; level and availability of
+``vc_avail``           output VC ``(o, v)`` at index ``o * NUM_VCS + v``
+                       (two bits each for levels)
+``cfg_*``              configuration registers in the top
+``rst_n``              synchronous, active low, registered in the top
+=====================  ===================================================
