@@ -1,0 +1,87 @@
+# Murphi models of the allocation protocol
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 8
+MODEL_SECONDS ?= 300
+MODEL_CC ?= cc
+MODEL_CFLAGS := -O2 -mcx16
+
+MODEL_NAMES := messages pipeline pipeline_deep
+
+# Deep size of the pipeline model: one port, five escape credits
+MODEL_DEEP_EDIT := -e 's/^  PORTS: 2;/  PORTS: 1;/' \
+                   -e 's/^  CHOICES: 4;/  CHOICES: 2;/' \
+                   -e 's/^  ESCAPE_ALLOTMENT: 1;/  ESCAPE_ALLOTMENT: 5;/' \
+                   -e 's/^  MAX_ALLOTMENT: 2;/  MAX_ALLOTMENT: 5;/' \
+                   -e 's/^  DEEP: false;/  DEEP: true;/'
+
+# Draft rules: each of these runs must find its counterexample
+MODEL_DRAFTS := room turn priority
+MODEL_DRAFT_room := $(MODEL_DEEP_EDIT) -e 's/ROOM_FIX: true/ROOM_FIX: false/'
+MODEL_DRAFT_turn := -e 's/TURN_FIX: true/TURN_FIX: false/'
+MODEL_DRAFT_priority := -e 's/PRIORITY_FIX: true/PRIORITY_FIX: false/'
+MODEL_EXPECT_room := grant queue overflow
+MODEL_EXPECT_turn := every input VC delivers a packet
+MODEL_EXPECT_priority := every input VC delivers a packet
+
+.PHONY: model model-drafts model-tool
+
+model-tool:
+	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found; install the Debian package rumur" >&2; exit 1; }
+	@command -v $(MODEL_CC) >/dev/null 2>&1 || { echo "model: C compiler $(MODEL_CC) not found" >&2; exit 1; }
+
+$(MODEL_BUILD)/messages.m: $(MODEL_SOURCE)/messages.m
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_BUILD)/pipeline.m: $(MODEL_SOURCE)/pipeline.m
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_BUILD)/pipeline_deep.m: $(MODEL_SOURCE)/pipeline.m
+	@mkdir -p $(@D)
+	sed $(MODEL_DEEP_EDIT) $< > $@
+
+$(MODEL_BUILD)/draft_%.m: $(MODEL_SOURCE)/pipeline.m
+	@mkdir -p $(@D)
+	sed $(MODEL_DRAFT_$*) $< > $@
+
+# Generate and compile each verifier
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m | model-tool
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@.c $<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $@.c -lpthread
+
+# Run each model under the time limit; an error or a time-out fails
+model: model-tool $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
+	@for name in $(MODEL_NAMES); do \
+	  echo "model: running $$name (limit $(MODEL_SECONDS) s)"; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep -h 'states,' $(MODEL_BUILD)/$$name.log | sed "s/^[[:space:]]*/model: $$name: /"; \
+	  if [ $$status -eq 124 ]; then echo "model: $$name timed out after $(MODEL_SECONDS) s" >&2; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
+	    grep -h -A2 'error trace for' $(MODEL_BUILD)/$$name.log >&2; \
+	    echo "model: $$name FAILED (exit $$status), see $(MODEL_BUILD)/$$name.log" >&2; exit 1; \
+	  fi; \
+	  echo "model: $$name passed in $$seconds s"; \
+	done
+
+# Reproduce the counterexamples of the draft rules
+model-drafts: model-tool $(addprefix $(MODEL_BUILD)/draft_,$(MODEL_DRAFTS))
+	@for name in $(MODEL_DRAFTS); do \
+	  echo "model: running draft rule $$name"; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/draft_$$name > $(MODEL_BUILD)/draft_$$name.log 2>&1; \
+	  case "$$name" in \
+	    room) expect='$(MODEL_EXPECT_room)' ;; \
+	    turn) expect='$(MODEL_EXPECT_turn)' ;; \
+	    priority) expect='$(MODEL_EXPECT_priority)' ;; \
+	  esac; \
+	  if grep -q "$$expect" $(MODEL_BUILD)/draft_$$name.log; then \
+	    echo "model: draft rule $$name gives its counterexample: $$expect"; \
+	  else \
+	    echo "model: draft rule $$name did not give its counterexample" >&2; exit 1; \
+	  fi; \
+	done
