@@ -16,16 +16,17 @@ MODEL_DEEP_EDIT := -e 's/^  PORTS: 2;/  PORTS: 1;/' \
                    -e 's/^  MAX_ALLOTMENT: 2;/  MAX_ALLOTMENT: 5;/' \
                    -e 's/^  DEEP: false;/  DEEP: true;/'
 
-# Draft rules: each of these runs must find its counterexample
-MODEL_DRAFTS := room turn priority
-MODEL_DRAFT_room := $(MODEL_DEEP_EDIT) -e 's/ROOM_FIX: true/ROOM_FIX: false/'
-MODEL_DRAFT_turn := -e 's/TURN_FIX: true/TURN_FIX: false/'
-MODEL_DRAFT_priority := -e 's/PRIORITY_FIX: true/PRIORITY_FIX: false/'
+# First forms of the rules: each of these runs must find its counterexample
+MODEL_FIRST := room turn priority
+MODEL_FIRST_room := $(MODEL_DEEP_EDIT) -e 's/ROOM_FIX: true/ROOM_FIX: false/'
+MODEL_FIRST_turn := -e 's/TURN_FIX: true/TURN_FIX: false/'
+MODEL_FIRST_priority := -e 's/PRIORITY_FIX: true/PRIORITY_FIX: false/'
 MODEL_EXPECT_room := grant queue overflow
 MODEL_EXPECT_turn := every input VC delivers a packet
 MODEL_EXPECT_priority := every input VC delivers a packet
 
-.PHONY: model model-drafts model-tool
+.PHONY: model model-counterexamples model-tool
+.SECONDARY: $(addprefix $(MODEL_BUILD)/first_,$(addsuffix .m,$(MODEL_FIRST)))
 
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found; install the Debian package rumur" >&2; exit 1; }
@@ -43,9 +44,9 @@ $(MODEL_BUILD)/pipeline_deep.m: $(MODEL_SOURCE)/pipeline.m
 	@mkdir -p $(@D)
 	sed $(MODEL_DEEP_EDIT) $< > $@
 
-$(MODEL_BUILD)/draft_%.m: $(MODEL_SOURCE)/pipeline.m
+$(MODEL_BUILD)/first_%.m: $(MODEL_SOURCE)/pipeline.m
 	@mkdir -p $(@D)
-	sed $(MODEL_DRAFT_$*) $< > $@
+	sed $(MODEL_FIRST_$*) $< > $@
 
 # Generate and compile each verifier
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m | model-tool
@@ -69,19 +70,29 @@ model: model-tool $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	  echo "model: $$name passed in $$seconds s"; \
 	done
 
-# Reproduce the counterexamples of the draft rules
-model-drafts: model-tool $(addprefix $(MODEL_BUILD)/draft_,$(MODEL_DRAFTS))
-	@for name in $(MODEL_DRAFTS); do \
-	  echo "model: running draft rule $$name"; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/draft_$$name > $(MODEL_BUILD)/draft_$$name.log 2>&1; \
+# Reproduce the counterexamples of the first forms of the rules
+model-counterexamples: model-tool $(addprefix $(MODEL_BUILD)/first_,$(MODEL_FIRST))
+	@for name in $(MODEL_FIRST); do \
+	  echo "model: running the first form of rule $$name"; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/first_$$name > $(MODEL_BUILD)/first_$$name.log 2>&1; \
 	  case "$$name" in \
 	    room) expect='$(MODEL_EXPECT_room)' ;; \
 	    turn) expect='$(MODEL_EXPECT_turn)' ;; \
 	    priority) expect='$(MODEL_EXPECT_priority)' ;; \
 	  esac; \
-	  if grep -q "$$expect" $(MODEL_BUILD)/draft_$$name.log; then \
-	    echo "model: draft rule $$name gives its counterexample: $$expect"; \
+	  if grep -q "$$expect" $(MODEL_BUILD)/first_$$name.log; then \
+	    echo "model: first form of rule $$name gives its counterexample: $$expect"; \
 	  else \
-	    echo "model: draft rule $$name did not give its counterexample" >&2; exit 1; \
+	    echo "model: first form of rule $$name did not give its counterexample" >&2; exit 1; \
 	  fi; \
 	done
+
+# Reference model tests
+MODEL_PYTHON ?= python3
+
+.PHONY: model-test
+
+model-test:
+	@$(MODEL_PYTHON) -c 'import pytest' 2>/dev/null || { echo "model-test: pytest not found for $(MODEL_PYTHON)" >&2; exit 1; }
+	cd model && $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider test_rip_model.py
+	$(MODEL_PYTHON) model/rip_model.py --derive

@@ -18,7 +18,7 @@ const
   PROGRESS_CYCLES: 40;
   DEEP: false;
 
-  -- Rule variants. False gives the draft specification's rule.
+  -- Rule variants. False gives the first form of the rule, which fails.
   ROOM_FIX: true;
   TURN_FIX: true;
   PRIORITY_FIX: true;
@@ -65,6 +65,7 @@ type
     seq: seq_t;
     ovc: ovc_t;
     escape: boolean;
+    last: ovc_t;
   end;
 
   port_state_t: record
@@ -202,17 +203,41 @@ begin
   return i = ESCAPE | (input.issued = 0 & input.escape);
 end;
 
+-- Own-VC speculation: the output VC of the input VC's previous packet
+-- while that packet's tail request is in flight, or granted and not yet
+-- left. OVCS if none.
+function own_vc(input: input_t): ovc_or_none_t;
+begin
+  if input.issued = 1 & input.window[0] = TAIL then
+    return input.ovc;
+  end;
+  if input.issued = 0 & !isundefined(input.last) then
+    return input.last;
+  end;
+  return OVCS;
+end;
+
 -- Selection: may input VC i present a request
 function eligible(input: input_t; i: ivc_t; state: allocator_t; p: port_t): boolean;
 var
   kind: kind_t;
+  own: ovc_or_none_t;
+  escape: boolean;
 begin
   if input.issued >= 2 then
     error "third request of one input VC";
   end;
   kind := input.window[input.issued];
   if is_head(kind) then
-    return head_vc(state, head_class(input, i), p) != OVCS;
+    escape := head_class(input, i);
+    if head_vc(state, escape, p) != OVCS then
+      return true;
+    end;
+    own := own_vc(input);
+    if own = OVCS then
+      return false;
+    end;
+    return (own = ESCAPE) = escape & state.counter[own] != 0;
   end;
   if input.issued = 0 then
     return state.counter[input.ovc] != 0;
@@ -301,6 +326,7 @@ var
   load: load_t;
   count: count_t;
   in_flight: boolean;
+  later: boolean;
 begin
   before := state.allocator;
 
@@ -456,6 +482,7 @@ begin
           if is_tail(input.window[0]) then
             undefine input.ovc;
             input.tag := !input.tag;
+            input.last := before.grant[q].ovc;
           end;
           input.window[0] := input.window[1];
           if input.window[1] = HEAD then
@@ -499,6 +526,22 @@ begin
       if is_tail(port.output.kind) then
         port.strobe_valid := true;
         port.strobe_ovc := port.output.ovc;
+        later := false;
+        for k: slot_t do
+          if k < port.count then
+            if port.queue[k].ivc = port.output.ivc & is_tail(port.queue[k].kind) then
+              later := true;
+            end;
+          end;
+        end;
+        if arriving then
+          if arrival.ivc = port.output.ivc & is_tail(arrival.kind) then
+            later := true;
+          end;
+        end;
+        if !later then
+          undefine port.inputs[port.output.ivc].last;
+        end;
       end;
     end;
 
@@ -708,6 +751,7 @@ begin
       system.ports[p].inputs[i].seq := 0;
       undefine system.ports[p].inputs[i].ovc;
       system.ports[p].inputs[i].escape := false;
+      undefine system.ports[p].inputs[i].last;
       undefine system.allocator.owned[p][i];
       system.allocator.expected[p][i] := 0;
       system.downstream.received[p][i].tag := false;
@@ -927,6 +971,11 @@ cover "request behind a denial"
 cover "escape head from an adaptive input VC"
   DEEP | exists p: port_t do
     system.ports[p].request.valid & system.ports[p].request.ivc != ESCAPE & system.ports[p].request.kind != TAIL & system.ports[p].request.escape
+  end;
+
+cover "head behind its own tail, on its own VC"
+  DEEP | exists p: port_t do
+    system.ports[p].request.valid & system.ports[p].request.kind != TAIL & system.ports[p].inputs[system.ports[p].request.ivc].issued = 2
   end;
 
 cover "heads of both ports in one cycle"

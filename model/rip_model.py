@@ -1,0 +1,606 @@
+# Falkenberg-RIP reference model
+
+import argparse
+import dataclasses
+
+# Sizes
+ADAPTIVE_VCS = 4
+NUM_VCS = ADAPTIVE_VCS + 1
+ESCAPE_VC = ADAPTIVE_VCS
+PORTS = 4
+OUTPUTS = 32
+DIMENSIONS = 3
+CANDIDATES = 4
+CREDIT_MAX = 127
+QUEUE = 3
+RUN_LIMIT = 4
+PENDING_MAX = 7
+SEQUENCE_MODULO = 4
+STALL_MAX = 255
+
+# Configuration reset values
+STALL_LIMIT = 64
+NONMIN_BIAS = 1
+
+# Flit fields
+DATA_BITS = 256
+VC_LSB = 256
+HEAD_BIT = 259
+TAIL_BIT = 260
+MASK_LSB = 261
+LINK_GBPS = 256 * 0.9
+
+
+@dataclasses.dataclass(frozen=True)
+class Flit:
+    data: int
+    vc: int
+    head: bool
+    tail: bool
+    mask: int
+
+    @property
+    def destination(self):
+        return self.data & 0x7F
+
+    @property
+    def terminal(self):
+        return (self.data >> 7) & 0x1F
+
+
+def decode_flit(value):
+    return Flit(
+        data=value & ((1 << DATA_BITS) - 1),
+        vc=(value >> VC_LSB) & 0x7,
+        head=bool((value >> HEAD_BIT) & 1),
+        tail=bool((value >> TAIL_BIT) & 1),
+        mask=(value >> MASK_LSB) & 0x7,
+    )
+
+
+def encode_flit(flit):
+    value = flit.data & ((1 << DATA_BITS) - 1)
+    value |= (flit.vc & 0x7) << VC_LSB
+    value |= int(flit.head) << HEAD_BIT
+    value |= int(flit.tail) << TAIL_BIT
+    value |= (flit.mask & 0x7) << MASK_LSB
+    return value
+
+
+# Route entry
+
+@dataclasses.dataclass(frozen=True)
+class Candidate:
+    output: int
+    nonminimal: bool
+    dimension: int
+    valid: bool
+
+
+@dataclasses.dataclass(frozen=True)
+class RouteEntry:
+    candidates: tuple
+    escape_output: int
+    local: bool
+
+
+def decode_route_entry(word):
+    candidates = []
+    for number in range(CANDIDATES):
+        field = (word >> (9 * number)) & 0x1FF
+        candidates.append(Candidate(
+            output=field & 0x1F,
+            nonminimal=bool((field >> 5) & 1),
+            dimension=(field >> 6) & 0x3,
+            valid=bool((field >> 8) & 1),
+        ))
+    return RouteEntry(
+        candidates=tuple(candidates),
+        escape_output=(word >> 36) & 0x1F,
+        local=bool((word >> 41) & 1),
+    )
+
+
+def encode_route_entry(entry):
+    word = 0
+    for number, candidate in enumerate(entry.candidates):
+        field = candidate.output & 0x1F
+        field |= int(candidate.nonminimal) << 5
+        field |= (candidate.dimension & 0x3) << 6
+        field |= int(candidate.valid) << 8
+        word |= field << (9 * number)
+    word |= (entry.escape_output & 0x1F) << 36
+    word |= int(entry.local) << 41
+    return word
+
+
+# Credit levels
+
+def credit_level(count):
+    if count == 0:
+        return 0
+    if count <= 3:
+        return 1
+    if count <= 15:
+        return 2
+    return 3
+
+
+def unpack_levels(bits):
+    return [[(bits >> (2 * (output * NUM_VCS + vc))) & 0x3 for vc in range(NUM_VCS)] for output in range(OUTPUTS)]
+
+
+def unpack_available(bits):
+    return [[bool((bits >> (output * NUM_VCS + vc)) & 1) for vc in range(NUM_VCS)] for output in range(OUTPUTS)]
+
+
+# Adaptive selection
+
+@dataclasses.dataclass(frozen=True)
+class Choice:
+    output: int
+    escape: bool
+    candidate: int = -1
+    nonminimal: bool = False
+    dimension: int = 0
+
+
+def allowed(candidate, mask):
+    if not candidate.valid:
+        return False
+    return not candidate.nonminimal or not (mask >> candidate.dimension) & 1
+
+
+def best_level(levels, available, output):
+    best = 0
+    for vc in range(ADAPTIVE_VCS):
+        if available[output][vc]:
+            best = max(best, levels[output][vc])
+    return best
+
+
+def escape_eligible(levels, available, output):
+    return available[output][ESCAPE_VC] and levels[output][ESCAPE_VC] != 0
+
+
+def choose_route(entry, mask, levels, available, escape=False, terminal=0, bias=NONMIN_BIAS):
+    """Request for a head this cycle, or None while it must wait.
+
+    escape is set for a head on the escape input VC or whose stall timer
+    expired.
+    """
+    if entry.local:
+        if escape:
+            if escape_eligible(levels, available, terminal):
+                return Choice(output=terminal, escape=True)
+            return None
+        if best_level(levels, available, terminal) == 0:
+            return None
+        return Choice(output=terminal, escape=False, candidate=0)
+
+    candidates = [number for number, candidate in enumerate(entry.candidates) if allowed(candidate, mask)]
+    if escape or not candidates:
+        if escape_eligible(levels, available, entry.escape_output):
+            return Choice(output=entry.escape_output, escape=True)
+        return None
+
+    best_score = 0
+    best_candidate = None
+    for number in candidates:
+        candidate = entry.candidates[number]
+        level = best_level(levels, available, candidate.output)
+        if level == 0:
+            continue
+        score = level + (0 if candidate.nonminimal else bias)
+        if score > best_score:
+            best_score = score
+            best_candidate = number
+    if best_candidate is None:
+        return None
+    candidate = entry.candidates[best_candidate]
+    return Choice(
+        output=candidate.output,
+        escape=False,
+        candidate=best_candidate,
+        nonminimal=candidate.nonminimal,
+        dimension=candidate.dimension,
+    )
+
+
+def has_escape_class(entry, mask):
+    """A head whose entry has no allowed candidate uses the escape class."""
+    if entry.local:
+        return False
+    return not any(allowed(candidate, mask) for candidate in entry.candidates)
+
+
+def update_mask(mask, choice):
+    if choice.nonminimal and not choice.escape:
+        return mask | (1 << choice.dimension)
+    return mask
+
+
+def body_eligible(levels, output, vc, head_in_flight=False):
+    """A body with its head still in flight has no known output VC yet."""
+    if head_in_flight:
+        return True
+    return levels[output][vc] != 0
+
+
+class StallTimer:
+    """Stall timer of one VC. eco selects the late change: count only the
+    cycles in which every candidate lacks a credit, and clear on an adaptive
+    grant."""
+
+    def __init__(self, eco=False):
+        self.eco = eco
+        self.count = 0
+
+    def expired(self, limit=STALL_LIMIT):
+        return self.count >= limit
+
+    def tick(self, waiting, no_credit=True):
+        if waiting and (no_credit or not self.eco):
+            self.count = min(self.count + 1, STALL_MAX)
+
+    def granted(self, adaptive=True):
+        if adaptive or not self.eco:
+            self.count = 0
+
+
+# Port side
+
+def may_request(queue_count, grant_arriving, request_in_flight, rule="fixed"):
+    """Room in the grant queue for a new request and those in flight.
+
+    rule "first", the first form of the rule, leaves out the grant that
+    arrives in this cycle, which lets the queue overflow.
+    """
+    load = queue_count + 1 + int(request_in_flight)
+    if rule == "fixed":
+        load += int(grant_arriving)
+    return load <= QUEUE
+
+
+class InputRoundRobin:
+    """Round robin over a port's eligible input VCs. rule "fixed" moves past
+    a VC only when its grant arrives; "first" moves on every request."""
+
+    def __init__(self, count=NUM_VCS, rule="fixed"):
+        self.count = count
+        self.rule = rule
+        self.pointer = 0
+
+    def choose(self, eligible):
+        for step in range(self.count):
+            vc = (self.pointer + step) % self.count
+            if eligible[vc]:
+                if self.rule == "first":
+                    self.pointer = (vc + 1) % self.count
+                return vc
+        return None
+
+    def granted(self, vc):
+        if self.rule == "fixed":
+            self.pointer = (vc + 1) % self.count
+
+
+class Egress:
+    """Output register and grant queue of one port."""
+
+    def __init__(self):
+        self.output = None
+        self.queue = []
+
+    def cycle(self, arriving, ready):
+        """One cycle. Returns (flit leaving, tail strobe for the next cycle)."""
+        leaving = self.output if self.output is not None and ready else None
+        if self.output is None or leaving is not None:
+            if self.queue:
+                self.output = self.queue.pop(0)
+                if arriving is not None:
+                    self.queue.append(arriving)
+            else:
+                self.output = arriving
+        elif arriving is not None:
+            if len(self.queue) == QUEUE:
+                raise OverflowError("grant queue overflow")
+            self.queue.append(arriving)
+        strobe = leaving is not None and leaving.get("tail", False)
+        return leaving, strobe
+
+
+# Allocator
+
+@dataclasses.dataclass(frozen=True)
+class Request:
+    vc: int
+    head: bool
+    tail: bool
+    seq: int
+    output: int = 0
+    escape: bool = False
+
+
+@dataclasses.dataclass
+class OutputVc:
+    open: bool = False
+    owner: int = -1
+    pending: int = 0
+    run: int = 0
+
+
+class Allocator:
+    """VC allocator, credit counters and levels of one quad.
+
+    Decisions in a cycle use the state at its start, and every update takes
+    effect at its end. priority "output" is the fixed rule (per output, to
+    the port after the last head granted there); "cycle" rotates one global
+    order every cycle.
+    """
+
+    def __init__(self, allotment=16, priority="output"):
+        self.priority_rule = priority
+        self.counter = [[allotment] * NUM_VCS for _ in range(OUTPUTS)]
+        self.allotment = allotment
+        self.state = [[OutputVc() for _ in range(NUM_VCS)] for _ in range(OUTPUTS)]
+        self.owned = [[None] * NUM_VCS for _ in range(PORTS)]
+        self.expected = [[0] * NUM_VCS for _ in range(PORTS)]
+        self.first = [0] * OUTPUTS
+        self.rotation = 0
+        self.credit_register = []
+
+    def level(self, output, vc):
+        return credit_level(self.counter[output][vc])
+
+    def available(self, output, vc, port):
+        state = self.state[output][vc]
+        if state.open:
+            return False
+        if state.pending == 0:
+            return True
+        return state.owner == port and state.run < RUN_LIMIT
+
+    def levels(self):
+        return [[self.level(output, vc) for vc in range(NUM_VCS)] for output in range(OUTPUTS)]
+
+    def availability(self, port):
+        return [[self.available(output, vc, port) for vc in range(NUM_VCS)] for output in range(OUTPUTS)]
+
+    def head_vc(self, port, output, escape):
+        """Output VC that a head would get now, or None."""
+        if escape:
+            vcs = [ESCAPE_VC]
+        else:
+            vcs = range(ADAPTIVE_VCS)
+        for vc in vcs:
+            if self.available(output, vc, port) and self.counter[output][vc] != 0:
+                return vc
+        return None
+
+    def priority_order(self, output):
+        start = self.first[output] if self.priority_rule == "output" else self.rotation
+        return [(start + step) % PORTS for step in range(PORTS)]
+
+    def cycle(self, requests, strobes=(), credits=()):
+        """One cycle. requests: {port: Request}; strobes: [(output, vc)];
+        credits: [(output, vc)] from east_credit in this cycle. Returns
+        {port: granted output VC or None}."""
+        grants = {}
+        updates = []
+
+        # one head per output, first in priority order
+        considered = {}
+        heads = {port: request for port, request in requests.items()
+                 if request.head and request.seq == self.expected[port][request.vc]}
+        for output in {request.output for request in heads.values()}:
+            for port in self.priority_order(output):
+                if port in heads and heads[port].output == output:
+                    considered[output] = port
+                    break
+
+        for port, request in requests.items():
+            vc = None
+            if request.seq == self.expected[port][request.vc]:
+                if request.head:
+                    if considered.get(request.output) == port:
+                        vc = self.head_vc(port, request.output, request.escape)
+                    output = request.output
+                else:
+                    if self.owned[port][request.vc] is None:
+                        raise ValueError("body request without an owned VC")
+                    output, vc = self.owned[port][request.vc]
+                    if self.counter[output][vc] == 0:
+                        vc = None
+            grants[port] = vc
+            if vc is not None:
+                updates.append((port, request, output, vc))
+
+        # end of cycle
+        pending_before = [[state.pending for state in row] for row in self.state]
+        for port, request, output, vc in updates:
+            state = self.state[output][vc]
+            self.counter[output][vc] -= 1
+            self.expected[port][request.vc] = (self.expected[port][request.vc] + 1) % SEQUENCE_MODULO
+            if request.head:
+                if pending_before[output][vc] > 0:
+                    state.run += 1
+                state.owner = port
+                if self.priority_rule == "output":
+                    self.first[output] = (port + 1) % PORTS
+                if not request.tail:
+                    state.open = True
+                    self.owned[port][request.vc] = (output, vc)
+            if request.tail:
+                state.open = False
+                state.pending += 1
+                if state.pending > PENDING_MAX:
+                    raise OverflowError("pending tails beyond their field")
+                self.owned[port][request.vc] = None
+        for output, vc in strobes:
+            state = self.state[output][vc]
+            if state.pending == 0:
+                raise ValueError("tail strobe without a pending tail")
+            state.pending -= 1
+        for output, vc in self.credit_register:
+            if self.counter[output][vc] == CREDIT_MAX:
+                raise OverflowError("credit counter overflow")
+            self.counter[output][vc] += 1
+        self.credit_register = list(credits)
+        for row in self.state:
+            for state in row:
+                if not state.open and state.pending == 0:
+                    state.run = 0
+                    state.owner = -1
+        self.rotation = (self.rotation + 1) % PORTS
+        return grants
+
+
+def expected_output_vc(allocator, port, request):
+    """Output VC that the allocator grants to this request now, or None."""
+    if request.seq != allocator.expected[port][request.vc]:
+        return None
+    if request.head:
+        return allocator.head_vc(port, request.output, request.escape)
+    output, vc = allocator.owned[port][request.vc]
+    return vc if allocator.counter[output][vc] != 0 else None
+
+
+# Derivation of the credit round trip
+
+def round_trip(delay):
+    """Round trip as the specification derives it: to the east pins (2),
+    output side (delay), counter register and update (2), selection and
+    request flip-flops (2)."""
+    return 2 + delay + 2 + 2
+
+
+def stream_rate(allotment, delay, cycles=400):
+    """Flits per cycle of one packet alone on one VC, cycle by cycle.
+
+    A flit granted in cycle g is accepted on the east pins in g + 2, its
+    credit is on east_credit in g + 2 + delay, is registered, and is added to
+    the counter at the end of g + 3 + delay. The port requests while the
+    level that it sees is not 0 and keeps up to two requests in flight.
+    """
+    counter = allotment
+    returns = {}
+    request = False
+    behind_denial = False
+    granted = 0
+    start = cycles // 4
+    for cycle in range(cycles):
+        # allocator judges the request in the flip-flops; the one behind a
+        # denial carries the wrong sequence number
+        grant = request and counter != 0 and not behind_denial
+        behind_denial = request and not grant and not behind_denial
+        level_seen = counter
+        if grant:
+            counter -= 1
+            returns[cycle + 3 + delay] = returns.get(cycle + 3 + delay, 0) + 1
+            if cycle >= start:
+                granted += 1
+        counter += returns.pop(cycle, 0)
+        # selection for the next cycle sees this cycle's level
+        request = level_seen != 0
+    return granted / (cycles - start)
+
+
+def minimum_allotment(delay):
+    allotment = 1
+    while stream_rate(allotment, delay) < 1.0:
+        allotment += 1
+    return allotment
+
+
+def streaming_counter(allotment, delay):
+    """Lowest counter value while one packet streams at one flit a cycle."""
+    return allotment - (delay + 3)
+
+
+def derive(allotment=16, delay=4):
+    trip = round_trip(delay)
+    rate_spec = min(1.0, allotment / trip)
+    rate_cycle = stream_rate(allotment, delay)
+    lowest = streaming_counter(allotment, delay)
+    return {
+        "delay": delay,
+        "allotment": allotment,
+        "round_trip_cycles": trip,
+        "rate_flits_per_cycle": rate_spec,
+        "rate_gbps": rate_spec * LINK_GBPS,
+        "simulated_rate_flits_per_cycle": rate_cycle,
+        "simulated_rate_gbps": rate_cycle * LINK_GBPS,
+        "simulated_minimum_allotment": minimum_allotment(delay),
+        "lowest_counter_while_streaming": lowest,
+        "lowest_level_while_streaming": credit_level(max(lowest, 0)),
+    }
+
+
+def owner_stream(packet_flits=2, cycles=100):
+    """Grant cycles of back-to-back packets from one input VC on the escape
+    VC of one output, ready high and credits plenty. The port requests every
+    cycle (own-VC speculation for heads), replays a denied flit two cycles
+    later and ignores the request behind a denial. A tail leaves two cycles
+    after its grant and its strobe follows one cycle later."""
+    allocator = Allocator(allotment=CREDIT_MAX)
+    granted_pointer = 0
+    issue = 0
+    in_flops = None
+    previous = None
+    strobes = {}
+    granted = []
+    for cycle in range(cycles):
+        requests = {}
+        if in_flops is not None:
+            index, ignore = in_flops
+            position = index % packet_flits
+            requests[0] = Request(vc=ESCAPE_VC, head=position == 0, tail=position == packet_flits - 1,
+                                  seq=index % SEQUENCE_MODULO, output=0, escape=True)
+        outcome = allocator.cycle(requests, strobes.pop(cycle, []))[0] if requests else None
+
+        # outcome of the request judged in the previous cycle
+        ignore_current = False
+        if previous is not None:
+            index, ignore, result = previous
+            if not ignore:
+                if result is not None:
+                    granted_pointer = index + 1
+                    granted.append(cycle - 1)
+                    if index % packet_flits == packet_flits - 1:
+                        strobes.setdefault(cycle + 2, []).append((0, ESCAPE_VC))
+                else:
+                    issue = granted_pointer
+                    ignore_current = in_flops is not None
+        previous = None
+        if in_flops is not None:
+            previous = (in_flops[0], in_flops[1] or ignore_current, outcome)
+        in_flops = (issue, False)
+        issue += 1
+    return granted
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Falkenberg-RIP reference model")
+    parser.add_argument("--derive", action="store_true", help="print the credit round trip and the stream rate")
+    parser.add_argument("--allotment", type=int, default=16)
+    parser.add_argument("--delay", type=int, default=4)
+    arguments = parser.parse_args()
+    if not arguments.derive:
+        parser.print_help()
+        return
+    result = derive(arguments.allotment, arguments.delay)
+    print(f"output-side credit delay D           {result['delay']} cycles")
+    print(f"allotment per output VC              {result['allotment']} credits")
+    print(f"credit round trip D + 6              {result['round_trip_cycles']} cycles")
+    print(f"one packet alone on one VC           {result['rate_flits_per_cycle']:.3f} flits/cycle, "
+          f"{result['rate_gbps']:.1f} Gb/s")
+    print(f"same, cycle by cycle                 {result['simulated_rate_flits_per_cycle']:.3f} flits/cycle, "
+          f"{result['simulated_rate_gbps']:.1f} Gb/s")
+    print(f"smallest allotment for 1 flit/cycle  {result['simulated_minimum_allotment']} credits (cycle by cycle)")
+    print(f"lowest counter while streaming       {result['lowest_counter_while_streaming']} "
+          f"(level {result['lowest_level_while_streaming']})")
+
+
+if __name__ == "__main__":
+    main()
