@@ -6,30 +6,37 @@ cluster switch. It holds four input ports with adaptive routing and an escape
 virtual channel (VC), and the logic that the four ports share. It is built in
 ASAP7 for 900 MHz at the slow corner, and a switch carries eight quads.
 
-The quad top (``rip_quad``) instantiates four hardened port partitions
-(``rip_port``, instances ``u_port0`` to ``u_port3``) with no parameter
-override. Every size parameter is in the package ``rip_pkg``.
+Each port receives one 264-bit flit per cycle from its MAC on the west edge,
+stores it, looks up the route of each packet, chooses an output and sends the
+flit to the crossbar on the east edge. The quad top (``rip_quad``)
+instantiates four hardened port partitions (``rip_port``, instances
+``u_port0`` to ``u_port3``) with no parameter override. The top holds the two
+route tables, the downstream credit counters, the VC allocator that the four
+ports share, the ring node and the configuration registers. Every size
+parameter is in the package ``rip_pkg``.
 
-.. note::
-
-   This draft fixes the interfaces and rules that the RTL, the testbench and
-   the reference model share. Sections marked *derivation* give the numbers
-   that the floorplan and constraints use.
+The pins, the link protocols, the ring messages and the configuration
+registers are specified in *Falkenberg-RIP interface*. This document gives
+the function, the pipeline, the floorplan and clocking, and the derivation of
+the main sizes and margins.
 
 Parameters
 ----------
 
-========================  ======  =============================================
+========================  ======  ==============================================
 Parameter                 Value   Meaning
-========================  ======  =============================================
+========================  ======  ==============================================
 ``ADAPTIVE_VCS``          4       adaptive VCs per link (3 to 6 allowed)
 ``NUM_VCS``               5       ``ADAPTIVE_VCS + 1``
 ``ESCAPE_VC``             4       VC number of the escape VC
-``ADAPTIVE_DEPTH``        32      entries per adaptive VC, floor(128 / ``ADAPTIVE_VCS``)
+``ADAPTIVE_DEPTH``        32      entries per adaptive VC, 128 / ``ADAPTIVE_VCS``
+                                  rounded down
 ``ESCAPE_DEPTH``          64      entries of the escape VC
 ``OUTPUTS``               32      switch outputs
 ``CREDIT_W``              7       downstream credit counter width
-========================  ======  =============================================
+``SEQ_W``                 2       request sequence number width
+``STALL_W``               8       stall timer and ``STALL_LIMIT`` width
+========================  ======  ==============================================
 
 Flit
 ----
@@ -50,139 +57,46 @@ The VC field of every forwarded flit is the output VC that the allocator
 granted to the packet. When the packet takes a non-minimal hop in dimension
 ``d``, bit ``d`` of the mask is set in every flit of the packet.
 
-Clocks and resets
------------------
+At one flit per cycle, the 256 data bits carry 230.4 Gb/s per port.
 
-``clk`` runs at 1.111 ns and ``ring_clk`` at 4.0 ns, asynchronous to each
-other. In scan shift mode (``scan_en`` = 1) both run at 10 ns.
+Data flow
+---------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
-synchronized by two flip-flops in its own domain. Every flip-flop is reset
-synchronously. The top registers the synchronized core reset once per
-partition, and each partition registers it once more, so a port leaves
-reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled
-high. The ring-to-core and core-to-ring FIFOs are held in reset while either
-reset is active, on both sides (see `Ring node`_).
-
-=================  =====================  ========================================
-Reset              Minimum low time       Reason
-=================  =====================  ========================================
-``rst_n``          32 ``clk`` cycles      covers the link partners' release skew
-                                          (8 cycles) plus the link latency (4
-                                          cycles), and three ring cycles (12 ns)
-``ring_rst_n``     4 ``ring_clk`` cycles  covers both synchronizers
-=================  =====================  ========================================
-
-While a domain is in reset no port behind it accepts a transfer:
-``westN_valid``, ``eastN_ready``, ``east_credit_valid`` and ``ring_in_valid``
-are ignored, and ``eastN_valid``, ``westN_credit_valid`` and
-``ring_out_valid`` are 0. A core reset clears all credit state of the quad,
-so it is a link reset: the link partners must reset their credit state with
-it. A ring write that arrives while either domain is in reset is lost.
-
-Link initialization
--------------------
-
-After reset every credit counter on both sides of a link is zero. Each port
-returns its whole buffer, 32 credits for each adaptive VC and 64 for the
-escape VC, one credit a cycle. The first credit is returned exactly 16 cycles
-after the port leaves reset (20 ``clk`` edges after ``rst_n`` is sampled
-high). The switch's output side returns the quad's allotment of each
-downstream VC in the same way. The interface bounds the release skew between
-link partners to 8 cycles.
-
-West link (valid/credit)
-------------------------
-
-The upstream switch sends a flit on VC ``v`` only when it holds a credit for
-``v``. A flit whose VC exceeds ``ESCAPE_VC``, or that arrives on a full VC,
-violates the link protocol and is dropped.
-
-The port returns at most one credit per cycle on ``westN_credit_valid`` and
-``westN_credit_vc``. A credit is owed when a slot is freed, which happens when
-the slot's flit is granted by the allocator. Owed credits are counted per VC
-and returned in round-robin order over the VCs, the initial buffer return
-included.
-
-East link (valid/ready)
------------------------
-
-A flit is transferred on each rising edge of ``clk`` with ``eastN_valid``
-and ``eastN_ready`` both high. ``eastN_port`` names the crossbar output
-that the flit requests. ``eastN_valid``, ``eastN_flit`` and ``eastN_port``
-stay stable while ``eastN_ready`` is low. Flits of one packet leave in order
-and are never interleaved with another packet's flits on the same output VC.
-
-``east_credit_valid[o]`` returns one credit of output ``o`` for VC
-``east_credit_vc[3o+2:3o]``. At most one credit per output and cycle.
-
-Interface requirements on the switch (derivation in
-`Credit round trip and allotment`_):
-
-* The output side keeps a buffer for each quad and output VC, and sends one
-  whole packet at a time onto each downstream VC. The order of acceptance is
-  kept only among flits of one quad. (Quads allocate independently, so two
-  quads can own the same downstream VC number at once.)
-* ``east_credit`` counts slots in that output-side buffer, and the buffer
-  returns a credit when a flit leaves it. The output side alone spends the
-  credits of the downstream link.
-* The allotment of each output VC to the quad is at least 16 credits and at
-  most 127.
-
-Route table and route entry
----------------------------
-
-The top holds two copies of a 128 x 64 table, one entry per destination
-switch. Copy A serves ports 0 and 1, copy B ports 2 and 3. Each copy reads
-for its first port in even cycles and for its second in odd cycles (cycle
-parity counts from the core reset). A ring table read takes the read port of
-the copy that it names in place of the port that was due, which then waits
-for its next turn. Ring table writes go to both copies through their write
-ports.
-
-A read and a write of the same entry in one cycle return the old entry. The
-write is seen by reads from the next cycle on.
-
-==========  =======================================================
-Bits        Field
-==========  =======================================================
-[9c+4:9c]   candidate ``c`` output (c = 0 to 3)
-[9c+5]      candidate ``c`` is non-minimal
-[9c+7:9c+6] candidate ``c`` dimension (0 to 2)
-[9c+8]      candidate ``c`` valid
-[40:36]     escape output, on the dimension-ordered route
-[41]        local: the destination is this switch, and the only output
-            is the head's destination terminal, data [11:7]
-[63:42]     reserved, written as zero, ignored
-==========  =======================================================
-
-A non-minimal candidate in dimension ``d`` is allowed only while bit ``d``
-of the packet's misroute mask is 0. An entry with no allowed candidate routes
-the packet by its escape output, in the escape class.
-
-Port partition (``rip_port``)
------------------------------
+A flit is written into the flit store of its VC. Each head is looked up in
+the route table of its port's copy. The port scores the candidate outputs of
+the route entry and requests an output VC from the allocator. A granted flit
+leaves on the east link with the output that it requests, and the slot that
+it held is freed at the grant, so its credit returns to the upstream switch.
+The packet owns its output VC from its head until its tail has left on the
+east link, and every flit spends one downstream credit.
 
 Pipeline
-~~~~~~~~
+--------
 
 ============  ==========================================================
 Cycle         Head flit with empty queues
 ============  ==========================================================
 0             on the west pins, captured in the ingress register
-1             SRAM write; route lookup request registered
-2             SRAM read address; route table read (one more cycle when
-              the slot belongs to the other port)
-3             read data into the head register; route entry into the
-              route queue
+1             SRAM write. Route lookup request registered.
+2             SRAM read address. Route table read when the table copy
+              reads for this port in this cycle, else in cycle 3.
+3             read data into the head register. Route entry into the
+              route queue.
 4             adaptive selection into the request flip-flops
 5             VC allocator into the grant flip-flops in the top
 6             grant reaches the egress, flit into the output register
 7             on the east pins
 ============  ==========================================================
 
-The measured west-to-east latency of a head flit with empty queues is 7 or
-8 cycles, against the limit of 13.
+A head flit with empty queues is on the east pins 7 cycles after it is on
+the west pins when its port's table turn falls in cycle 2, and 8 cycles
+when the turn falls in cycle 3. The specification's limit is 13 cycles. The
+edge buses of about 1,000 bits get no pipeline stations in the top, so the
+partition's input and output registers drive and receive the top's pins
+through port buffers only.
+
+Port partition
+--------------
 
 Flit store
 ~~~~~~~~~~
@@ -195,11 +109,15 @@ pointers, flip-flops hold for every slot the head and tail bits and the
 misroute mask, and for every stored head that has not been looked up yet its
 destination switch and terminal (a pending-head queue of the VC's depth).
 
+A slot is written in the cycle after its flit is captured and is read no
+earlier than the cycle after its write. A slot is freed, and its credit owed
+to the upstream switch, when the allocator grants its flit.
+
 Head stage
 ~~~~~~~~~~
 
 Each VC has a head register that holds the VC's next flit to be granted. The
-store reads ahead, so that one VC alone streams at one flit per cycle: when a
+store reads ahead, so that one VC alone streams at one flit per cycle. When a
 flit of a VC is requested, the VC's following flit is read in the same cycle,
 and the head register takes it when the grant arrives.
 
@@ -209,36 +127,77 @@ has room for it and for every lookup in flight, so every head is looked up
 exactly once. The route queue's front belongs to the packet at the front of
 the VC and is released when that packet's head is granted.
 
+Stall timer and escape
+~~~~~~~~~~~~~~~~~~~~~~
+
 Each VC has an 8-bit stall timer. It counts the cycles in which the VC's
-front flit is a head with its route entry present and not yet granted, and
-clears when the head is granted. When it reaches ``STALL_LIMIT`` the head
-requests only the escape VC on its escape output, and keeps doing so until
-it is granted. A packet that arrives on the escape VC always requests the
-escape class on its escape output.
+front flit is a head with its route entry present and not yet granted,
+saturates at 255, and clears when the head is granted. While the timer is at
+or above ``STALL_LIMIT``, the head requests only the escape VC on the escape
+output of its route entry, and it keeps doing so until it is granted. The
+packet then leaves on the escape VC. A limit of 0 sends every adaptive head
+to the escape VC at once, and a limit written below a running timer takes
+effect at once. An expiry applies from the head's next request, and an
+adaptive request of that head already in flight is judged as sent. A packet
+that arrives on the escape VC always requests the escape class on its escape
+output, so it stays on escape VCs in the following switches. Escape routes
+are dimension-ordered, which keeps the escape VCs free of deadlock.
 
 Adaptive selection
 ~~~~~~~~~~~~~~~~~~
 
 For a head in the adaptive class, each allowed candidate ``c`` on output
 ``o`` is scored. ``best(o)`` is the highest credit level among the adaptive
-VCs of ``o`` whose availability bit is set. A candidate with ``best(o)`` = 0
-is not eligible. Its score is ``best(o)``, plus ``NONMIN_BIAS`` when the
-candidate is minimal. The highest score wins, and a tie goes to the lowest
-candidate number.
+VCs of ``o`` whose availability bit (``vc_avail``) is set. A candidate with
+``best(o)`` = 0 is not eligible. Its score is ``best(o)``, plus
+``NONMIN_BIAS`` when the candidate is minimal. The highest score wins, and a
+tie goes to the lowest candidate number.
 
 A body flit is eligible when the credit level of its packet's output VC is
-not 0. A head in the escape class is eligible when the escape VC of its
-escape output is available and its level is not 0.
+not 0, and also while the request of its head is still in flight, when that
+output VC is not known yet. A head in the escape class is eligible when the
+escape VC of its escape output is available and its level is not 0. A head
+therefore requests only when a VC of its class is available to its port and
+has a credit.
 
-The port presents at most one request per cycle, from the eligible VCs in
-round-robin order. It presents a request only while the grant queue has room
-for it and for every request in flight. A request is in flight from the cycle
-it stands in the request flip-flops until its grant or denial is known.
+One exception lets short packets on one input VC follow each other. When the
+previous packet of the same input VC took output VC ``(o, v)``, and that
+packet's tail request is in flight, or is granted and has not yet left on
+the east link, the head may treat ``(o, v)`` as available while
+``vc_avail`` still shows it as not available. The allocator's rule for reuse
+by the owner then decides, and a denial is replayed as usual. A previous
+single-flit packet whose request is still in flight gives no such output VC,
+because its output VC is not known yet.
+
+Requests
+~~~~~~~~
+
+The port presents at most one request per cycle, from the eligible input
+VCs in round-robin order. The round-robin pointer is at input VC 0 after
+reset and moves only when a grant arrives, to the VC after the granted
+one. Denied, ignored and speculative
+requests do not move it, because moving it on every request can starve an
+input VC.
+
+A request is in flight from the cycle it stands in the request flip-flops
+until its flit has entered the output register or the grant queue, or its
+denial is known. The selection uses ``grant_valid`` and ``grant_vc`` in the
+cycle in which the grant flip-flops show them, so a denied flit is presented
+again two cycles after its first request. The port loads a new request only
+while the grant queue has
+room for it and for every request in flight, which is the case when the
+queue's occupancy at the start of the cycle, plus 1 for a grant arriving in
+the cycle, plus 1 for a valid request in the request flip-flops, plus 1 for
+the new request, is at most 3. With ready high, one request per cycle still
+fits (0 + 1 + 1 + 1). The fields of a request are listed in
+*Falkenberg-RIP interface*, section Partition pins.
 
 Requests carry a 2-bit sequence number counted for each input VC. After a
-denial, the port presents the denied flit again with the same number; the
-requests of that VC issued behind it are denied by the allocator and are
-ignored when their denials arrive.
+denial, the port presents the denied flit again with the same number. A
+request of the same input VC that stands in the request flip-flops when the
+denial arrives is marked to be ignored, and its denial is dropped. The
+allocator denies it, because its number is not the expected one. A denial
+holds only its own input VC.
 
 Egress
 ~~~~~~
@@ -248,16 +207,60 @@ grant queue is empty and the output register is empty or is being emptied in
 that cycle (cut-through bypass). Otherwise it enters the grant queue, which
 holds three flits with their output and output VC. The output register drives
 the east link. When a tail leaves on the east link, the port sends the tail
-strobe (``tail_valid``, ``tail_port``, ``tail_vc``) to the allocator in the
-next cycle.
+strobe to the allocator in the next cycle.
 
-Credit levels
--------------
+Route table
+-----------
+
+The top holds two copies of a 128 x 64 table, one entry per destination
+switch. Copy A serves ports 0 and 1, copy B ports 2 and 3. Each copy reads
+for its first port in even cycles and for its second in odd cycles. Cycle 0
+is the first cycle after the top's own logic leaves reset, one cycle before
+the ports leave reset. A ring table read takes the read port of
+the copy that it names in place of the port that was due, which then waits
+for its next turn. Ring table writes go to both copies through their write
+ports. A read and a write of the same entry in one cycle return the old
+entry, and the write is seen by reads from the next cycle on.
+
+The tables are not reset. Their contents are unknown after power-up and are
+kept through both resets, so every entry must be written before traffic
+uses it.
+
+Route entry
+~~~~~~~~~~~
+
+==============  =======================================================
+Bits            Field
+==============  =======================================================
+[9c+4:9c]       candidate ``c`` output (c = 0 to 3)
+[9c+5]          candidate ``c`` is non-minimal
+[9c+7:9c+6]     candidate ``c`` dimension (0 to 2)
+[9c+8]          candidate ``c`` valid
+[40:36]         escape output, on the dimension-ordered route
+[41]            local. The destination is this switch, and the only
+                output is the head's destination terminal, data [11:7].
+[63:42]         reserved, written as zero, ignored
+==============  =======================================================
+
+A non-minimal candidate in dimension ``d`` is allowed only while bit ``d``
+of the packet's misroute mask is 0. An entry with no allowed candidate routes
+the packet by its escape output, in the escape class.
+
+When the local bit is set, the only candidate is the output given by the
+head's data [11:7], and it is minimal. The head requests it in the adaptive
+class with the usual scoring, or in the escape class on the same output when
+it arrived on the escape VC or its stall timer has expired.
+
+Credit counters and levels
+--------------------------
 
 The top keeps a 7-bit counter for each output and output VC (32 x 5). A
 counter is decremented when the allocator grants a flit on it and incremented
-by ``east_credit``; both in one cycle leave it unchanged. Each counter has a
-registered 2-bit level, sent to every partition:
+by a downstream credit return, which the top registers first. A grant and a
+registered return on one counter in one cycle leave it unchanged. Each
+counter has a registered 2-bit level. Two copies of the level registers,
+one for ports 0 and 1 and one for ports 2 and 3, are loaded in the same
+cycle:
 
 =====  ==============
 Level  Credits
@@ -271,145 +274,572 @@ Level  Credits
 VC allocator
 ------------
 
-Every cycle, each port may present one request from its request flip-flops:
-
-================  ====  ================================================
-Signal            Bits  Meaning
-================  ====  ================================================
-``req_valid``     1     a request is presented
-``req_vc``        3     input VC
-``req_head``      1     head flit
-``req_tail``      1     tail flit, or a single-flit head
-``req_seq``       2     sequence number of the input VC
-``req_port``      5     output (heads only)
-``req_escape``    1     escape class (heads only)
-================  ====  ================================================
-
-The allocator keeps, for each port and input VC, the output and output VC
-that the packet owns and the sequence number that it expects next. For each
-output VC it keeps whether a packet holds it (open), the owning port, the
-number of tails granted that have not yet left on the east link (pending
-tails, 0 to 3), and a run count.
+The allocator decides every request in the cycle in which it stands in the
+request flip-flops, against the current counters, so two ports can never
+spend the same credit. It keeps, for each port and input VC, the output and
+output VC that the packet owns and the sequence number that it expects next.
+For each output VC it keeps whether a packet holds it (open), the owning
+port, the number of tails granted that have not yet left on the east link
+(pending tails, a 3-bit count that reaches at most 5), and a run count.
 
 An output VC ``(o, v)`` is available to port ``p`` when it is not open and
 either has no pending tail, or is owned by ``p`` with a run count below 4.
 The second case lets a port send short packets back to back on one output VC
-without waiting for its own tail strobe; flits of one port leave its egress
+without waiting for its own tail strobe. Flits of one port leave its egress
 in grant order, so they cannot interleave. The run count is incremented on
-each head granted while a tail is pending, and cleared when the VC has
-neither an open packet nor a pending tail.
+each head granted while the pending count at the start of the cycle is not
+0, and cleared when the VC has neither an open packet nor a pending tail. A
+VC becomes available to other ports only after the strobe of its last
+pending tail, so two packets never interleave on one downstream VC.
 
-In one cycle the allocator:
+The run limit lets another port take an output VC from a port that sends
+short packets without pause, so a port sends at most five packets in a row
+on one output VC while its tails are pending. On an escape VC, the only VC of
+its class on its output, a stream of two-flit packets from one input VC
+moves 10 flits in 14 cycles (164.6 Gb/s). This case falls short of the
+specification's 230 Gb/s for packets of two or more flits. Adaptive heads
+are not affected, because the sixth head takes another adaptive VC of the
+output.
 
-1. denies a request whose sequence number differs from the expected one;
-2. grants a body a credit of the VC its packet owns, if the counter is not 0;
-3. grants an escape-class head the escape VC of its output, if available to
-   the port with a counter not 0;
-4. grants an adaptive head the lowest-numbered adaptive VC of its output that
-   is available to the port with a counter not 0;
-5. considers at most one head per output, the first in round-robin order
-   over the ports (the order rotates every cycle); other heads to that output
-   are denied;
-6. on each grant decrements the counter and advances the expected sequence
-   number; a head opens the VC and records the owner; a tail closes it and
-   adds a pending tail;
-7. on each tail strobe removes a pending tail.
+In one cycle the allocator does the following:
 
-The grant flip-flops (``grant_valid``, ``grant_vc``) return the outcome one
-cycle after the request. A request with ``grant_valid`` = 0 is denied.
+1. It denies a request whose sequence number differs from the expected one.
+2. It grants a body a credit of the VC its packet owns, if the counter is
+   not 0.
+3. It grants an escape-class head the escape VC of its output, if that VC is
+   available to the port and its counter is not 0.
+4. It grants an adaptive head the lowest-numbered adaptive VC of its output
+   that is available to the port and whose counter is not 0.
+5. It considers at most one head per output, the first requesting head with
+   the expected sequence number in that output's port priority, even if it
+   cannot be granted, and denies the other heads to that output. After a
+   head grant on output ``o`` to port ``p``, port ``p + 1`` (modulo 4) comes
+   first for ``o``. The priority of ``o`` does not change in cycles without a
+   head grant on ``o``, and port 0 is first after reset.
+6. On each grant it decrements the counter and advances the expected sequence
+   number. A head opens the VC and records the owner. A tail closes it and
+   adds a pending tail. A single-flit packet records the owner and adds a
+   pending tail without opening the VC.
+7. On each tail strobe it removes a pending tail. A strobe comes only from
+   the port that owns the output VC.
 
-The allocator sends each partition a registered availability bit for every
-output VC (``vc_avail``, 160 bits), so a head requests only when a VC of its
-class is available and has a credit.
+Every decision uses the state at the start of the cycle (registered
+counters, ownership and pending tails). Every update takes effect at the end
+of the cycle, grants, tail strobes and registered credit returns alike. The
+grant flip-flops (``grant_valid``, ``grant_vc``) give the outcome one cycle
+after the request, and a request with ``grant_valid`` = 0 is denied. The
+allocator also sends each partition a registered availability bit for every
+output VC, computed for that port (``vc_avail``, 160 bits). The levels and
+``vc_avail`` are registered from the next-state values, so in cycle ``t``
+they describe the allocator's state at the start of cycle ``t``.
 
 Credit round trip and allotment
 -------------------------------
 
 *Derivation.* A flit granted in cycle ``g`` is on the east pins in cycle
-``g + 2`` and is accepted there at the earliest. The output side returns its
-credit ``D`` cycles after acceptance (``D`` >= 1, 4 in the testbench's
-model). The top registers the credit return, updates the counter in the next
-cycle and its level with it, and the partition's selection and request
-flip-flops add two cycles before the allocator can use it. The round trip is
-therefore ``2 + D + 2 + 2 = D + 6`` cycles, 10 with the testbench's model.
-One packet alone on one VC streams at one flit per cycle only if the
-allotment covers it, so the interface requires at least 16 credits per
-output VC, which also keeps the level at 3 while a packet streams.
+``g + 2`` and is accepted there at the earliest. The switch's output side
+returns its credit ``D`` cycles after acceptance (``D`` is at least 1, and 4
+in the testbench's model). The return is on the pins in cycle ``g + 2 + D``,
+and the top registers it and adds it to the counter at the end of cycle
+``g + 3 + D``,
+so the allocator can spend it again from cycle ``g + 4 + D``. One packet
+alone on one VC is granted once a cycle, so ``D + 4`` grants are made before
+the first credit is back. It streams at one flit per cycle when the
+allotment of its output VC to the quad is at least ``D + 4`` credits, 8 with
+the testbench's model. The counter then holds the allotment less ``D + 3``
+at the start of every cycle, so it never reaches 0 and the port never sees
+level 0.
+
+The interface asks for at least ``D + 6`` credits, two more than the stream
+needs, and for at least 16, which covers an output side with ``D`` up to 10.
+With 16 credits and ``D`` = 4, 9 credits stay in the counter while a packet
+streams, which is level 2. The 7-bit counter holds an allotment of at most
+127.
+
+Model checking of the allocation protocol
+-----------------------------------------
+
+The request, grant, sequence-number, tail-release and credit protocol was
+checked in Murphi before the allocator, the counters and the selection were
+written. The message model lets requests, outcomes, tail strobes and credits
+arrive in any order, and a message that a state does not expect is an error.
+The pipeline model follows the request flip-flops, the allocator's tables,
+the counters, the grant flip-flops, the output register and the grant queue
+cycle by cycle, with only the stalls and bypasses stated here. Both check
+ownership (one port per output VC, no interleaving on a downstream VC), data
+(no flit lost or repeated, credits conserved), order (per input VC and per
+downstream VC, sequence numbers in step) and progress. You run them with
+``make -f mk/model.mk model``.
+
+=============  =========================================================  =======  ======
+Model          Size                                                       States   Time
+=============  =========================================================  =======  ======
+messages       2 ports with one input VC each, one output with two        544,527  10 s
+               adaptive VCs of 1 credit, 2 requests in flight, egress of
+               4 flits
+pipeline       2 ports (port 0 with an adaptive and an escape input VC),  430,640  159 s
+               one output with an adaptive VC of 2 credits and an escape
+               VC of 1 credit
+pipeline_deep  1 port with an adaptive and an escape input VC, 2          536,262  38 s
+               adaptive and 5 escape credits
+=============  =========================================================  =======  ======
+
+The message model proves progress with Murphi's liveness check. For the
+pipeline model that check was too slow, so a progress invariant stands in.
+From every reachable state, with ready held high, credits returned as soon
+as allowed and stall timers expiring after 4 waiting cycles, every input VC
+with traffic delivers a whole packet within 40 cycles.
+
+The models found three faults in the first form of the rules, and each fix is
+now part of this specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Counterexample
+     - Rule now
+     - Test
+   * - With ready low, a grant that arrives in the cycle in which the port
+       loads a new request is counted nowhere, and the fifth granted flit
+       overflows the grant queue.
+     - The room check counts the arriving grant (section Requests).
+     - One long packet with ready held low from its head, then single-flit
+       packets of another input VC, checking that the port stops after 4
+       granted flits and that nothing is lost.
+   * - A round-robin pointer that moves on every request keeps skipping a
+       timed-out head that is denied while an escape input VC of the same
+       port takes each returned credit.
+     - The pointer moves only on a grant (section Requests).
+     - Escape credits of one output returned one at a time, checking that
+       the timed-out head is granted within two returned credits.
+   * - A port priority that rotates every cycle always favours the same port
+       when contention repeats with a period that is a multiple of 4, so the
+       other port never gets the escape VC.
+     - One priority per output, which moves only on a head grant (section
+       VC allocator).
+     - Two and four ports sending escape-class packets to one output whose
+       credits return with a period that is a multiple of 4, checking that
+       each port gets at least one of every two grants.
+
+Both pipeline runs include the speculation on the input VC's own output VC.
+The deep run reached 4 pending tails on one output VC, which the 3-bit count
+holds. Considering only heads that could be granted, in place of the first
+requesting head, was not needed for correctness and is not used.
+
+The models leave out the ingress, the west credits, the flit store and its
+read-ahead, the route lookup and the route queues, since every input VC
+always has its next flits ready and routed. They have one output, so no
+scoring, no blocking across outputs and no credit levels above 1. They have
+two ports (the four-port priority case was argued by hand) and one or two
+flits per packet. The stall timer expires at a free choice of the
+environment. Resets and the initial credit return are not modelled, and the
+counters start full.
 
 Ring node
 ---------
 
-The ring is slotted, runs on ``ring_clk`` at 250 MHz and has no
-back-pressure. Each ring cycle brings one slot on ``ring_in_valid`` and
-``ring_in_data``, and the node forwards one slot on ``ring_out_valid`` and
-``ring_out_data``. ``ring_node_id`` is static.
+The ring node runs on ``ring_clk`` in the north strip. It takes every
+request addressed to this quad off the ring and passes all other slots
+unchanged. Requests cross into the core domain through an asynchronous FIFO
+of eight entries with Gray-coded pointers, and read responses come back
+through a second FIFO of four entries. A response takes the first empty
+slot. A table write writes both copies, and a table read uses the read port
+of the copy that it names. The configuration registers are in the core
+domain. The message format and the rules for the ring master are in
+*Falkenberg-RIP interface*, section Ring messages.
 
-============  ====================================================
-Bits          Field
-============  ====================================================
-[79:76]       target node
-[75:73]       opcode: 1 table write, 2 table read, 3 configuration
-              write, 4 configuration read, 5 read response
-[72:66]       address (table entry or configuration register)
-[65]          table copy for a table read (0 = A, 1 = B)
-[64]          reserved, zero
-[63:0]        data; a read carries the node that gets the response in
-              data [3:0]
-============  ====================================================
+Clocks and resets
+-----------------
 
-A request addressed to this node is taken off the ring, and its slot is
-empty from then on. All other slots pass unchanged. Requests cross into the
-core domain through an asynchronous FIFO of eight entries with Gray-coded
-pointers, and read responses come back through a second FIFO of four
-entries. A response takes the first empty slot. A table write writes both
-copies. The ring master keeps at most four reads outstanding at one quad.
+``clk`` runs at 1.111 ns and ``ring_clk`` at 4.0 ns, asynchronous to each
+other. In scan shift mode (``scan_en`` = 1) both run at 10 ns.
 
-Configuration registers
------------------------
+``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
+synchronized by two flip-flops in its own domain, and every flip-flop is
+reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The top registers the synchronized core reset once for its own logic
+and once for each partition, and each partition registers it once more. The
+top's own logic therefore leaves reset after the 3rd ``clk`` edge at which
+``rst_n`` is sampled high, and each port after the 4th. The ring logic leaves
+reset after the 2nd ``ring_clk`` edge at which ``ring_rst_n`` is sampled
+high.
 
-=======  ===============  =====  =======  ==================================
-Address  Name             Bits   Reset    Meaning
-=======  ===============  =====  =======  ==================================
-0        ``STALL_LIMIT``  8      64       stall timer limit in cycles
-1        ``NONMIN_BIAS``  2      1        score added to minimal candidates
-2        ``QUAD_ID``      8      (ro)     ``ADAPTIVE_VCS`` in [3:0]
-=======  ===============  =====  =======  ==================================
+Each synchronized reset also crosses into the other domain through a
+synchronizer. Each side of the two ring FIFOs, and the core logic that
+executes ring requests, is held in reset while either reset is seen in its
+domain. A side stops in the cycle in which it sees the other domain's reset,
+which is no later than the other side's cleared pointer can reach it, and
+both sides leave reset only after both resets have ended. The two pointers
+therefore always restart together.
 
-Reads of other addresses return 0, and writes to them are ignored.
+======================  ==========================================================
+Reset                   Effect
+======================  ==========================================================
+``rst_n`` alone         clears the flit stores, route queues, timers, egress,
+                        credit counters, allocator and configuration registers,
+                        and both ring FIFOs. Ring requests addressed to this quad
+                        are taken off the ring and lost. The ring keeps running.
+``ring_rst_n`` alone    clears the ring node and both ring FIFOs. Slots on the
+                        ring are lost. Traffic, route tables and configuration
+                        registers are unchanged.
+both                    both of the above
+======================  ==========================================================
 
-Scan
-----
+=================  =====================  ========================================
+Reset              Minimum low time       Reason
+=================  =====================  ========================================
+``rst_n``          32 ``clk`` cycles      covers the link partners' release skew
+                                          (8 cycles), the link latency (4
+                                          cycles) and three ring cycles (12 ns,
+                                          11 ``clk`` cycles)
+``ring_rst_n``     4 ``ring_clk`` cycles  covers both synchronizers
+=================  =====================  ========================================
 
-Full scan with mux-D flip-flops. Chains never mix clock domains. Each
-partition has four chains (``scan_in[4p+3:4p]``), the top has two core
-chains (16 and 17) and one ring chain (18).
+While a domain is in reset no port behind it accepts a transfer, as
+*Falkenberg-RIP interface*, section Resets at the pins, lists. A core reset clears all credit state of the quad,
+so it is a link reset, and the link partners must reset their credit state
+with it. A ring write that arrives while either domain is in reset is lost.
 
-Partition interface timing
---------------------------
+Link initialization
+~~~~~~~~~~~~~~~~~~~
 
-Every partition output that the top uses is driven by a flip-flop in the
-partition, and every top output into a partition comes from a flip-flop in the
-top, except ``route_entry``, which comes straight from the table SRAM.
+After reset every credit counter on both sides of a link is zero. Each port
+returns its whole buffer, 32 credits for each adaptive VC and 64 for the
+escape VC, one credit a cycle. The first credit is returned exactly 16 cycles
+after the port leaves reset (20 ``clk`` edges after ``rst_n`` is sampled
+high). Owed credits are counted per VC and returned in round-robin order
+over the VCs, the initial buffer included. The delay of 16 cycles covers the
+release skew between the link partners.
 
-=====================  ===================================================
-Signal                 Timing
-=====================  ===================================================
-``lookup_valid``,      request flip-flops; held until taken. A request is
-``lookup_dest``        taken in a cycle with ``lookup_valid`` and
-                       ``lookup_turn`` both high.
-``lookup_turn``        registered in the top; high in the cycles in which
-                       the port's table copy reads for the port
-``route_entry``        the table entry of a request taken in cycle ``t``,
-                       valid in cycle ``t + 1`` only
-``req_*``              request flip-flops, one request per cycle
-``grant_valid``,       grant flip-flops in the top; in cycle ``t + 1`` they
-``grant_vc``           give the outcome of the request presented in cycle
-                       ``t``
-``tail_*``             registered; one strobe per tail that leaves on the
-                       east link, in the next cycle
-``credit_level``,      registered in the top; level and availability of
-``vc_avail``           output VC ``(o, v)`` at index ``o * NUM_VCS + v``
-                       (two bits each for levels)
-``cfg_*``              configuration registers in the top
-``rst_n``              synchronous, active low, registered in the top
-=====================  ===================================================
+Floorplan
+---------
+
+The die is about 217 um wide and 359 um tall (est.). Flits enter on the west edge and
+leave on the east edge, in port order from north to south. Ring and scan
+pins sit on the north edge, and ``clk`` and ``rst_n`` on the west edge beside
+the centre band. From north to south:
+
+================  ===========  ==================================================
+Band              Height (um)  Contents
+================  ===========  ==================================================
+north strip       15.138       ring node and its FIFOs, ring clock root, port
+                               buffers for the ring and scan pins
+partition 0       69.66        ``u_port0``, R0, control pins on its south edge
+plain channel     10.02        wires from ``u_port0``, rising to M7 over
+                               ``u_port1``
+partition 1       69.66        ``u_port1``, R0, control pins on its south edge
+centre band       40.008       route tables A and B, VC allocator, credit
+                               counters near the east edge, configuration, reset
+                               synchronizers, core clock root
+partition 2       69.66        ``u_port2``, MX, control pins on its north edge
+plain channel     10.02        wires from ``u_port3``, rising to M7 over
+                               ``u_port2``
+partition 3       69.66        ``u_port3``, MX, control pins on its north edge
+south margin      5.004
+================  ===========  ==================================================
+
+The band heights are snapped so that the partition pins land on the M4 and
+M5 tracks. The partitions sit at x = 4.944 um, and the gaps on either side
+hold the port buffers of the flit pins. In the centre band, route table A is
+placed MY at x = 5.6 um and table B R0 at x = 26.0 um, with their pins facing
+each other across a channel of 12 um. The ring domain has the north strip to
+itself. The channels of the top carry no logic but repeaters. The partition
+routes on M1 to M6 and the top on M1 to M7. The top reaches ``u_port0`` and
+``u_port3`` over ``u_port1`` and ``u_port2`` on M7. M8 and M9 carry power.
+
+Each partition is 207.468 um by 69.66 um, with its core 0.54 um inside the
+outline on every side. Its flit pins sit on M4 on its west and east ends, in
+the same order as the top's edge pins, from north to south with bit 0
+nearest the north edge. Its control pins sit on M5 on one long edge, spread
+over most of it so that M7 above them stays open, with ``clk`` at its
+middle. Positions are shares of the width from west to east:
+
+==============================================  ============
+Control pins                                    Span
+==============================================  ============
+``lookup_*``, ``route_entry``                   20 to 40%
+``cfg_*``, ``scan_*``, ``rst_n``                40 to 49%
+``clk``                                         50%
+``req_*``, ``grant_*``, ``tail_*``              51 to 56%
+``credit_level``, ``vc_avail``                  56 to 90%
+==============================================  ============
+
+The four SRAM pairs form one row, centred on the core. The ingress lies west of the row, and the head stage, the
+selection and the egress east of it. Each pair holds the adaptive and escape
+macro of one 64-bit slice, placed flush with the north edge of the core,
+with their pin edges facing each other across a channel of 6 um that holds
+their address and data registers and their hold buffers. The pairs are 2 um
+apart.
+
+Clocking, scan and power
+------------------------
+
+The core clock enters at the west edge beside the centre band. Its root
+drives the top's own registers, the two route tables and the four partition
+clock pins. The top balances each partition's insertion delay, taken from
+the partition's timing view, against its own leaves. The SRAM clock pins are
+taken from the tree about 60 ps before the register leaves, because every
+SRAM input needs 50 ps of hold at every corner. The ring clock stays in the
+north strip.
+
+Wide internal registers are gated with ``rip_clock_gate``, whose test
+enable is ``scan_en``, and each gate's enable includes the reset. A gate
+serves about 32 bits or more behind one enable, such as a head register, a
+grant queue entry or a route queue entry. Narrow registers, such as the flags
+of one slot or one pending-head entry, use an enable on D, because hundreds
+of small gated branches would cost clock tree balance and port skew. No register on a port path is gated, because port
+registers must sit within 30 ps of the mean clock arrival and a gate adds 30
+to 70 ps. The output register, the route queue's input stage and the
+register that takes the downstream credits use an enable on D instead.
+
+Scan is full scan with mux-D flip-flops, inserted by the flow. The chains
+never mix clock domains, so they need no lockup latches. Each partition has
+four chains on ``scan_in[4p+3:4p]``, and the top has two core chains (16 and
+17) and one ring chain (18). ``scan_en`` reaches the scan flip-flops through
+a buffer tree.
+
+Each partition has M1 and M2 rails and M5 and M6 straps, and routes its
+signals on M2 to M6. Its power pins are the M6 straps, at a pitch of 5.4 um over the
+full width. The top adds M7 stacks and an M8 and M9 mesh, fed at bump positions
+that *Falkenberg-RIP integration* gives. The bumps of each rail are at most
+50 um apart and are modelled as pad-sized sources on the M9 straps.
+
+Sizes and margins
+-----------------
+
+*Derivation.* Figures marked (est.) rest on the plan's estimates and are
+replaced by the figures of the first synthesis and the first routed run.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core is sized from its routed area at the specification's
+utilization of 53%, counted as sign-off counts it (standard cells, taps and
+macros over the core), not from the synthesized area. The first estimate, a
+core of 190 by 63 um for 21,000 cells, was replaced after run R1, the first
+placement of the whole partition, which filled that outline to 59%. The
+record *Partition outline* gives the derivation:
+
+================================================  ==========  ===========
+Step of run R1                                    Cells       Area (um2)
+================================================  ==========  ===========
+synthesis, SRAMs excluded                         26,781      3,978
+placement with scan flip-flops, port buffers,     29,601      4,801
+the scan enable tree and repair
+================================================  ==========  ===========
+
+Placement adds 21%, mostly the scan flip-flops (7,249) and 1,140 port
+buffers. The clock tree, the hold buffers and timing repair add another 8 to
+15% of the placed cell area on this kit, and 12% is taken here. The SRAMs
+count 1,124 um2 (four 8.36 x 33.6 um macros) and 936 um2 (four 8.36 x 28.0 um
+macros), and the taps and end caps 64 um2:
+
+::
+
+    core = (1.12 x 4,801 + 2,060 + 64) / 0.53 = 14,150 um2
+
+At 3:1 this is 206 by 68.7 um. The core's top edge must lie on the M4 track
+grid, so that the pins of the SRAMs flush with it land on tracks. The nearest
+such core is 206.39 by 68.58 um (3,822 sites by 254 rows), and the outline
+with a margin of two rows is 207.468 by 69.66 um. Run R1 places at 49.1% in
+it, and the tree, the hold buffers and repair bring it to about 52.6% routed.
+The placed utilization must therefore stay within 40 to 49.5%, which the
+floorplan check holds. The outline is derived again at the first routed run.
+
+The SRAM pairs are 22.72 um wide (two macros and the 6 um channel), so the
+row of four pairs with 2 um between them is 96.9 um long, 47% of the core
+width. The 33.6 um macros leave 35 um of the core height below them for
+cells.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The die height is the sum of the bands, with each partition band as tall as
+the partition. With the bands of the top's first floorplan this gives
+15.138 + 4 x 69.66 + 2 x 10.02 + 40.008 + 5.004 = 358.83 um (est.), and the
+width is the partition length plus the side gaps of 4.944 um for the port
+buffers of the edge pins, 217.36 um (est.). The top's floorplan is derived
+again from the partition's abstract, with the bands snapped to the rows and
+tracks. The plain channels are 10.02 um wide, below the specification's
+limit of 12 um.
+
+Each partition has 601 control pins, spread from 20 to 90% of its width,
+145 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
+``u_port2`` on M7 (pitch 0.064 um), which has 2,269 tracks over that span,
+so these wires take about 26% of them. The rest is left for the power stacks
+and the top's own wires.
+
+Pins
+~~~~
+
+====================================  =====  ===========  ==========
+Edge                                  Pins   Length (um)  Pitch (um)
+====================================  =====  ===========  ==========
+partition west end                    269    69.66        0.26
+partition east end                    271    69.66        0.26
+partition control edge                601    145          0.24
+top west edge, one port               269    69.66        0.26
+top east edge, one port               271    69.66        0.26
+top east edge, downstream credits     128    33.6         0.26
+top north edge                        207    124          0.60
+====================================  =====  ===========  ==========
+
+The top's flit pins sit level with the partition pins that they feed, and
+the downstream credit pins take the middle 84% of the centre band. The north
+edge pins take 33 to 95% of its width, with the scan pins above the
+partitions' scan pins. The pin
+layers have pitches of 0.048 um (M4, M5) and 0.064 um (M6, M7), so every
+edge has at least four M4 or M5 tracks for each pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+A partition budget is the time outside the partition, counted from the mean
+clock arrival at the partition's registers, for a period of 1,111 ps with
+35 ps of setup uncertainty. Edge pins take the top's pin budget plus about
+40 ps of top port buffer and wire. Control inputs come from top registers
+about 100 um away. The wire and logic delays are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 40 10 10 10
+
+   * - Partition pins
+     - Dir
+     - Outside the partition
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - Inside (ps)
+   * - ``west_valid``, ``west_flit``
+     - in
+     - 390 ps at the top pin, 40 ps of top buffer and wire
+     - 430
+     - 3,040
+     - 646
+   * - ``west_credit_valid``, ``west_credit_vc``
+     - out
+     - 450 ps at the top pin, 40 ps
+     - 490
+     - 3,040
+     - 586
+   * - ``east_valid``, ``east_flit``, ``east_port``
+     - out
+     - 610 ps at the top pin, 40 ps
+     - 650
+     - 3,040
+     - 426
+   * - ``east_ready``
+     - in
+     - 555 ps at the top pin, 40 ps
+     - 595
+     - 3,040
+     - 481
+   * - ``lookup_valid``, ``lookup_dest``
+     - out
+     - 100 um of wire, table read select, SRAM address setup (50 ps), SRAM
+       clock taken about 60 ps early
+     - 400
+     - 400
+     - 676
+   * - ``route_entry``
+     - in
+     - table SRAM clock to data, 218 ps with 10% derate (240 ps), wire to
+       ``u_port0``, margin
+     - 420
+     - 420
+     - 656
+   * - ``req_*``, ``tail_*``
+     - out
+     - 100 um of wire, the one-cycle allocator, grant flip-flop setup
+     - 900
+     - 900
+     - 176
+   * - ``lookup_turn``, ``grant_*``, ``rst_n``
+     - in
+     - top flip-flop and about 100 um of wire
+     - 250
+     - 250
+     - 826
+   * - ``credit_level``, ``vc_avail``, ``cfg_*``
+     - in
+     - top flip-flop, fan-out to the partitions and about 100 um of wire
+     - 300
+     - 300
+     - 776
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - 30% of the period at the top pin, 200 ps for about 300 um of wire
+     - 533
+     - 3,200
+     -
+
+In ``shift`` the edge pins take 30% of the 10 ns period at the top pin, and
+the control pins keep the top's share, because the top's logic does not
+slow down. The loads are 5 fF on the west and east link outputs and 10 fF on
+the control outputs and ``scan_out``. Every input is driven by a
+``BUFx2_ASAP7_75t_L``.
+
+The allocator path, from a request flip-flop in ``u_port0`` to a grant
+flip-flop in the top, fits one period as follows: 176 ps in the partition
+(flip-flop about 50 ps, output buffer and pin wire about 60 ps), 900 ps in
+the top (100 um of buffered wire about 70 ps, allocator logic about 800 ps,
+grant flip-flop setup about 30 ps) and 35 ps of uncertainty.
+
+The first placement of the top measured arrivals of 317 to 390 ps at
+``route_entry`` and 240 to 332 ps at the credit levels, the availability
+bits and the configuration inputs, which one register set then drove to all
+four partitions. The budgets of these pins are 420 ps and 300 ps, and the
+top registers the credit levels once for each pair of ports, so that each
+copy drives two partitions. The selection in the
+partition then has 776 ps. The ring ports take 1.6 ns of the 4.0 ns ring period.
+
+First placement of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was placed before its allocator and credit counters were written,
+with interim models in their place and an early partition abstract of the
+first outline (190.08 by 63.18 um), in a die of 200 by 332.91 um. Its figures are therefore estimates. Run quad-14 of
+*Runs of the quad top*, a rebuild from synthesis with both ring FIFOs in the
+north strip, gives these:
+
+==========================================  ===============================
+Figure                                      Run quad-14
+==========================================  ===============================
+synthesized cells of the top                26,700 (est.)
+worst setup slack, ``func``, slow corner    -3.6 ps (est.)
+worst setup slack, ``shift``                +557.2 ps (est.)
+worst hold slack before hold repair         -59.8 ps (est.)
+global route overflow on M2 to M7           0 (est.)
+wire length                                 591,000 um (est.)
+==========================================  ===============================
+
+The clocks are ideal and the parasitics come from placement. The one failing
+setup path lies inside the interim allocator, with no long wire on it. The
+hold violations are on the ring inputs, whose 100 ps of hold uncertainty
+meets a minimum input delay of 0. The request wires of ``u_port0`` cost
+about 170 ps of repeated wire to the centre band, and paths from
+``u_port0`` are 25 to 30 ps worse than those from ``u_port1`` and
+``u_port2``. The credit counters must therefore sit beside the allocator,
+because the grant decision and the counter update lie in one cycle. Both
+ring FIFOs sit in the north strip, because a FIFO read pointer in the centre
+band made the read path cross ``u_port0`` and ``u_port1`` twice in one
+cycle.
+
+The top's own logic, synthesized on its own outside the flow once the
+allocator and the counters were written, has 30,825 cells (allocator 17,431,
+credit counters 10,530) and 5,577 flip-flops, against 17,000 cells planned.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the specification's 2.5% per rail is
+split into 0.3% for the partition and 2.2% for the top. The partition's own
+drop from its M6 pins is estimated at 0.15%, and the top's at 1.7% for about
+2.1 W/mm2. For IR, each 128 x 64 SRAM counts 2.5 mW and each 64 x 64 SRAM
+1.5 mW, so the 34 SRAMs count 69 mW. The top's M8 and M9 straps are 1.6 um
+wide at a pitch of 10 um. The top's IR estimate on its placed layout, at the
+typical corner with each partition counted at 25 mW and each route table at
+2.5 mW, gives 1.38% on VDD and 1.78% on VSS (est.) against its 2.2%, as the
+run record *Top power grid: M8 and M9 pitch* shows. A pitch of 12.5 um had
+given 2.16% on VSS.
