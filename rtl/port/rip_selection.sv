@@ -1,0 +1,379 @@
+// Adaptive selection and allocator requests
+module rip_selection
+  import rip_pkg::*;
+#(
+  localparam int FLAGS_W = DIMS + 2,
+  localparam int ROUTE_ENTRY_W = CANDIDATES * CAND_W + PORT_W + 1,
+  localparam int QUEUED_W = PORT_W + ROUTE_ENTRY_W,
+  localparam int LOCAL_BIT = CANDIDATES * CAND_W + PORT_W,
+  localparam int ESCAPE_LSB = CANDIDATES * CAND_W,
+  localparam int SCORE_W = LEVEL_W + 1
+) (
+  input  logic                              clk,
+  input  logic                              reset_n,
+
+  // allocator request and grant
+  output logic                              req_valid,
+  output logic [VC_W-1:0]                   req_vc,
+  output logic                              req_head,
+  output logic                              req_tail,
+  output logic [SEQ_W-1:0]                  req_seq,
+  output logic [PORT_W-1:0]                 req_port,
+  output logic                              req_escape,
+  input  logic                              grant_valid,
+
+  // downstream state and configuration
+  input  logic [LEVELS_W-1:0]               credit_level,
+  input  logic [OUT_VCS-1:0]                vc_avail,
+  input  logic [STALL_W-1:0]                cfg_stall_limit,
+  input  logic [BIAS_W-1:0]                 cfg_nonmin_bias,
+
+  // input VC state
+  input  logic [NUM_VCS-1:0]                flit_ready,
+  input  logic [NUM_VCS-1:0][1:0]           issued,
+  input  logic [NUM_VCS-1:0][FLAGS_W-1:0]   request_flags,
+  input  logic [NUM_VCS-1:0]                stalled,
+  input  logic [NUM_VCS-1:0]                route_present,
+  input  logic [NUM_VCS-1:0][QUEUED_W-1:0]  route,
+  input  logic [1:0]                        queue_count,
+  input  logic [NUM_VCS-1:0]                tail_left,
+  input  logic [NUM_VCS-1:0][VC_W-1:0]      packet_vc,
+  input  logic [NUM_VCS-1:0][PORT_W-1:0]    packet_port,
+
+  // request issued in this cycle
+  output logic [NUM_VCS-1:0]                issue,
+  input  logic                              issue_ahead,
+  output logic [NUM_VCS-1:0]                route_issue,
+  output logic [NUM_VCS-1:0]                route_release,
+  output logic [NUM_VCS-1:0]                route_rewind,
+
+  // outcome of the request presented in the last cycle
+  output logic [NUM_VCS-1:0]                outcome_grant,
+  output logic [NUM_VCS-1:0]                outcome_deny,
+  output logic                              outcome_live,
+  output logic [NUM_VCS-1:0]                outcome_vc,
+  output logic                              outcome_ahead,
+  output logic                              outcome_head,
+  output logic                              outcome_tail,
+  output logic [PORT_W-1:0]                 outcome_port,
+  output logic [DIMS-1:0]                   outcome_mask
+);
+
+  // registered view of the downstream state
+  logic [OUTPUTS-1:0][LEVEL_W-1:0]  best_level;
+  logic [OUTPUTS-1:0]               escape_ready;
+  logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_level;
+  logic [NUM_VCS-1:0]               body_ready;
+  logic [NUM_VCS-1:0][2:0]          tails_held;
+  logic [NUM_VCS-1:0]               own_active;
+
+  // request in the request flip-flops
+  logic [NUM_VCS-1:0]               request_vc;
+  logic                             request_ahead;
+  logic [DIMS-1:0]                  request_mask;
+
+  // request presented in the last cycle
+  logic                             last_valid;
+  logic                             last_ignore;
+  logic [NUM_VCS-1:0]               last_vc;
+  logic [SEQ_W-1:0]                 last_seq;
+
+  // per-VC choice
+  logic [NUM_VCS-1:0]               head_ready;
+  logic [NUM_VCS-1:0]               head_escape;
+  logic [NUM_VCS-1:0][PORT_W-1:0]   head_port;
+  logic [NUM_VCS-1:0][DIMS-1:0]     head_mask;
+  logic [NUM_VCS-1:0]               eligible;
+  logic [NUM_VCS-1:0][SEQ_W-1:0]    next_seq;
+  logic                             granted;
+  logic                             denied;
+  logic                             room;
+  logic [NUM_VCS-1:0]               after_last;
+  logic [NUM_VCS-1:0]               after_granted;
+  logic [NUM_VCS-1:0]               after_now;
+  logic [NUM_VCS-1:0]               masked;
+  logic [NUM_VCS-1:0]               pick;
+  logic                             pick_any;
+  logic [VC_W-1:0]                  pick_vc;
+  logic                             pick_head;
+  logic                             pick_tail;
+  logic [SEQ_W-1:0]                 pick_seq;
+  logic [PORT_W-1:0]                pick_port;
+  logic                             pick_escape;
+  logic [DIMS-1:0]                  pick_mask;
+  logic [OUTPUTS-1:0][LEVEL_W-1:0]  best_next;
+  logic [OUTPUTS-1:0]               escape_next;
+  logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_level_next;
+
+  // best adaptive level and escape readiness of every output
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      best_next[o] = '0;
+      for (int w = 0; w < ESCAPE_VC; w++) begin
+        if (vc_avail[o * NUM_VCS + w] && (credit_level[(o * NUM_VCS + w) * LEVEL_W +: LEVEL_W] > best_next[o])) begin
+          best_next[o] = credit_level[(o * NUM_VCS + w) * LEVEL_W +: LEVEL_W];
+        end
+      end
+      escape_next[o] = vc_avail[o * NUM_VCS + ESCAPE_VC] & (credit_level[(o * NUM_VCS + ESCAPE_VC) * LEVEL_W +: LEVEL_W] != '0);
+    end
+  end
+
+  // level of each packet's output VC
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      packet_level_next[v] = '0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int w = 0; w < NUM_VCS; w++) begin
+          if ((packet_port[v] == PORT_W'(o)) && (packet_vc[v] == VC_W'(w))) begin
+            packet_level_next[v] = credit_level[(o * NUM_VCS + w) * LEVEL_W +: LEVEL_W];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    best_level <= best_next;
+    escape_ready <= escape_next;
+    packet_level <= packet_level_next;
+  end
+
+  // outcome of the last request
+  assign outcome_live = last_valid & ~last_ignore;
+  assign granted = outcome_live & grant_valid;
+  assign denied = outcome_live & ~grant_valid;
+  assign outcome_vc = last_vc;
+  assign outcome_grant = granted ? last_vc : '0;
+  assign outcome_deny = denied ? last_vc : '0;
+  assign route_release = outcome_head ? outcome_grant : '0;
+  assign route_rewind = outcome_deny;
+
+  // head choice of each input VC
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
+    logic                            own_escape;
+    logic [LEVEL_W-1:0]              own_level;
+    logic                            local_route;
+    logic [PORT_W-1:0]               terminal;
+    logic [PORT_W-1:0]               escape_port;
+    logic [DIMS-1:0]                 flit_mask;
+    logic [CANDIDATES-1:0]           allowed;
+    logic [CANDIDATES-1:0]           ready;
+    logic [CANDIDATES-1:0][PORT_W-1:0] output_port;
+    logic [CANDIDATES-1:0]           minimal;
+    logic [CANDIDATES-1:0][1:0]      dimension;
+    logic [CANDIDATES-1:0][SCORE_W-1:0] score;
+    logic [CANDIDATES-1:0][DIMS-1:0] candidate_mask;
+    logic [SCORE_W-1:0]              win_score;
+    logic [PORT_W-1:0]               win_port;
+    logic [DIMS-1:0]                 win_mask;
+    logic                            escape_class;
+
+    assign local_route = route[v][LOCAL_BIT];
+    assign terminal = route[v][ROUTE_ENTRY_W +: PORT_W];
+    assign escape_port = local_route ? terminal : route[v][ESCAPE_LSB +: PORT_W];
+    assign flit_mask = request_flags[v][2 +: DIMS];
+    assign body_ready[v] = (packet_level[v] != '0);
+
+    // granted tails of this VC that have not left the east link
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tails_held[v] <= '0;
+      end else begin
+        tails_held[v] <= tails_held[v] + 3'(outcome_grant[v] & outcome_tail) - 3'(tail_left[v]);
+      end
+    end
+
+    // the previous packet's output VC counts as available until its tail leaves
+    assign own_active[v] = (issued[v] != 2'd0) | (tails_held[v] != '0);
+    assign own_escape = own_active[v] & (packet_vc[v] == VC_W'(ESCAPE_VC)) & body_ready[v];
+    assign own_level = (own_active[v] && (packet_vc[v] != VC_W'(ESCAPE_VC))) ? packet_level[v] : '0;
+
+    // candidates; a local route has the terminal as its only candidate
+    for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
+      logic               valid;
+      logic               nonminimal;
+      logic               masked_out;
+      logic [LEVEL_W-1:0] level;
+
+      if (c == 0) begin : g_first
+        assign output_port[c] = local_route ? terminal : route[v][c * CAND_W +: PORT_W];
+        assign valid = local_route | route[v][c * CAND_W + 8];
+      end else begin : g_other
+        assign output_port[c] = route[v][c * CAND_W +: PORT_W];
+        assign valid = ~local_route & route[v][c * CAND_W + 8];
+      end
+
+      assign nonminimal = ~local_route & route[v][c * CAND_W + 5];
+      assign dimension[c] = route[v][c * CAND_W + 6 +: 2];
+      assign minimal[c] = ~nonminimal;
+
+      // a non-minimal hop in an unknown dimension is never allowed
+      always_comb begin
+        case (dimension[c])
+          2'd0:    masked_out = flit_mask[0];
+          2'd1:    masked_out = flit_mask[1];
+          2'd2:    masked_out = flit_mask[2];
+          default: masked_out = 1'b1;
+        endcase
+      end
+      assign allowed[c] = valid & ~(nonminimal & masked_out);
+      assign level = ((output_port[c] == packet_port[v]) && (own_level > best_level[output_port[c]])) ? own_level : best_level[output_port[c]];
+      assign ready[c] = allowed[c] & (level != '0);
+      assign score[c] = SCORE_W'(level) + (minimal[c] ? SCORE_W'(cfg_nonmin_bias) : '0);
+      assign candidate_mask[c] = (nonminimal && (dimension[c] < 2'(DIMS))) ? DIMS'(1) << dimension[c] : '0;
+    end
+
+    // highest score, the lowest candidate on a tie
+    always_comb begin
+      win_score = '0;
+      win_port = output_port[0];
+      win_mask = '0;
+      for (int c = CANDIDATES - 1; c >= 0; c--) begin
+        if (ready[c] && (score[c] >= win_score)) begin
+          win_score = score[c];
+          win_port = output_port[c];
+          win_mask = candidate_mask[c];
+        end
+      end
+    end
+
+    // escape class for the escape input VC, a timed-out front head, or no allowed candidate
+    if (v == ESCAPE_VC) begin : g_escape_vc
+      assign escape_class = 1'b1;
+    end else begin : g_adaptive_vc
+      assign escape_class = (cfg_stall_limit == '0) | ((issued[v] == 2'd0) & stalled[v]) | ~(|allowed);
+    end
+
+    assign head_escape[v] = escape_class;
+    assign head_ready[v] = escape_class ? (escape_ready[escape_port] | (own_escape & (escape_port == packet_port[v]))) : (|ready);
+    assign head_port[v] = escape_class ? escape_port : win_port;
+    assign head_mask[v] = escape_class ? '0 : win_mask;
+
+    // the next flit of the VC can be requested; a VC denied in this cycle replays in the next
+    always_comb begin
+      if (request_flags[v][0]) begin
+        eligible[v] = flit_ready[v] & ~outcome_deny[v] & route_present[v] & head_ready[v];
+      end else begin
+        eligible[v] = flit_ready[v] & ~outcome_deny[v] & ((issued[v] != 2'd0) | body_ready[v]);
+      end
+    end
+
+    // sequence number of the next request
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        next_seq[v] <= '0;
+      end else if (outcome_deny[v]) begin
+        next_seq[v] <= last_seq;
+      end else if (issue[v]) begin
+        next_seq[v] <= next_seq[v] + SEQ_W'(1);
+      end
+    end
+  end
+
+  // room in the grant queue for this request, the one in the request flip-flops and a grant arriving now
+  assign room = ({1'b0, queue_count} + 3'(granted) + 3'(req_valid)) < 3'd3;
+
+  // round robin over input VCs; the pointer moves past a VC only when it is granted
+  assign after_granted[0] = 1'b0;
+
+  for (genvar i = 1; i < NUM_VCS; i++) begin : g_after
+    assign after_granted[i] = |last_vc[i-1:0];
+  end
+
+  assign after_now = granted ? after_granted : after_last;
+  assign masked = eligible & after_now;
+  assign pick = (|masked) ? (masked & (~masked + NUM_VCS'(1))) : (eligible & (~eligible + NUM_VCS'(1)));
+  assign pick_any = room & (|eligible);
+  assign issue = room ? pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      after_last <= '0;
+    end else begin
+      after_last <= after_now;
+    end
+  end
+
+  // fields of the picked VC
+  always_comb begin
+    pick_vc = '0;
+    pick_head = 1'b0;
+    pick_tail = 1'b0;
+    pick_seq = '0;
+    pick_port = '0;
+    pick_escape = 1'b0;
+    pick_mask = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (pick[v]) begin
+        pick_vc = VC_W'(v);
+        pick_head = request_flags[v][0];
+        pick_tail = request_flags[v][1];
+        pick_seq = next_seq[v];
+        pick_port = request_flags[v][0] ? head_port[v] : '0;
+        pick_escape = request_flags[v][0] & head_escape[v];
+        pick_mask = request_flags[v][0] ? head_mask[v] : '0;
+      end
+    end
+  end
+
+  assign route_issue = pick_head ? issue : '0;
+
+  // request flip-flops
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_valid <= 1'b0;
+      req_vc <= '0;
+      req_head <= 1'b0;
+      req_tail <= 1'b0;
+      req_seq <= '0;
+      req_port <= '0;
+      req_escape <= 1'b0;
+      request_vc <= '0;
+      request_ahead <= 1'b0;
+      request_mask <= '0;
+    end else begin
+      req_valid <= pick_any;
+      req_vc <= pick_vc;
+      req_head <= pick_head;
+      req_tail <= pick_tail;
+      req_seq <= pick_seq;
+      req_port <= pick_port;
+      req_escape <= pick_escape;
+      request_vc <= issue;
+      request_ahead <= issue_ahead;
+      request_mask <= pick_mask;
+    end
+  end
+
+  // request presented in the last cycle; a denial makes the next request of its VC ignored
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+      last_ignore <= 1'b0;
+      last_vc <= '0;
+      last_seq <= '0;
+      outcome_ahead <= 1'b0;
+      outcome_head <= 1'b0;
+      outcome_tail <= 1'b0;
+      outcome_port <= '0;
+      outcome_mask <= '0;
+    end else begin
+      last_valid <= req_valid;
+      last_ignore <= denied & (|(request_vc & last_vc));
+      last_vc <= request_vc;
+      last_seq <= req_seq;
+      outcome_ahead <= request_ahead;
+      outcome_head <= req_head;
+      outcome_tail <= req_tail;
+      outcome_port <= req_port;
+      outcome_mask <= request_mask;
+    end
+  end
+
+  // a request behind a denial is never granted
+  assert property (@(posedge clk) disable iff (!reset_n) !(last_valid && last_ignore && grant_valid));
+
+  // a grant answers a request
+  assert property (@(posedge clk) disable iff (!reset_n) !(grant_valid && !last_valid));
+
+endmodule
