@@ -1,0 +1,278 @@
+# Falkenberg-RIP build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+# Level and threads
+LEVEL ?= rip_port
+THREADS ?= 8
+CHECK_THREADS ?= 4
+BUILD_ROOT ?= build
+BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
+LOG_DIR := $(BUILD_DIR)/logs
+
+include $(wildcard tools/*.mk)
+include $(wildcard mk/*.mk)
+
+.PHONY: FORCE
+FORCE:
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Cell libraries by corner: LVT and SLVT, RVT sequential cells for the wrapped clock gate
+VT_TAGS := LVT SLVT
+cell_libs = $(foreach vt,$(VT_TAGS),\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(NLDM)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+LIB_SLOW := $(call cell_libs,SS)
+LIB_FAST := $(call cell_libs,FF)
+LIB_TYPICAL := $(call cell_libs,TT)
+CELL_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Macros: one view for every corner
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIB_FILES := $(foreach m,$(MACROS),$(NLDM)/$(m).lib)
+MACRO_LEF_FILES := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cells kept out: small drives (as the platform does), DFFHQx4 without a scan twin, latches,
+# negative-edge and asynchronous flops, and every RVT cell but the instantiated clock gate
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG* *_ASAP7_75t_R
+SYNTH_DONT_USE := $(DONT_USE)
+
+# Partition settings
+ifeq ($(LEVEL),rip_port)
+DESIGN_TOP := rip_port
+RTL_FILES := rtl/rip_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+LEVEL_SDC := constraints/rip_port.sdc
+EQUIV_CLOCKS := clk
+SCAN_OUTPUTS := scan_out
+endif
+
+# Top settings: the partition enters as its abstract, so the top reruns when that changes
+ifeq ($(LEVEL),rip_quad)
+DESIGN_TOP := rip_quad
+RTL_FILES := rtl/rip_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/quad/*.sv))
+LEVEL_SDC := constraints/rip_quad.sdc
+EQUIV_CLOCKS := clk ring_clk
+SCAN_OUTPUTS := scan_out
+PARTITION_ABSTRACT := build/rip_port/abstract
+MACRO_LIB_FILES := $(NLDM)/fakeregfile_128x64.lib $(PARTITION_ABSTRACT)/rip_port_slow.lib
+MACRO_LEF_FILES := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_ABSTRACT)/rip_port.lef
+FLOORPLAN_TCL := flow/rip_quad_floorplan.tcl
+POWER_TCL := flow/quad_power.tcl
+GLOBAL_PLACE_TCL := flow/quad_global_place.tcl
+PLACE_TCL := flow/quad_place.tcl
+PICTURE_TCL := flow/quad_picture.tcl
+IR_TCL := flow/quad_ir.tcl
+LEVEL_EXTRA_TCL := flow/quad_domains.tcl flow/quad_scan_stitch.tcl
+endif
+
+# Stage scripts; a level may name its own
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+POWER_TCL ?= flow/power.tcl
+GLOBAL_PLACE_TCL ?= flow/global_place.tcl
+PLACE_TCL ?= flow/place.tcl
+PICTURE_TCL ?= flow/picture.tcl
+IR_TCL ?= scripts/ir_estimate.tcl
+LEVEL_EXTRA_TCL ?= flow/scan_replace.tcl flow/scan_stitch.tcl
+LEVEL_TCL := flow/$(LEVEL).tcl
+
+# Stage inputs shared by the router stages
+FLOW_COMMON = flow/settings.tcl $(LEVEL_TCL) $(LEVEL_EXTRA_TCL) $(MACRO_LIB_FILES) $(MACRO_LEF_FILES)
+FLOW_SETTINGS = $(DESIGN_TOP) $(LIB_SLOW) $(MACRO_LIB_FILES) $(DONT_USE)
+
+export LEVEL DESIGN_TOP BUILD_DIR PLATFORM_DIR TECH_LEF CELL_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES
+export LIB_SLOW LIB_FAST LIB_TYPICAL SETRC_TCL RCX_RULES DONT_USE SIGNOFF_SDC_DIR THREADS CHECK_THREADS
+export LEVEL_TCL
+
+# Write a content sum of files and settings; the file changes only when they do
+define content_sum
+	@mkdir -p $(dir $(1))
+	@{ for f in $(2); do test -f $$f || { echo "missing input: $$f" >&2; exit 1; }; done; \
+	   sha256sum $(2); printf '%s\n' '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+.PHONY: help synth floorplan power global_place place abstract abstract_early picture equivalence \
+  check_floorplan check_stage ir_estimate ir early ci adaptive_vcs clean_level
+
+help:
+	@echo "make synth | floorplan | power | global_place | place | abstract | picture | equivalence"
+	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
+
+# 1 synthesis
+SYNTH_DIR := $(BUILD_DIR)/1_synth
+$(BUILD_DIR)/1_synth.sum: FORCE
+	$(call content_sum,$@,$(RTL_FILES) $(LEVEL_SDC) $(SYNTH_SCRIPT) $(MACRO_LIB_FILES) $(MACRO_LEF_FILES),$(FLOW_SETTINGS) $(SYNTH_DONT_USE))
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
+	@mkdir -p $(LOG_DIR)
+	@echo "synthesis: $(DESIGN_TOP)"
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIB_FILES="$(LIB_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  RTL_FILES="$(RTL_FILES)" SDC_FILE=$(LEVEL_SDC) SYNTH_STAGES=1 \
+	  $(SYNTHESIZE) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; false; }
+	@cp $(SYNTH_DIR)/netlist.v $@
+	@python3 scripts/count_cells.py $@ --out $(SYNTH_DIR)/count.txt
+synth: $(BUILD_DIR)/1_synth.v
+
+# 2 floorplan and scan flops
+$(BUILD_DIR)/2_floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(FLOORPLAN_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sum
+	@mkdir -p $(LOG_DIR)
+	@echo "floorplan: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/1_synth.v STAGE_OUT=$(BUILD_DIR)/2_floorplan SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(FLOORPLAN_TCL),$(LOG_DIR)/2_floorplan.log)
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# 3 power grid, and the early abstract with its supply pins
+$(BUILD_DIR)/3_power.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call content_sum,$@,$< $(POWER_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/3_power.sum
+	@echo "power grid: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/2_floorplan.odb STAGE_OUT=$(BUILD_DIR)/3_power SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(POWER_TCL),$(LOG_DIR)/3_power.log)
+power: $(BUILD_DIR)/3_power.odb $(BUILD_DIR)/abstract/$(DESIGN_TOP)_floorplan.lef
+
+# 4.1 first global placement and scan stitching
+$(BUILD_DIR)/4_1_global.sum: $(BUILD_DIR)/3_power.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(GLOBAL_PLACE_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/4_1_global.sum
+	@echo "global placement and scan chains: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/3_power.odb STAGE_OUT=$(BUILD_DIR)/4_1_global SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(GLOBAL_PLACE_TCL),$(LOG_DIR)/4_1_global.log)
+global_place: $(BUILD_DIR)/4_1_global.odb
+
+# 4 timing-driven placement, repair and legalization
+$(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/4_1_global.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(PLACE_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
+	@echo "placement: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/4_1_global.odb STAGE_OUT=$(BUILD_DIR)/4_place SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(PLACE_TCL),$(LOG_DIR)/4_place.log)
+	@cat $(BUILD_DIR)/4_place.summary
+place: $(BUILD_DIR)/4_place.odb
+
+# Picture of the placed partition
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(PICTURE_TCL)
+	@STAGE_DEF=$(BUILD_DIR)/4_place.def PICTURE=$@ $(call DRAW,$(PICTURE_TCL),$(LOG_DIR)/picture.log)
+picture: $(BUILD_DIR)/4_place.png
+
+# Abstract: LEF with the pins and supply pins of the floorplan, for the top's early start
+ABSTRACT_DIR := $(BUILD_DIR)/abstract
+$(ABSTRACT_DIR)/$(DESIGN_TOP)_floorplan.lef: $(BUILD_DIR)/3_power.odb flow/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@STAGE_IN=$< ABSTRACT_LEF=$@ ABSTRACT_CORNER= SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE_CHECK,flow/abstract.tcl,$(LOG_DIR)/abstract_floorplan.log)
+abstract_early: $(ABSTRACT_DIR)/$(DESIGN_TOP)_floorplan.lef
+
+# Abstract: LEF and one timing model per corner, each corner in its own session, without input drivers
+CORNERS := slow fast typical
+$(ABSTRACT_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/4_place.odb flow/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@STAGE_IN=$< ABSTRACT_LEF=$@ ABSTRACT_CORNER= SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE_CHECK,flow/abstract.tcl,$(LOG_DIR)/abstract_lef.log)
+$(ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/4_place.odb $(LEVEL_SDC) flow/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@STAGE_IN=$< ABSTRACT_LIB=$@ ABSTRACT_CORNER=$* SDC_FILE=$(LEVEL_SDC) TIMING_VIEWS=1 \
+	  $(call ROUTE_CHECK,flow/abstract.tcl,$(LOG_DIR)/abstract_$*.log)
+abstract: $(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(foreach c,$(CORNERS),$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(c).lib)
+
+# Equivalence of a netlist of the flow with the RTL
+EQUIV_STAGE ?= 4_place
+EQUIV_BUDGET_S ?= 1800
+EQUIV_LIB_FILES = $(LIB_SLOW) $(MACRO_LIB_FILES)
+EQUIV_DIR = $(BUILD_DIR)/equivalence_$(EQUIV_STAGE)
+$(BUILD_DIR)/equivalence_$(EQUIV_STAGE).pass: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(BUILD_DIR)/1_synth.v scripts/remove_ports.py
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in/reference.v,$(SCAN_OUTPUTS),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; false; }
+	@python3 scripts/remove_ports.py $(BUILD_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@$(call EQUIV_JOB,$(EQUIV_DIR)/job.yaml,in/reference.v,in/netlist.v,in/stages)
+	@echo "equivalence: $(EQUIV_STAGE) against the RTL"
+	@status=0; $(call EQUIV_PROVE,$(EQUIV_DIR)) || status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -20 $(EQUIV_DIR)/prove.log; echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	@tail -5 $(EQUIV_DIR)/prove.log
+	@touch $@
+equivalence: $(BUILD_DIR)/equivalence_$(EQUIV_STAGE).pass
+
+# Stage checks: constraints, macros, supplies
+CHECK_STAGE ?= 4_1_global
+CHECK_SDC ?= $(LEVEL_SDC)
+check_stage: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	@echo "stage checks: $(CHECK_STAGE) with $(CHECK_SDC)"
+	@STAGE_IN=$< SDC_FILE=$(CHECK_SDC) $(call ROUTE_CHECK,scripts/check_stage.tcl,$(LOG_DIR)/check_$(notdir $(CHECK_STAGE)).log)
+	@python3 scripts/check_log.py $(LOG_DIR)/check_$(notdir $(CHECK_STAGE)).log
+
+# Static IR drop estimate of a placed stage, at the slow corner
+IR_STAGE ?= 4_place
+ir_estimate ir: $(BUILD_DIR)/$(IR_STAGE).odb
+	@echo "IR estimate: $(IR_STAGE)"
+	@STAGE_IN=$< STAGE_OUT=$(BUILD_DIR)/ir SDC_FILE=$(LEVEL_SDC) $(call ROUTE_CHECK,$(IR_TCL),$(LOG_DIR)/ir_$(IR_STAGE).log)
+	@grep -E 'Net  |Worstcase IR|Percentage' $(LOG_DIR)/ir_$(IR_STAGE).log
+
+# Floorplan and scan targets of the placed partition
+FLOORPLAN_STAGE ?= 4_place
+FLOORPLAN_DEF ?= $(BUILD_DIR)/$(FLOORPLAN_STAGE).def
+check_floorplan: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
+	@echo "floorplan checks: $(FLOORPLAN_DEF)"
+	@status=0; STAGE_DEF=$(FLOORPLAN_DEF) \
+	  $(PICTURE_ENV) $(PICTURE_TOOL) -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_floorplan_$(notdir $(basename $(FLOORPLAN_DEF))).log 2>&1 || status=$$?; \
+	  grep -E '^(check|FLOORPLAN|Error)' $(LOG_DIR)/check_floorplan_$(notdir $(basename $(FLOORPLAN_DEF))).log; \
+	  grep -q '^FLOORPLAN PASS' $(LOG_DIR)/check_floorplan_$(notdir $(basename $(FLOORPLAN_DEF))).log && test $$status -eq 0
+
+# Early sign-off: the partition on its global placement, the top on its synthesized netlist
+EARLY_INPUT ?= $(if $(filter rip_quad,$(LEVEL)),$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/4_1_global.def)
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+$(BUILD_DIR)/4_1_global.def: $(BUILD_DIR)/4_1_global.odb
+
+# Continuous integration: the partition through global placement, its checks, equivalence and early
+# sign-off, then the top's early sign-off on its netlist, which reads the partition's abstract;
+# every step runs, and the target fails if any failed
+CI_STEPS := check_stage check_floorplan equivalence early
+ci:
+	$(MAKE) LEVEL=rip_port global_place
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  $(MAKE) LEVEL=rip_port $$step CHECK_STAGE=4_1_global FLOORPLAN_STAGE=4_1_global EQUIV_STAGE=4_1_global \
+	    || failed="$$failed rip_port:$$step"; \
+	done; \
+	$(MAKE) LEVEL=rip_port abstract && $(MAKE) LEVEL=rip_quad early || failed="$$failed rip_quad:early"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+# Cell counts for each adaptive VC count
+ADAPTIVE_VALUES := 3 4 5 6
+ADAPTIVE_DIR := $(BUILD_DIR)/adaptive_vcs
+$(ADAPTIVE_DIR)/%/count.txt: $(RTL_FILES) $(LEVEL_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(ADAPTIVE_DIR)/$* $(LOG_DIR)
+	@sed -E 's/(localparam int ADAPTIVE_VCS = )[0-9]+;/\1$*;/' rtl/rip_pkg.sv > $(ADAPTIVE_DIR)/$*/rip_pkg.sv
+	@grep -q 'ADAPTIVE_VCS = $*;' $(ADAPTIVE_DIR)/$*/rip_pkg.sv
+	@SYNTH_DIR=$(ADAPTIVE_DIR)/$* SYNTH_LIB_FILES="$(LIB_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  RTL_FILES="$(ADAPTIVE_DIR)/$*/rip_pkg.sv $(filter-out rtl/rip_pkg.sv,$(RTL_FILES))" SDC_FILE=$(LEVEL_SDC) SYNTH_STAGES=1 \
+	  $(SYNTHESIZE) > $(LOG_DIR)/adaptive_vcs_$*.log 2>&1 || { tail -30 $(LOG_DIR)/adaptive_vcs_$*.log; false; }
+	@python3 scripts/count_cells.py $(ADAPTIVE_DIR)/$*/netlist.v --out $@
+adaptive_vcs: $(foreach v,$(ADAPTIVE_VALUES),$(ADAPTIVE_DIR)/$(v)/count.txt)
+	python3 scripts/adaptive_table.py $(ADAPTIVE_VALUES:%=$(ADAPTIVE_DIR)/%/count.txt)
+
+clean_level:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,23 @@
+# Placement stage
+
+source flow/settings.tcl
+open_stage
+read_constraints
+
+# Place with timing at the slow corner
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -incremental
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+report_stage place
+save_stage

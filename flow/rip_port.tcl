@@ -1,0 +1,66 @@
+# Port partition settings
+
+# Outline: 3842 sites by 258 rows with a margin of two rows, so that the core top lies on the M4 grid;
+# sized from the first placement of the whole partition (runs/outline.rst)
+set die_width 207.468
+set die_height 69.66
+set core_margin_x 0.54
+set core_margin_y 0.54
+
+# Utilization: routed target, and the band allowed at placement; the tree, hold buffers and repair
+# add about 3.5 points after placement (runs/outline.rst)
+set utilization_target 53.0
+set utilization_band {40.0 49.5}
+set slvt_limit 35.0
+
+# Routing layers and pin layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set edge_pin_layer M4
+set long_edge_pin_layer M5
+set supply_pin_layer M6
+
+# Macro pairs: one adaptive and one escape macro for each 64-bit slice, in slice order west to east
+set adaptive_master fakeregfile_128x64
+set escape_master fakeregfile_64x64
+set pair_count 4
+set pair_channel 6.0
+set pair_gap 2.0
+set macro_halo 1.0
+
+# Pins on the ends, from north to south
+set west_pins {west_valid west_flit* west_credit_valid west_credit_vc*}
+set east_pins {east_valid east_flit* east_port* east_ready}
+set edge_pin_span {0.03 0.97}
+
+# Pins on the long edge: groups from west to east with their span as shares of the width; clk at the middle
+set long_edge south
+set south_groups {
+  {{lookup_valid lookup_dest* lookup_turn route_entry*} 0.20 0.40}
+  {{cfg_stall_limit* cfg_nonmin_bias* scan_en scan_in* scan_out* rst_n} 0.40 0.49}
+  {{clk} 0.50 0.50}
+  {{req_valid req_vc* req_head req_tail req_seq* req_port* req_escape grant_valid grant_vc* tail_valid tail_port* tail_vc*} 0.51 0.56}
+  {{credit_level* vc_avail*} 0.56 0.90}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid: M6 straps are the supply pins; M5 straps at half their pitch hold the rail drop down
+set horizontal_strap_pitch 5.4
+set vertical_strap_pitch 2.7
+set macro_strap_pitch 1.08
+
+# Scan: four chains by location, from scan_in to scan_out
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 32
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L

@@ -1,0 +1,93 @@
+# Quad top settings
+
+# Bands from north to south, heights in um; partitions take the height of their abstract
+set north_strip 15.0
+set port_channel 10.0
+set centre_band 40.0
+set south_margin 5.0
+set die_width 200.0
+set core_margin 0.54
+
+# Partition instances, north to south, with their orientation; control pins face the centre band
+set partition_master rip_port
+set partitions {
+  {u_port0 R0}
+  {u_port1 R0}
+  {u_port2 MX}
+  {u_port3 MX}
+}
+
+# Route tables at the west end of the centre band, west of the lookup pins (20-40% of the
+# partition's long edge); their obstructions on M1 to M4 would otherwise cut the band's
+# east-west wires down to M6. Copy A serves ports 0 and 1, copy B ports 2 and 3.
+set table_master fakeregfile_128x64
+set table_pattern {u_route_tables.g_copy*.u_table.u_macro}
+set table_centre_x 20.0
+set table_channel 12.0
+set macro_halo 1.0
+
+# Routing layers and pin layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set side_pin_layer M4
+set north_pin_layer M5
+
+# Flit pins sit level with the partition pin they feed
+set west_link_pins {west%d_valid west%d_flit* west%d_credit_valid west%d_credit_vc*}
+set east_link_pins {east%d_valid east%d_flit* east%d_port* east%d_ready}
+
+# Pins in the centre band: clock and reset on the west edge, downstream credits on the east edge
+set west_band_pins {{clk rst_n} 0.45 0.55}
+set east_band_pins {{east_credit_valid* east_credit_vc*} 0.08 0.92}
+
+# North edge: groups with their span as shares of the width, from west to east. Scan pins sit
+# above the partitions' scan pins (40-49% of their long edge), since functional mode times
+# scan_out at 30% of the core period. The ring pins follow east of them, so that the ring node
+# and its FIFOs stay clear of the side gaps, whose M4 tracks carry the flit pins.
+set north_groups {
+  {{scan_en scan_in*} 0.33 0.42}
+  {{scan_out*} 0.43 0.52}
+  {{ring_in_valid ring_in_data* ring_node_id*} 0.54 0.73}
+  {{ring_clk ring_rst_n} 0.74 0.75}
+  {{ring_out_valid ring_out_data*} 0.76 0.95}
+}
+
+# Units of the north strip: the ring node and both FIFOs between the ring and the core, whose
+# core-side registers would otherwise pull the FIFO read multiplexer to and fro across two partitions
+set north_units {u_ring_node u_request_fifo u_response_fifo}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan: two core chains and one ring chain after the sixteen chains of the partitions
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_domains {{16 clk} {17 clk} {18 ring_clk}}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 32
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Power grid: M1 and M2 rails, M5 and M6 straps as in the partition, M7 stacks, M8 and M9 mesh
+set strap_pitch 5.4
+set stack_pitch 10.8
+set stack_width 0.544
+set mesh_pitch 10.0
+set mesh_width 1.6
+set stack_cut_pitch {0.078 0.078}
+set mesh_cut_pitch {0.114 0.114}
+
+# Bumps: each rail on a 50 um grid, the two rails offset by half a pitch both ways; pads 16 um
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_origin(VDD) {12.5 16.5}
+set bump_origin(VSS) {37.5 41.5}
+
+# Power of each partition for the top's drop estimate, until its own run gives it
+set partition_power_mw 25.0
+set table_power_mw 2.5

@@ -1,0 +1,271 @@
+Runs of the port partition
+==========================
+
+Each row is one run of the flow on ``rip_port`` at the slow corner (SS, 0.63 V,
+100 C) with ``constraints/rip_port.sdc`` in functional mode, scan flops, clock
+gates, 5% OCV and 35 ps setup uncertainty. Slacks at placement use ideal clocks
+and estimated wires. Overflow is the global placer's final overflow. DRC counts
+need a routed layout, so they are empty until the flow routes. Area is the
+standard-cell area without taps and SRAMs. The SRAM views are typical only, so
+every slack that passes through an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1 (provisional)
+     - placement
+     - +67.3
+     - 0
+     - +15.6
+     - 0.0985
+     - not routed
+     - 3,418.1
+     - ``p1_first_placement.rst``
+   * - R1, 190 x 63 um
+     - placement
+     - -489.1
+     - -9,009
+     - +16.0
+     - 0.0993
+     - not routed
+     - 4,801
+     - ``r1_first_full_placement.rst``
+   * - R1, 207 x 70 um
+     - placement
+     - -485.7
+     - -6,794
+     - +13.3
+     - 0.0993
+     - not routed
+     - 4,810
+     - ``r1_first_full_placement.rst``, ``outline.rst``
+   * - R2, 207 x 70 um
+     - placement
+     - -52.7
+     - -234.4
+     - +13.1
+     - 0.0996
+     - not routed
+     - 4,865
+     - ``r1_first_full_placement.rst``
+   * - R3, 207 x 70 um
+     - placement
+     - -30.2
+     - -124.3
+     - +13.6
+     - 0.0984
+     - not routed
+     - 4,871
+     - ``r1_first_full_placement.rst``
+
+P1 ran before the selection unit was written (see its record), so its figures
+are provisional. R1 is the first run of the whole partition, R2 and R3 the same flow
+after the selection was reworked (R3 on the RTL of a few minutes later). The other records are ``outline.rst`` (the
+outline and its correction), ``power_grid_pitch.rst`` (the M5 strap pitch),
+``check_bad_inputs.rst`` (the checks on spoiled inputs) and
+``adaptive_vcs.rst`` (cell counts by adaptive VC count, ``make adaptive_vcs``).
+
+Runs of the quad top
+====================
+
+Each row is one placement of ``rip_quad`` at the slow corner with
+``constraints/rip_quad.sdc`` in the flow's mode (functional clocks, ``scan_en``
+free), ideal clocks and estimated wires. The allocator and the credit counters
+were interim models written only for these runs, and the partition was an early
+abstract, so every figure is an estimate of the floorplan. Overflow is the
+global router's total overflow on M2 to M7 from a check after placement, and
+hold is before hold repair. Area is the standard-cell area without taps and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - quad-01 density 0.55, routability swelling
+     - placement
+     - -254.9
+     - -144,132
+     - -64.1
+     - not run
+     -
+     - 5,760
+     - quad_place_north_strip.rst
+   * - quad-02 density 0.72
+     - placement
+     - -640.2
+     - -443,193
+     - -63.3
+     - not run
+     -
+     - 6,308
+     - quad_place_north_strip.rst
+   * - quad-03 density 0.60, no swelling
+     - placement
+     - -256.9
+     - -39,987
+     - -63.7
+     - not run
+     -
+     - 5,840
+     - quad_place_north_strip.rst
+   * - quad-04 north strip group, inputs by pin
+     - placement
+     - -45.3
+     - -114.5
+     - -50.6
+     - 65,402
+     -
+     - 5,640
+     - quad_place_north_strip.rst
+   * - quad-05 north strip group, inputs by net
+     - placement
+     - +52.5
+     - 0
+     - -68.0
+     - 1,840
+     -
+     - 5,385
+     - quad_place_north_strip.rst
+   * - quad-06 side gaps released after placement
+     - placement
+     - -21.6
+     - -76.3
+     - -71.4
+     - 1
+     -
+     - 5,825
+     - quad_place_routing.rst
+   * - quad-07 scan pins above the partitions' scan pins
+     - placement
+     - +72.3
+     - 0
+     - -51.6
+     - 5,960
+     -
+     - 5,358
+     - quad_place_routing.rst
+   * - quad-08 ring pins east of the scan pins
+     - placement
+     - +29.6
+     - 0
+     - -51.9
+     - 438
+     -
+     - 5,379
+     - quad_place_routing.rst
+   * - quad-09 cells driving only north join the north
+     - placement
+     - +4.5
+     - 0
+     - -53.0
+     - 1,954
+     -
+     - 5,469
+     - quad_place_routing.rst
+   * - quad-10 route tables at the west end
+     - placement
+     - -273.7
+     - -76,229
+     - -51.9
+     - 0
+     -
+     - 5,405
+     - quad_place_scan_enable.rst
+   * - quad-11 own scan-enable buffer per partition
+     - placement
+     - -137.1
+     - -1,140
+     - -52.8
+     - 0
+     -
+     - 5,428
+     - quad_place_scan_enable.rst
+   * - quad-12 scan_en bounded to 7 ns in the flow's mode
+     - placement
+     - +90.9
+     - 0
+     - -51.9
+     - 0
+     -
+     - 5,398
+     - quad_place_scan_enable.rst
+   * - quad-13 clean rebuild of quad-12 from synthesis
+     - placement
+     - -37.2
+     - -62.2
+     - -51.9
+     - 0
+     -
+     - 5,421
+     - quad_place_scan_enable.rst
+   * - quad-14 both FIFOs in the north strip
+     - placement
+     - -3.6
+     - -3.6
+     - -59.8
+     - 0
+     -
+     - 5,428
+     - quad_place_scan_enable.rst
+   * - quad-15 quad-14 with the partition's input budgets as bounds
+     - placement
+     - -297.5
+     - -43,873
+     - -63.0
+     - not run
+     -
+     - 5,286
+     - quad_budget_check.rst
+   * - quad-16 quad-14 with a timing view of the interim partition
+     - placement
+     - -32.5
+     - -32.5
+     - -58.6
+     - not run
+     -
+     - 5,362
+     - quad_place_legalization.rst
+   * - quad-17 slew repair after setup repair
+     - placement
+     - -240.2
+     - -5,160
+     - -55.1
+     - not run
+     -
+     - not read
+     - quad_place_legalization.rst
+   * - quad-18 new cells join the north strip where they stand
+     - placement
+     - +67.2
+     - 0
+     - -62.3
+     - 2
+     -
+     - 5,245
+     - quad_place_legalization.rst
+   * - quad-19 quad-18 with the early partition abstract
+     - placement
+     - +43.7
+     - 0
+     - -64.5
+     - not run
+     -
+     - 5,239
+     - quad_place_legalization.rst
