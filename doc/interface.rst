@@ -96,9 +96,9 @@ routing of that VC undefined.
 The port returns at most one credit per cycle on ``westN_credit_valid`` and
 ``westN_credit_vc``. It owes a credit when a slot of the VC is freed, which
 happens at the end of the cycle in which the slot's grant is on the
-partition's ``grant_valid``. Its credit can be on ``westN_credit_valid`` two
-cycles later at the earliest. Owed credits are returned in round-robin order
-over the VCs, starting with VC 0 after reset, and the initial return (32
+partition's ``grant_valid``. Its credit can be on ``westN_credit_valid`` in
+the next cycle at the earliest. Owed credits are returned in round-robin order
+over the VCs, starting with VC 0 after reset, and the initial return (42
 credits for each adaptive VC and 64 for the escape VC) is interleaved with
 the credits of freed slots. *Falkenberg-RIP specification*, section Link
 initialization, gives the cycle of the first credit.
@@ -185,7 +185,7 @@ Address  Name             Bits   Reset    Meaning
 =======  ===============  =====  =======  ======================================
 0        ``STALL_LIMIT``  [7:0]  64       stall timer limit in cycles
 1        ``NONMIN_BIAS``  [1:0]  1        score added to minimal candidates
-2        ``QUAD_ID``      [7:0]  4        read only, ``ADAPTIVE_VCS``
+2        ``QUAD_ID``      [7:0]  3        read only, ``ADAPTIVE_VCS``
 =======  ===============  =====  =======  ======================================
 
 Reads of other addresses return 0, and writes to them and to ``QUAD_ID``
@@ -206,7 +206,9 @@ from the table SRAM. The budgets of these pins are derived in
 
 While the partition is in reset it ignores ``west_valid`` and holds
 ``east_valid``, ``west_credit_valid``, ``lookup_valid``, ``req_valid`` and
-``tail_valid`` at 0. While the top is in reset it holds ``lookup_turn`` at 0.
+``tail_valid`` at 0. Every control output is reset. ``east_flit`` is not,
+because ``east_valid`` qualifies it. While the top is in reset it holds
+``lookup_turn`` at 0.
 
 West and east ends
 ~~~~~~~~~~~~~~~~~~
@@ -249,20 +251,22 @@ Pin                    Width  Dir  Meaning and timing
 ``req_head``           1      out  head flit
 ``req_tail``           1      out  tail flit, or a single-flit head
 ``req_seq``            2      out  sequence number of the input VC
-``req_port``           5      out  output (heads only)
-``req_escape``         1      out  escape class (heads only)
+``req_port``           5      out  output of a head, the terminal for a local
+                                   route, 0 for a body
+``req_escape``         1      out  escape class of a head, 0 for a body
 ``grant_valid``        1      in   in cycle ``t + 1``, the outcome of the
                                    request presented in cycle ``t``. 0 means
                                    denied.
-``grant_vc``           3      in   the granted output VC
+``grant_vc``           3      in   the granted output VC, read for heads
+                                   only
 ``tail_valid``         1      out  one strobe for each tail that leaves on the
                                    east link, in the next cycle
 ``tail_port``          5      out  output of that tail
 ``tail_vc``            3      out  output VC of that tail
-``credit_level``       320    in   registered in the top. Level of output VC
+``credit_level``       256    in   registered in the top. Level of output VC
                                    ``(o, v)`` in bits [2i+1:2i] with
                                    ``i = o * NUM_VCS + v``.
-``vc_avail``           160    in   registered in the top. Bit ``i`` is set
+``vc_avail``           128    in   registered in the top. Bit ``i`` is set
                                    when output VC ``(o, v)`` is available to
                                    this port. All bits are 1 after reset.
 ``cfg_stall_limit``    8      in   ``STALL_LIMIT``, registered in the top
@@ -356,8 +360,9 @@ Requirements on the link partners
   The link latency is at most 4 cycles.
 * After reset the upstream switch holds no credit and sends no flit until it
   receives one.
-* The switch's output side returns the quad's allotment of each output VC
-  one credit a cycle, starting exactly 16 cycles after it leaves reset.
+* The switch's output side returns the quad's allotment of each output VC,
+  at most one credit per output and cycle, starting exactly 16 cycles after
+  it leaves reset.
 
 Requirements on the switch
 --------------------------

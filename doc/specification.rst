@@ -26,11 +26,11 @@ Parameters
 ========================  ======  ==============================================
 Parameter                 Value   Meaning
 ========================  ======  ==============================================
-``ADAPTIVE_VCS``          4       adaptive VCs per link (3 to 6 allowed)
-``NUM_VCS``               5       ``ADAPTIVE_VCS + 1``
-``ESCAPE_VC``             4       VC number of the escape VC
-``ADAPTIVE_DEPTH``        32      entries per adaptive VC, 128 / ``ADAPTIVE_VCS``
-                                  rounded down
+``ADAPTIVE_VCS``          3       adaptive VCs per link (3 to 6 allowed)
+``NUM_VCS``               4       ``ADAPTIVE_VCS + 1``
+``ESCAPE_VC``             3       VC number of the escape VC
+``ADAPTIVE_DEPTH``        42      entries per adaptive VC, 128 / ``ADAPTIVE_VCS``
+                                  rounded down (2 entries unused)
 ``ESCAPE_DEPTH``          64      entries of the escape VC
 ``OUTPUTS``               32      switch outputs
 ``CREDIT_W``              7       downstream credit counter width
@@ -81,19 +81,20 @@ Cycle         Head flit with empty queues
 2             SRAM read address. Route table read when the table copy
               reads for this port in this cycle, else in cycle 3.
 3             read data into the head register. Route entry into the
-              route queue.
+              route queue's input stage.
 4             adaptive selection into the request flip-flops
 5             VC allocator into the grant flip-flops in the top
 6             grant reaches the egress, flit into the output register
 7             on the east pins
 ============  ==========================================================
 
-A head flit with empty queues is on the east pins 7 cycles after it is on
-the west pins when its port's table turn falls in cycle 2, and 8 cycles
-when the turn falls in cycle 3. The specification's limit is 13 cycles. The
-edge buses of about 1,000 bits get no pipeline stations in the top, so the
-partition's input and output registers drive and receive the top's pins
-through port buffers only.
+A head flit with empty queues is on the east pins 7 cycles after it is on the
+west pins when its port's table turn falls in cycle 2, and 8 cycles when the
+turn falls in cycle 3, which the partition's first simulations measured. The
+testbench's latency run reports the larger of the two. The specification's
+limit is 13 cycles. The edge buses of about 1,000 bits get no pipeline
+stations in the top, so the partition's input and output registers drive and
+receive the top's pins through port buffers only.
 
 Port partition
 --------------
@@ -158,7 +159,9 @@ not 0, and also while the request of its head is still in flight, when that
 output VC is not known yet. A head in the escape class is eligible when the
 escape VC of its escape output is available and its level is not 0. A head
 therefore requests only when a VC of its class is available to its port and
-has a credit.
+has a credit. The selection registers the best adaptive level and the escape
+readiness of every output once, so its scores use the levels and
+availability bits of the previous cycle.
 
 One exception lets short packets on one input VC follow each other. When the
 previous packet of the same input VC took output VC ``(o, v)``, and that
@@ -182,15 +185,14 @@ input VC.
 A request is in flight from the cycle it stands in the request flip-flops
 until its flit has entered the output register or the grant queue, or its
 denial is known. The selection uses ``grant_valid`` and ``grant_vc`` in the
-cycle in which the grant flip-flops show them, so a denied flit is presented
-again two cycles after its first request. The port loads a new request only
-while the grant queue has
-room for it and for every request in flight, which is the case when the
-queue's occupancy at the start of the cycle, plus 1 for a grant arriving in
-the cycle, plus 1 for a valid request in the request flip-flops, plus 1 for
-the new request, is at most 3. With ready high, one request per cycle still
-fits (0 + 1 + 1 + 1). The fields of a request are listed in
-*Falkenberg-RIP interface*, section Partition pins.
+cycle in which the grant flip-flops show them, and a denied flit is presented
+again two cycles after its first request at the earliest. The port loads a new
+request only while the grant queue has room for it and for every request in
+flight, which is the case when the queue's occupancy at the start of the
+cycle, plus 1 for a grant arriving in the cycle, plus 1 for a valid request in
+the request flip-flops, plus 1 for the new request, is at most 3. With ready
+high, one request per cycle still fits (0 + 1 + 1 + 1). The fields of a
+request are listed in *Falkenberg-RIP interface*, section Partition pins.
 
 Requests carry a 2-bit sequence number counted for each input VC. After a
 denial, the port presents the denied flit again with the same number. A
@@ -205,9 +207,10 @@ Egress
 A granted flit goes from the head register into the output register when the
 grant queue is empty and the output register is empty or is being emptied in
 that cycle (cut-through bypass). Otherwise it enters the grant queue, which
-holds three flits with their output and output VC. The output register drives
-the east link. When a tail leaves on the east link, the port sends the tail
-strobe to the allocator in the next cycle.
+holds three flits with their output and output VC. ``grant_vc`` is read only
+for heads, and body flits carry the output VC of their head's grant. The
+output register drives the east link. When a tail leaves on the east link, the
+port sends the tail strobe to the allocator in the next cycle.
 
 Route table
 -----------
@@ -254,7 +257,7 @@ it arrived on the escape VC or its stall timer has expired.
 Credit counters and levels
 --------------------------
 
-The top keeps a 7-bit counter for each output and output VC (32 x 5). A
+The top keeps a 7-bit counter for each output and output VC (32 x 4). A
 counter is decremented when the allocator grants a flit on it and incremented
 by a downstream credit return, which the top registers first. A grant and a
 registered return on one counter in one cycle leave it unchanged. Each
@@ -329,7 +332,7 @@ of the cycle, grants, tail strobes and registered credit returns alike. The
 grant flip-flops (``grant_valid``, ``grant_vc``) give the outcome one cycle
 after the request, and a request with ``grant_valid`` = 0 is denied. The
 allocator also sends each partition a registered availability bit for every
-output VC, computed for that port (``vc_avail``, 160 bits). The levels and
+output VC, computed for that port (``vc_avail``, 128 bits). The levels and
 ``vc_avail`` are registered from the next-state values, so in cycle ``t``
 they describe the allocator's state at the start of cycle ``t``.
 
@@ -497,15 +500,16 @@ Reset              Minimum low time       Reason
 =================  =====================  ========================================
 
 While a domain is in reset no port behind it accepts a transfer, as
-*Falkenberg-RIP interface*, section Resets at the pins, lists. A core reset clears all credit state of the quad,
-so it is a link reset, and the link partners must reset their credit state
-with it. A ring write that arrives while either domain is in reset is lost.
+*Falkenberg-RIP interface*, section Resets at the pins, lists. A core reset
+clears all credit state of the quad, so it is a link reset, and the link
+partners must reset their credit state with it. A ring write that arrives
+while either domain is in reset is lost.
 
 Link initialization
 ~~~~~~~~~~~~~~~~~~~
 
 After reset every credit counter on both sides of a link is zero. Each port
-returns its whole buffer, 32 credits for each adaptive VC and 64 for the
+returns its whole buffer, 42 credits for each adaptive VC and 64 for the
 escape VC, one credit a cycle. The first credit is returned exactly 16 cycles
 after the port leaves reset (20 ``clk`` edges after ``rst_n`` is sampled
 high). Owed credits are counted per VC and returned in round-robin order
@@ -515,27 +519,27 @@ release skew between the link partners.
 Floorplan
 ---------
 
-The die is about 217 um wide and 359 um tall (est.). Flits enter on the west edge and
-leave on the east edge, in port order from north to south. Ring and scan
-pins sit on the north edge, and ``clk`` and ``rst_n`` on the west edge beside
-the centre band. From north to south:
+The die is about 210 um wide and 347 um tall (est.). Flits enter on the west
+edge and leave on the east edge, in port order from north to south. Ring and
+scan pins sit on the north edge, and ``clk`` and ``rst_n`` on the west edge
+beside the centre band. From north to south:
 
 ================  ===========  ==================================================
 Band              Height (um)  Contents
 ================  ===========  ==================================================
 north strip       15.138       ring node and its FIFOs, ring clock root, port
                                buffers for the ring and scan pins
-partition 0       69.66        ``u_port0``, R0, control pins on its south edge
+partition 0       66.6 (est.)  ``u_port0``, R0, control pins on its south edge
 plain channel     10.02        wires from ``u_port0``, rising to M7 over
                                ``u_port1``
-partition 1       69.66        ``u_port1``, R0, control pins on its south edge
+partition 1       66.6 (est.)  ``u_port1``, R0, control pins on its south edge
 centre band       40.008       route tables A and B, VC allocator, credit
                                counters near the east edge, configuration, reset
                                synchronizers, core clock root
-partition 2       69.66        ``u_port2``, MX, control pins on its north edge
+partition 2       66.6 (est.)  ``u_port2``, MX, control pins on its north edge
 plain channel     10.02        wires from ``u_port3``, rising to M7 over
                                ``u_port2``
-partition 3       69.66        ``u_port3``, MX, control pins on its north edge
+partition 3       66.6 (est.)  ``u_port3``, MX, control pins on its north edge
 south margin      5.004
 ================  ===========  ==================================================
 
@@ -548,12 +552,12 @@ itself. The channels of the top carry no logic but repeaters. The partition
 routes on M1 to M6 and the top on M1 to M7. The top reaches ``u_port0`` and
 ``u_port3`` over ``u_port1`` and ``u_port2`` on M7. M8 and M9 carry power.
 
-Each partition is 207.468 um by 69.66 um, with its core 0.54 um inside the
-outline on every side. Its flit pins sit on M4 on its west and east ends, in
-the same order as the top's edge pins, from north to south with bit 0
+Each partition is about 200 um by 66.6 um (est.), with its core 0.54 um inside
+the outline on every side. Its flit pins sit on M4 on its west and east ends,
+in the same order as the top's edge pins, from north to south with bit 0
 nearest the north edge. Its control pins sit on M5 on one long edge, spread
-over most of it so that M7 above them stays open, with ``clk`` at its
-middle. Positions are shares of the width from west to east:
+over most of it so that M7 above them stays open, with ``clk`` at its middle.
+Positions are shares of the width from west to east:
 
 ==============================================  ============
 Control pins                                    Span
@@ -565,12 +569,12 @@ Control pins                                    Span
 ``credit_level``, ``vc_avail``                  56 to 90%
 ==============================================  ============
 
-The four SRAM pairs form one row, centred on the core. The ingress lies west of the row, and the head stage, the
-selection and the egress east of it. Each pair holds the adaptive and escape
-macro of one 64-bit slice, placed flush with the north edge of the core,
-with their pin edges facing each other across a channel of 6 um that holds
-their address and data registers and their hold buffers. The pairs are 2 um
-apart.
+The four SRAM pairs form one row, centred on the core. The ingress lies west
+of the row, and the head stage, the selection and the egress east of it. Each
+pair holds the adaptive and escape macro of one 64-bit slice, placed flush
+with the north edge of the core, with their pin edges facing each other across
+a channel of 6 um that holds their address and data registers and their hold
+buffers. The pairs are 2 um apart.
 
 Clocking, scan and power
 ------------------------
@@ -583,27 +587,31 @@ taken from the tree about 60 ps before the register leaves, because every
 SRAM input needs 50 ps of hold at every corner. The ring clock stays in the
 north strip.
 
-Wide internal registers are gated with ``rip_clock_gate``, whose test
-enable is ``scan_en``, and each gate's enable includes the reset. A gate
-serves about 32 bits or more behind one enable, such as a head register, a
-grant queue entry or a route queue entry. Narrow registers, such as the flags
-of one slot or one pending-head entry, use an enable on D, because hundreds
-of small gated branches would cost clock tree balance and port skew. No register on a port path is gated, because port
-registers must sit within 30 ps of the mean clock arrival and a gate adds 30
-to 70 ps. The output register, the route queue's input stage and the
-register that takes the downstream credits use an enable on D instead.
+Wide internal registers are gated with ``rip_clock_gate``, whose test enable
+is ``scan_en``, and each gate's enable includes the reset. A gate serves about
+32 bits or more behind one enable, such as a head register, a grant queue
+entry or a route queue entry. Narrow registers, such as the flags of one slot
+or one pending-head entry, use an enable on D, because hundreds of small gated
+branches would cost clock tree balance and port skew. No register on a port
+path is gated, because port registers must sit within 30 ps of the mean clock
+arrival and a gate adds 30 to 70 ps. The output register, the route queue's
+input stage and the register that takes the downstream credits use an enable
+on D instead.
 
 Scan is full scan with mux-D flip-flops, inserted by the flow. The chains
 never mix clock domains, so they need no lockup latches. Each partition has
 four chains on ``scan_in[4p+3:4p]``, and the top has two core chains (16 and
-17) and one ring chain (18). ``scan_en`` reaches the scan flip-flops through
-a buffer tree.
+17) and one ring chain (18). ``scan_en`` reaches the scan flip-flops through a
+buffer tree. The chain length follows the flip-flop count. On the placed
+netlists with three adaptive VCs the partition's chains hold 1,683 to 1,686
+flip-flops and the top's own chains 1,988, 1,987 and 794, as the scan shift
+check counts them, so the top's core chains set the shift time.
 
 Each partition has M1 and M2 rails and M5 and M6 straps, and routes its
-signals on M2 to M6. Its power pins are the M6 straps, at a pitch of 5.4 um over the
-full width. The top adds M7 stacks and an M8 and M9 mesh, fed at bump positions
-that *Falkenberg-RIP integration* gives. The bumps of each rail are at most
-50 um apart and are modelled as pad-sized sources on the M9 straps.
+signals on M2 to M6. Its power pins are the M6 straps, at a pitch of 5.4 um
+over the full width. The top adds M7 stacks and an M8 and M9 mesh, fed at bump
+positions that *Falkenberg-RIP integration* gives. The bumps of each rail are
+at most 50 um apart and are modelled as pad-sized sources on the M9 straps.
 
 Sizes and margins
 -----------------
@@ -642,32 +650,38 @@ macros), and the taps and end caps 64 um2:
 At 3:1 this is 206 by 68.7 um. The core's top edge must lie on the M4 track
 grid, so that the pins of the SRAMs flush with it land on tracks. The nearest
 such core is 206.39 by 68.58 um (3,822 sites by 254 rows), and the outline
-with a margin of two rows is 207.468 by 69.66 um. Run R1 places at 49.1% in
-it, and the tree, the hold buffers and repair bring it to about 52.6% routed.
-The placed utilization must therefore stay within 40 to 49.5%, which the
-floorplan check holds. The outline is derived again at the first routed run.
+with a margin of two rows is 207.468 by 69.66 um. Runs R1 to R3 place at
+49.1 to 49.5% in it, and the tree, the hold buffers and repair bring that to
+about 53% routed. The placed utilization must therefore stay within 40 to
+49.5%, which the floorplan check holds.
+
+These runs had four adaptive VCs. ``ADAPTIVE_VCS`` was then set to 3, which
+leaves 3,631 um2 of synthesized cells and so a core of about 13,300 um2, an
+outline of about 200 by 66.6 um (est.). The outline is derived again from
+the first placement with three adaptive VCs, and again at the first routed
+run.
 
 The SRAM pairs are 22.72 um wide (two macros and the 6 um channel), so the
-row of four pairs with 2 um between them is 96.9 um long, 47% of the core
-width. The 33.6 um macros leave 35 um of the core height below them for
-cells.
+row of four pairs with 2 um between them is 96.9 um long, about half of the
+core width. The 33.6 um macros leave about 32 um of the core height below
+them for cells.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
 The die height is the sum of the bands, with each partition band as tall as
 the partition. With the bands of the top's first floorplan this gives
-15.138 + 4 x 69.66 + 2 x 10.02 + 40.008 + 5.004 = 358.83 um (est.), and the
+15.138 + 4 x 66.6 + 2 x 10.02 + 40.008 + 5.004 = 346.6 um (est.), and the
 width is the partition length plus the side gaps of 4.944 um for the port
-buffers of the edge pins, 217.36 um (est.). The top's floorplan is derived
-again from the partition's abstract, with the bands snapped to the rows and
-tracks. The plain channels are 10.02 um wide, below the specification's
-limit of 12 um.
+buffers of the edge pins, about 210 um (est.). The top's floorplan is
+derived again from the partition's abstract, with the bands snapped to the
+rows and tracks. The plain channels are 10.02 um wide, below the
+specification's limit of 12 um.
 
-Each partition has 601 control pins, spread from 20 to 90% of its width,
-145 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
-``u_port2`` on M7 (pitch 0.064 um), which has 2,269 tracks over that span,
-so these wires take about 26% of them. The rest is left for the power stacks
+Each partition has 505 control pins, spread from 20 to 90% of its width,
+140 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
+``u_port2`` on M7 (pitch 0.064 um), which has 2,187 tracks over that span,
+so these wires take about 23% of them. The rest is left for the power stacks
 and the top's own wires.
 
 Pins
@@ -676,11 +690,11 @@ Pins
 ====================================  =====  ===========  ==========
 Edge                                  Pins   Length (um)  Pitch (um)
 ====================================  =====  ===========  ==========
-partition west end                    269    69.66        0.26
-partition east end                    271    69.66        0.26
-partition control edge                601    145          0.24
-top west edge, one port               269    69.66        0.26
-top east edge, one port               271    69.66        0.26
+partition west end                    269    66.6         0.25
+partition east end                    271    66.6         0.25
+partition control edge                505    140          0.28
+top west edge, one port               269    66.6         0.25
+top east edge, one port               271    66.6         0.25
 top east edge, downstream credits     128    33.6         0.26
 top north edge                        207    124          0.60
 ====================================  =====  ===========  ==========
@@ -792,14 +806,16 @@ bits and the configuration inputs, which one register set then drove to all
 four partitions. The budgets of these pins are 420 ps and 300 ps, and the
 top registers the credit levels once for each pair of ports, so that each
 copy drives two partitions. The selection in the
-partition then has 776 ps. The ring ports take 1.6 ns of the 4.0 ns ring period.
+partition then has 776 ps. The ring ports take 1.6 ns of the 4.0 ns ring
+period.
 
 First placement of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was placed before its allocator and credit counters were written,
 with interim models in their place and an early partition abstract of the
-first outline (190.08 by 63.18 um), in a die of 200 by 332.91 um. Its figures are therefore estimates. Run quad-14 of
+first outline (190.08 by 63.18 um), in a die of 200 by 332.91 um. Its
+figures are therefore estimates. Run quad-14 of
 *Runs of the quad top*, a rebuild from synthesis with both ring FIFOs in the
 north strip, gives these:
 

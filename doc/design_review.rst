@@ -1,0 +1,169 @@
+Falkenberg-RIP design review
+============================
+
+The plan was checked before any design work by working concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each fault below was shown with its failing case, and
+the plan was fixed before design work started. *Falkenberg-RIP
+specification* states every fix.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two packets queue on one VC and the first head is denied. The second
+       packet's route entry overwrites the VC's only route register, so the
+       first packet leaves on the second's route. A queued head's misroute
+       mask has no storage.
+     - serious
+     - A route queue of three entries per VC in packet order. Head and tail
+       bits and the mask of every slot in flip-flops.
+     - ``test=same_vc``, which checks each queued packet against its own
+       route. Sign-off check size.
+   * - A head is denied while its tail is in flight. Denying every request
+       behind a denied one denies the tail, then the replay of the head, and
+       the port hangs. The escape VC is also tied to a starved adaptive VC of
+       the same port.
+     - serious
+     - A 2-bit sequence number per input VC. The allocator denies a request
+       whose number is not the expected one and judges a replay on its own.
+       A denial holds only its own VC.
+     - Murphi pipeline model. ``test=contention``, with escape packets on
+       a port that contends for one output.
+   * - Eight quads share 32 entries of a downstream VC, about 4 credits
+       each, and the credit round trip is at least 6 cycles. One packet alone
+       on one VC moves 4 flits in 6 cycles (154 Gb/s).
+     - serious
+     - The round trip is derived, and the switch must allot the quad at
+       least 16 credits per output VC.
+     - ``test=long_packet``, one long packet alone on one VC against the
+       testbench's downstream model, which prints
+       ``FIGURE long_packet_gbps``.
+   * - An output VC is freed when its tail is granted. The tail waits for
+       ``east0_ready`` while port 1's next head takes the same VC, and the
+       crossbar takes port 1's flit first, so two packets interleave on one
+       downstream VC.
+     - serious
+     - The VC is freed by the tail strobe after the tail has left on the
+       east link.
+     - ``test=tail_hold``, with a packet-order check for each VC at the
+       downstream model. Murphi message model.
+   * - The ring reset alone clears the ring FIFO's write pointer while the
+       read pointer stays, so the core replays stale table writes. The core
+       reset alone does the reverse, and a later ring write is lost.
+     - serious
+     - Both FIFO sides are reset from both resets through synchronizers and
+       leave reset together. Ring writes during either reset are lost. The
+       minimum core reset covers three ring cycles.
+     - ``test=ring_reset``, swept over a table write crossing into the core,
+       ``test=core_reset`` and ``test=both_resets``, each followed by a
+       read-back of the table.
+   * - A 10,000 um2 core at 53% holds the synthesized cells and SRAMs with 1
+       to 4% to spare, but scan, the clock tree, port and hold buffers and
+       repair add 8 to 24%, so the routed partition lands at 54 to 59%.
+     - serious
+     - The core is sized from the routed area. The first estimate of 190 x
+       63 um was corrected to 207.468 x 69.66 um after the first placement
+       of the whole partition, and to about 200 x 66.6 um for three
+       adaptive VCs.
+     - Floorplan check (``make check_floorplan``), which holds the placed
+       partition to 40 to 49.5%, and the run record *Partition outline*.
+   * - A body request carries no tail bit, so the allocator never frees an
+       output VC, and the fifth packet to an output waits forever.
+     - moderate
+     - Every request carries a tail bit, set on a tail and on a single-flit
+       head.
+     - Murphi message and pipeline models. ``test=contention``, which sends
+       sixteen packets at once to one output.
+   * - Two ports share one output and each sees ready half the time. Grants
+       keep arriving after ready falls, and a single output register has no
+       room for a granted flit whose credit is spent.
+     - moderate
+     - A grant queue of three entries. A port requests only while the queue
+       has room for the request and every request in flight.
+     - ``test=backpressure``, two ports on one output, each ready half the
+       time, with a credit-conservation check.
+   * - A link partner that leaves reset one or two cycles after the port
+       misses the first returned credits and keeps 30 of 32 credits until the
+       next reset.
+     - moderate
+     - The initial credit return starts exactly 16 cycles after reset. The
+       interface bounds the release skew, and the minimum reset length
+       covers it and the link latency.
+     - ``test=core_reset``, which counts the credits that each link model
+       receives.
+   * - Clock gates on port registers add 30 to 70 ps, while port registers
+       must sit within 30 ps of the mean clock arrival. The tree builder
+       balanced gated and free branches only to 84 ps.
+     - moderate
+     - No register on a port path is gated. They use an enable on D, and
+       each gate's enable includes the reset.
+     - Sign-off check clocks at both levels.
+   * - An IR split of 0.7% for the partition and 1.8% for the top gives the
+       partition four times its estimated 0.15% and the top less than its
+       estimated 1.7%.
+     - moderate
+     - A split of 0.3% and 2.2%. Bumps of each rail at most 50 um apart,
+       modelled as pad-sized sources on the M9 straps.
+     - Sign-off check ir at both levels, with the bump positions of
+       *Falkenberg-RIP integration*.
+
+Second check of the plan
+------------------------
+
+The plan was checked again after the fixes above, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Each quad allocates on its own, so two quads own the same downstream VC
+       at once and their packets interleave on it.
+     - serious
+     - The switch keeps an output-side buffer for each quad and VC that sends
+       one whole packet at a time. Acceptance order is kept only among one
+       quad's flits.
+     - Interface requirement. A one-quad testbench cannot show it.
+   * - The required allotment cannot exist in the downstream input buffers,
+       because eight quads times the round trip exceed their 32 entries.
+     - serious
+     - The east credits count slots of the output-side buffer, which is sized
+       for the round trip to it, so the output side alone spends the
+       downstream link's credits.
+     - Interface requirement. A one-quad testbench cannot show it.
+   * - A head that waits for an output VC owned by another port takes request
+       slots from a streaming VC of its port.
+     - moderate
+     - A registered availability bit per output VC for each port
+       (``vc_avail``, one bit per output VC). A head requests only when a VC
+       of its class is available and has a credit.
+     - ``test=contention``.
+   * - Repeated route lookups keep a backlogged port below full rate.
+     - moderate
+     - The destination and terminal of every stored head are kept in
+       flip-flops (pending-head queue), and each head is looked up exactly
+       once, when its route queue has room.
+     - ``test=same_vc`` (a backlog of 16 two-flit packets on one VC) and
+       ``test=workload``, which prints ``FIGURE min_port_gbps``.
+   * - Short packets on the escape VC cannot stream, because the output VC is
+       released only by the tail strobe.
+     - moderate
+     - The owning port may reuse the output VC while its own tails are
+       pending, up to a run count of four, and the next head of the same input
+       VC may request that output VC before ``vc_avail`` shows it. A stream on
+       one escape VC still pauses after five packets, a known miss that keeps
+       the escape VC open to other ports.
+     - ``test=escape``, which measures the stream of two-flit packets on
+       the escape VC.
