@@ -11,7 +11,7 @@ package rip_pkg;
   localparam int DIMS = 3;
 
   // virtual channels
-  localparam int ADAPTIVE_VCS = 4;
+  localparam int ADAPTIVE_VCS = 3;
   localparam int NUM_VCS = ADAPTIVE_VCS + 1;
   localparam int ESCAPE_VC = ADAPTIVE_VCS;
   localparam int VC_W = 3;

@@ -209,6 +209,6 @@ module rip_egress
   end
 
   // grant queue never overflows
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && (queue_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && (queue_count == 2'd3)));
 
 endmodule

@@ -60,6 +60,8 @@ module rip_port
   localparam int QUEUED_W = 2 * PORT_W + CANDIDATES * CAND_W + 1;
 
   logic                             reset_n;
+  logic [STALL_W-1:0]               stall_limit;
+  logic [BIAS_W-1:0]                nonmin_bias;
 
   logic                             adaptive_write;
   logic                             escape_write;
@@ -117,6 +119,14 @@ module rip_port
   // reset register
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // Register the configuration once more here: it is static while traffic
+  // runs, and taking it straight from the top put the top's fan-out wire in
+  // front of the candidate scoring.
+  always_ff @(posedge clk) begin
+    stall_limit <= cfg_stall_limit;
+    nonmin_bias <= cfg_nonmin_bias;
   end
 
   // scan is inserted after synthesis
@@ -217,7 +227,7 @@ module rip_port
     .flit_ready            (flit_ready),
     .stalled               (stalled),
     .route_count           (route_count),
-    .cfg_stall_limit       (cfg_stall_limit),
+    .cfg_stall_limit       (stall_limit),
     .head_flit             (head_flit)
   );
 
@@ -235,8 +245,8 @@ module rip_port
     .grant_valid     (grant_valid),
     .credit_level    (credit_level),
     .vc_avail        (vc_avail),
-    .cfg_stall_limit (cfg_stall_limit),
-    .cfg_nonmin_bias (cfg_nonmin_bias),
+    .cfg_stall_limit (stall_limit),
+    .cfg_nonmin_bias (nonmin_bias),
     .flit_ready      (flit_ready),
     .issued          (issued),
     .request_flags   (request_flags),

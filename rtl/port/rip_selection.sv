@@ -371,9 +371,9 @@ module rip_selection
   end
 
   // a request behind a denial is never granted
-  assert property (@(posedge clk) disable iff (!reset_n) !(last_valid && last_ignore && grant_valid));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(last_valid && last_ignore && grant_valid));
 
   // a grant answers a request
-  assert property (@(posedge clk) disable iff (!reset_n) !(grant_valid && !last_valid));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(grant_valid && !last_valid));
 
 endmodule
