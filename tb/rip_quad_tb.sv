@@ -1,0 +1,2158 @@
+// Falkenberg-RIP quad testbench
+module rip_quad_tb;
+  import rip_pkg::*;
+  import rip_tb_pkg::*;
+
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int DESTS = 128;
+  localparam int TRAFFIC_DESTS = 96;
+  localparam int LAND_MARGIN = 400;
+  localparam int MAX_ERRORS = 20;
+
+  // packet states
+  localparam int QUEUED = 0;
+  localparam int SENDING = 1;
+  localparam int DONE = 2;
+  localparam int LOST = 3;
+
+  // ready patterns
+  localparam int READY_ON = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_OFF = 2;
+  localparam int READY_TAIL_HOLD = 3;
+
+  // ring request kinds
+  localparam int KIND_PASS = 6;
+
+  // clocks
+  real core_period;
+  real ring_offset;
+  logic clk;
+  logic ring_clk;
+
+  // design inputs
+  logic rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [PORTS-1:0] west_valid;
+  logic [FLIT_W-1:0] west_flit [PORTS];
+  logic [PORTS-1:0] east_ready;
+  logic [OUTPUTS-1:0] east_credit_valid;
+  logic [OUTPUTS*VC_W-1:0] east_credit_vc;
+  logic ring_in_valid;
+  logic [RING_W-1:0] ring_in_data;
+  logic [NODE_W-1:0] ring_node_id;
+
+  // design outputs
+  wire [SCAN_CHAINS-1:0] scan_out;
+  wire [PORTS-1:0] west_credit_valid;
+  wire [VC_W-1:0] west_credit_vc [PORTS];
+  wire [PORTS-1:0] east_valid;
+  wire [FLIT_W-1:0] east_flit [PORTS];
+  wire [PORT_W-1:0] east_port [PORTS];
+  wire ring_out_valid;
+  wire [RING_W-1:0] ring_out_data;
+
+  rip_quad dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .west0_valid        (west_valid[0]),
+    .west0_flit         (west_flit[0]),
+    .west0_credit_valid (west_credit_valid[0]),
+    .west0_credit_vc    (west_credit_vc[0]),
+    .east0_valid        (east_valid[0]),
+    .east0_flit         (east_flit[0]),
+    .east0_port         (east_port[0]),
+    .east0_ready        (east_ready[0]),
+    .west1_valid        (west_valid[1]),
+    .west1_flit         (west_flit[1]),
+    .west1_credit_valid (west_credit_valid[1]),
+    .west1_credit_vc    (west_credit_vc[1]),
+    .east1_valid        (east_valid[1]),
+    .east1_flit         (east_flit[1]),
+    .east1_port         (east_port[1]),
+    .east1_ready        (east_ready[1]),
+    .west2_valid        (west_valid[2]),
+    .west2_flit         (west_flit[2]),
+    .west2_credit_valid (west_credit_valid[2]),
+    .west2_credit_vc    (west_credit_vc[2]),
+    .east2_valid        (east_valid[2]),
+    .east2_flit         (east_flit[2]),
+    .east2_port         (east_port[2]),
+    .east2_ready        (east_ready[2]),
+    .west3_valid        (west_valid[3]),
+    .west3_flit         (west_flit[3]),
+    .west3_credit_valid (west_credit_valid[3]),
+    .west3_credit_vc    (west_credit_vc[3]),
+    .east3_valid        (east_valid[3]),
+    .east3_flit         (east_flit[3]),
+    .east3_port         (east_port[3]),
+    .east3_ready        (east_ready[3]),
+    .east_credit_valid  (east_credit_valid),
+    .east_credit_vc     (east_credit_vc),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .ring_node_id       (ring_node_id),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_data      (ring_out_data)
+  );
+
+  // run control
+  string test_name;
+  int seed;
+  int errors;
+  logic [31:0] random_state;
+  longint watchdog_cycles;
+
+  // core reset tracking
+  longint cycle;
+  logic rst_sampled;
+  longint core_low_edge;
+  longint core_high_edge;
+  longint first_low_edge;
+  int link_skew [PORTS];
+  int down_skew;
+
+  // packets
+  typedef struct {
+    int port;
+    int vc;
+    int dest;
+    int terminal;
+    int length;
+    logic [DIMS-1:0] mask;
+    int state;
+    int next_west;
+    int next_east;
+    longint head_west;
+    longint head_east;
+    longint tail_east;
+    int out_port;
+    int out_vc;
+    logic [DIMS-1:0] out_mask;
+    bit exact;
+  } packet_t;
+
+  packet_t packets [$];
+  logic [31:0] id_base;
+  int packets_open;
+  longint east_transfers [PORTS];
+  int max_head_latency;
+  int exact_bias;
+
+  // upstream link partners
+  // packets waiting to be sent, one circular list per port and VC
+  localparam int LINK_QUEUE_DEPTH = 1024;
+  int link_queue [PORTS][NUM_VCS][LINK_QUEUE_DEPTH];
+  int link_queue_head [PORTS][NUM_VCS];
+  int link_queue_size [PORTS][NUM_VCS];
+  int link_current [PORTS][NUM_VCS];
+  int link_credit [PORTS][NUM_VCS];
+  longint link_received [PORTS][NUM_VCS];
+  longint link_sent [PORTS][NUM_VCS];
+  longint link_release_edge [PORTS];
+  longint link_first_credit [PORTS];
+  longint link_last_credit [PORTS];
+  int link_rr [PORTS];
+  bit link_whole [PORTS];
+  int link_idle_pct [PORTS];
+  bit link_hold [PORTS];
+  bit garbage_west;
+  bit garbage_credit;
+  bit random_inputs;
+  bit suspended;
+
+  // downstream output side
+  int down_count [OUTPUTS][NUM_VCS];
+  int down_owed [OUTPUTS][NUM_VCS];
+  int down_owed_total [OUTPUTS];
+  int down_held [OUTPUTS];
+  int down_delay [OUTPUTS][RETURN_DELAY - 1];
+  longint down_received [OUTPUTS][NUM_VCS];
+  longint down_returned [OUTPUTS][NUM_VCS];
+  int down_drain_rr [OUTPUTS];
+  int down_credit_rr [OUTPUTS];
+  bit drain_enable [OUTPUTS];
+  longint down_release_edge;
+  int vc_open [OUTPUTS][NUM_VCS];
+  longint vc_last_accept [OUTPUTS][NUM_VCS];
+  int ready_mode [PORTS];
+  int ready_pct [PORTS];
+  int tail_hold_cycles;
+  int tail_hold_count [PORTS];
+  logic [PORTS-1:0] east_stalled;
+  logic [FLIT_W-1:0] east_stalled_flit [PORTS];
+  logic [PORT_W-1:0] east_stalled_port [PORTS];
+
+  // route table and configuration model
+  logic [ROUTE_W-1:0] route_table [DESTS];
+  logic [ROUTE_W-1:0] route_alternative [DESTS];
+  bit route_uncertain [DESTS];
+  // versions of each entry and the cycle each was sent
+  localparam int HISTORY_DEPTH = 16;
+  logic [ROUTE_W-1:0] route_history [DESTS][HISTORY_DEPTH];
+  longint route_history_start [DESTS][HISTORY_DEPTH];
+  int route_history_size [DESTS];
+  logic [63:0] config_value [3];
+  logic [63:0] config_alternative [3];
+  bit config_uncertain [3];
+
+  // ring master
+  typedef struct {
+    logic [RING_W-1:0] slot;
+    int kind;
+    int address;
+    int copy;
+    bit maybe_lost;
+    bit certain_lost;
+  } ring_request_t;
+
+  typedef struct {
+    logic [RING_W-1:0] slot;
+    bit maybe_lost;
+    longint due;
+  } ring_pass_t;
+
+  typedef struct {
+    int kind;
+    int address;
+    int copy;
+    bit maybe_lost;
+    logic [63:0] value;
+    logic [63:0] alternative;
+    bit uncertain;
+  } ring_response_t;
+
+  ring_request_t ring_queue [$];
+  ring_pass_t ring_pass_expected [$];
+  ring_response_t ring_response_expected [$];
+  int master_node;
+  int quad_node;
+  int ring_pass_pct;
+  bit ring_loss_possible;
+  bit ring_loss_certain;
+  bit ring_garbage;
+  longint ring_cycle;
+  logic ring_sampled;
+  longint ring_low_edge;
+  longint ring_high_edge;
+  longint ring_first_low_edge;
+  longint ring_last_slot_time_cycle;
+  int ring_responses;
+
+  // clocks from the run's period
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    core_period = CORE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period));
+    ring_offset = 0.37;
+    if ($value$plusargs("seed=%d", seed)) begin
+      ring_offset = 0.1 + real'(seed % 37) * 0.1;
+    end
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(ring_offset);
+        forever begin
+          #(RING_PERIOD_NS / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+  end
+
+  // random numbers, reproducible from the seed
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] random_flit();
+    logic [31:0] word;
+    word = random_word();
+    return {word[7:0], {4{word ^ 32'h6C8E9CF5}}, {4{word}}};
+  endfunction
+
+  // failures
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  function automatic void fail_now(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // waiting packets of the upstream partners
+  function automatic void link_push(int port, int vc, int index);
+    if (link_queue_size[port][vc] == LINK_QUEUE_DEPTH) begin
+      fail_now("testbench: link queue overflow");
+      return;
+    end
+    link_queue[port][vc][(link_queue_head[port][vc] + link_queue_size[port][vc]) % LINK_QUEUE_DEPTH] = index;
+    link_queue_size[port][vc]++;
+  endfunction
+
+  function automatic int link_pop(int port, int vc);
+    int index;
+    index = link_queue[port][vc][link_queue_head[port][vc]];
+    link_queue_head[port][vc] = (link_queue_head[port][vc] + 1) % LINK_QUEUE_DEPTH;
+    link_queue_size[port][vc]--;
+    return index;
+  endfunction
+
+  // route entry versions, oldest dropped when full
+  function automatic void history_push(int dest, logic [ROUTE_W-1:0] entry);
+    if (route_history_size[dest] == HISTORY_DEPTH) begin
+      for (int k = 0; k < HISTORY_DEPTH - 1; k++) begin
+        route_history[dest][k] = route_history[dest][k + 1];
+        route_history_start[dest][k] = route_history_start[dest][k + 1];
+      end
+      route_history_size[dest]--;
+    end
+    route_history[dest][route_history_size[dest]] = entry;
+    route_history_start[dest][route_history_size[dest]] = cycle;
+    route_history_size[dest]++;
+  endfunction
+
+  // packets
+  function automatic int add_packet(int port, int vc, int dest, int length, logic [DIMS-1:0] mask, int terminal);
+    packet_t packet;
+    packet.port = port;
+    packet.vc = vc;
+    packet.dest = dest;
+    packet.terminal = terminal;
+    packet.length = length;
+    packet.mask = mask;
+    packet.state = QUEUED;
+    packet.next_west = 0;
+    packet.next_east = 0;
+    packet.head_west = NEVER;
+    packet.head_east = NEVER;
+    packet.tail_east = NEVER;
+    packet.out_port = -1;
+    packet.out_vc = -1;
+    packet.out_mask = '0;
+    packet.exact = 1'b0;
+    packets.push_back(packet);
+    packets_open++;
+    link_push(port, vc, packets.size() - 1);
+    return packets.size() - 1;
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] packet_flit(int index, int flit_index);
+    logic [FLIT_W-1:0] flit;
+    flit[DATA_W-1:0] = flit_payload(id_base + 32'(index), flit_index, packets[index].dest, packets[index].terminal);
+    flit[VC_LSB +: VC_W] = VC_W'(packets[index].vc);
+    flit[HEAD_BIT] = (flit_index == 0);
+    flit[TAIL_BIT] = (flit_index == packets[index].length - 1);
+    flit[MASK_LSB +: DIMS] = packets[index].mask;
+    return flit;
+  endfunction
+
+  // destination of a port's own output group, so that ports never share an output
+  function automatic int home_dest(int port);
+    return 4 * random_below(TRAFFIC_DESTS / 4) + port;
+  endfunction
+
+  function automatic int home_terminal(int dest);
+    return 8 * (dest % 4) + random_below(8);
+  endfunction
+
+  function automatic int random_packet(int port, int vc, int min_length, int max_length);
+    int dest;
+    dest = home_dest(port);
+    return add_packet(port, vc, dest, random_range(min_length, max_length), DIMS'(random_below(8)), home_terminal(dest));
+  endfunction
+
+  // route entries
+  function automatic logic [ROUTE_W-1:0] single_route(int out);
+    logic [ROUTE_W-1:0] entry;
+    entry = '0;
+    entry[0 +: CAND_W] = candidate_field(out, 1'b0, 0);
+    entry[36 +: PORT_W] = PORT_W'(out);
+    return entry;
+  endfunction
+
+  function automatic logic [ROUTE_W-1:0] random_route(int group);
+    logic [ROUTE_W-1:0] entry;
+    int outs [4];
+    int count;
+    int minimal_out;
+    bit any_minimal;
+    entry = '0;
+    count = random_range(1, 4);
+    for (int c = 0; c < 4; c++) begin
+      bit taken;
+      do begin
+        outs[c] = 8 * group + random_below(8);
+        taken = 1'b0;
+        for (int k = 0; k < c; k++) begin
+          if (outs[k] == outs[c]) begin
+            taken = 1'b1;
+          end
+        end
+      end while (taken);
+    end
+    any_minimal = 1'b0;
+    minimal_out = outs[3];
+    for (int c = 0; c < 4; c++) begin
+      bit nonminimal;
+      int slot;
+      slot = (count == 4) ? c : random_below(4);
+      if (c < count && entry[CAND_W*slot + 8] == 1'b0) begin
+        nonminimal = (random_below(3) == 0);
+        entry[CAND_W*slot +: CAND_W] = candidate_field(outs[c], nonminimal, random_below(DIMS));
+        if (!nonminimal && !any_minimal) begin
+          any_minimal = 1'b1;
+          minimal_out = outs[c];
+        end
+      end
+    end
+    entry[36 +: PORT_W] = PORT_W'(minimal_out);
+    if (random_below(12) == 0) begin
+      entry[41] = 1'b1;
+    end
+    return entry;
+  endfunction
+
+  function automatic void generate_tables();
+    for (int d = 0; d < DESTS; d++) begin
+      route_table[d] = random_route(d % 4);
+      route_alternative[d] = route_table[d];
+      route_uncertain[d] = 1'b0;
+      route_history_size[d] = 0;
+    end
+  endfunction
+
+  // judgement of one route entry against a packet's head
+  function automatic string judge_entry(logic [ROUTE_W-1:0] entry, int index, int out, int vc, logic [DIMS-1:0] mask_out);
+    bit any_allowed;
+    string problem;
+    if (vc > ESCAPE_VC) begin
+      return $sformatf("VC field %0d is out of range", vc);
+    end
+    if (local_entry(entry)) begin
+      if (out != packets[index].terminal) begin
+        return $sformatf("local packet left on output %0d, its terminal is %0d", out, packets[index].terminal);
+      end
+      if (packets[index].vc == ESCAPE_VC && vc != ESCAPE_VC) begin
+        return "packet that arrived on the escape VC left on an adaptive VC";
+      end
+      if (mask_out != packets[index].mask) begin
+        return "misroute mask changed on a local route";
+      end
+      return "";
+    end
+    if (packets[index].vc == ESCAPE_VC || vc == ESCAPE_VC) begin
+      if (vc != ESCAPE_VC) begin
+        return "packet that arrived on the escape VC left on an adaptive VC";
+      end
+      if (out != escape_output(entry)) begin
+        return $sformatf("escape class left on output %0d, the escape output is %0d", out, escape_output(entry));
+      end
+      if (mask_out != packets[index].mask) begin
+        return "misroute mask changed on the escape route";
+      end
+      return "";
+    end
+    any_allowed = 1'b0;
+    problem = $sformatf("output %0d is no allowed candidate", out);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (candidate_allowed(entry, c, packets[index].mask)) begin
+        logic [DIMS-1:0] expected_mask;
+        any_allowed = 1'b1;
+        if (candidate_output(entry, c) == out) begin
+          expected_mask = packets[index].mask;
+          if (candidate_nonminimal(entry, c)) begin
+            expected_mask[candidate_dimension(entry, c)] = 1'b1;
+          end
+          if (mask_out == expected_mask) begin
+            return "";
+          end
+          problem = $sformatf("misroute mask %b, expected %b", mask_out, expected_mask);
+        end
+      end
+    end
+    if (!any_allowed) begin
+      return "no candidate is allowed, so the escape class was due";
+    end
+    return problem;
+  endfunction
+
+  // choice with every output VC idle and full of credits
+  function automatic void quiet_choice(logic [ROUTE_W-1:0] entry, int index, output int out, output int vc);
+    int best_score;
+    if (local_entry(entry)) begin
+      out = packets[index].terminal;
+      vc = (packets[index].vc == ESCAPE_VC) ? ESCAPE_VC : 0;
+      return;
+    end
+    out = escape_output(entry);
+    vc = ESCAPE_VC;
+    if (packets[index].vc == ESCAPE_VC) begin
+      return;
+    end
+    best_score = -1;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (candidate_allowed(entry, c, packets[index].mask)) begin
+        int score;
+        score = 3 + (candidate_nonminimal(entry, c) ? 0 : exact_bias);
+        if (score > best_score) begin
+          best_score = score;
+          out = candidate_output(entry, c);
+          vc = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic string judge_route(int index, int out, int vc, logic [DIMS-1:0] mask_out);
+    int dest;
+    string problem;
+    dest = packets[index].dest;
+    problem = $sformatf("destination %0d has no route entry loaded before the head arrived", dest);
+    for (int k = 0; k < route_history_size[dest]; k++) begin
+      longint start;
+      longint finish;
+      start = route_history_start[dest][k];
+      finish = (k + 1 < route_history_size[dest]) ? route_history_start[dest][k + 1] + LAND_MARGIN : NEVER;
+      if (start <= cycle && finish >= packets[index].head_west) begin
+        string verdict;
+        verdict = judge_entry(route_history[dest][k], index, out, vc, mask_out);
+        if (verdict == "") begin
+          if (packets[index].exact) begin
+            int expected_out;
+            int expected_vc;
+            quiet_choice(route_history[dest][k], index, expected_out, expected_vc);
+            if (expected_out != out || expected_vc != vc) begin
+              return $sformatf("with every VC idle the choice is output %0d VC %0d, not output %0d VC %0d",
+                               expected_out, expected_vc, out, vc);
+            end
+          end
+          return "";
+        end
+        problem = verdict;
+      end
+    end
+    return problem;
+  endfunction
+
+  // flit accepted from an east link
+  function automatic void east_arrival(int port, logic [FLIT_W-1:0] flit, int out);
+    logic [31:0] id;
+    int index;
+    int flit_index;
+    int vc;
+    logic [DIMS-1:0] mask_out;
+    logic [FLIT_W-1:0] expected;
+    id = flit[ID_LSB +: 32];
+    index = int'(id - id_base);
+    flit_index = int'(flit[INDEX_LSB +: 16]);
+    vc = int'(flit[VC_LSB +: VC_W]);
+    mask_out = flit[MASK_LSB +: DIMS];
+    east_transfers[port]++;
+    if (id - id_base >= 32'(packets.size())) begin
+      fail_now($sformatf("east%0d: flit of no packet sent (id %h)", port, id));
+      return;
+    end
+    if (packets[index].port != port) begin
+      fail_now($sformatf("east%0d: flit of packet %0d that entered on west%0d", port, index, packets[index].port));
+      return;
+    end
+    if (packets[index].state == LOST) begin
+      fail_now($sformatf("east%0d: flit %0d of packet %0d, which a core reset discarded", port, flit_index, index));
+      return;
+    end
+    if (packets[index].state == DONE || flit_index != packets[index].next_east) begin
+      fail_now($sformatf("east%0d: packet %0d flit %0d arrived, expected flit %0d (order or duplicate)",
+                         port, index, flit_index, packets[index].next_east));
+      return;
+    end
+    if (flit_index >= packets[index].next_west) begin
+      fail_now($sformatf("east%0d: packet %0d flit %0d left before it was sent", port, index, flit_index));
+      return;
+    end
+    expected = packet_flit(index, flit_index);
+    if (flit[DATA_W-1:0] != expected[DATA_W-1:0]) begin
+      fail_now($sformatf("east%0d: packet %0d flit %0d data differs", port, index, flit_index));
+    end
+    if (flit[HEAD_BIT] != expected[HEAD_BIT] || flit[TAIL_BIT] != expected[TAIL_BIT]) begin
+      fail_now($sformatf("east%0d: packet %0d flit %0d head/tail %b%b, expected %b%b", port, index, flit_index,
+                         flit[HEAD_BIT], flit[TAIL_BIT], expected[HEAD_BIT], expected[TAIL_BIT]));
+    end
+    if (flit_index == 0) begin
+      string verdict;
+      verdict = judge_route(index, out, vc, mask_out);
+      if (verdict != "") begin
+        fail_now($sformatf("east%0d: packet %0d (dest %0d, vc %0d, mask %b): %s", port, index,
+                           packets[index].dest, packets[index].vc, packets[index].mask, verdict));
+      end
+      packets[index].out_port = out;
+      packets[index].out_vc = vc;
+      packets[index].out_mask = mask_out;
+      packets[index].head_east = cycle;
+      if (int'(cycle - packets[index].head_west) > max_head_latency) begin
+        max_head_latency = int'(cycle - packets[index].head_west);
+      end
+    end else if (out != packets[index].out_port || vc != packets[index].out_vc || mask_out != packets[index].out_mask) begin
+      fail_now($sformatf("east%0d: packet %0d flit %0d on output %0d VC %0d mask %b, its head took output %0d VC %0d mask %b",
+                         port, index, flit_index, out, vc, mask_out, packets[index].out_port, packets[index].out_vc,
+                         packets[index].out_mask));
+    end
+    if (vc <= ESCAPE_VC) begin
+      // per-VC packet order at the output-side buffer
+      if (vc_last_accept[out][vc] == cycle) begin
+        fail_now($sformatf("output %0d VC %0d took two flits in one cycle", out, vc));
+      end
+      vc_last_accept[out][vc] = cycle;
+      if (flit[HEAD_BIT]) begin
+        if (vc_open[out][vc] >= 0) begin
+          fail_now($sformatf("output %0d VC %0d: head of packet %0d (west%0d) interleaves packet %0d (west%0d)",
+                             out, vc, index, port, vc_open[out][vc], packets[vc_open[out][vc]].port));
+        end
+        vc_open[out][vc] = flit[TAIL_BIT] ? -1 : index;
+      end else begin
+        if (vc_open[out][vc] != index) begin
+          fail_now($sformatf("output %0d VC %0d: flit %0d of packet %0d while packet %0d is open",
+                             out, vc, flit_index, index, vc_open[out][vc]));
+        end
+        if (flit[TAIL_BIT]) begin
+          vc_open[out][vc] = -1;
+        end
+      end
+      // credit conservation on the east link
+      down_received[out][vc]++;
+      down_count[out][vc]++;
+      down_held[out]++;
+      assert (down_received[out][vc] <= down_returned[out][vc])
+        else fail_now($sformatf("output %0d VC %0d: flit %0d arrived with %0d credits returned", out, vc,
+                                down_received[out][vc], down_returned[out][vc]));
+      assert (down_count[out][vc] <= ALLOTMENT)
+        else fail_now($sformatf("output %0d VC %0d: buffer holds %0d flits", out, vc, down_count[out][vc]));
+    end
+    packets[index].next_east++;
+    if (packets[index].next_east == packets[index].length) begin
+      packets[index].state = DONE;
+      packets[index].tail_east = cycle;
+      packets_open--;
+    end
+  endfunction
+
+  // link partners and the downstream model enter reset with the quad
+  function automatic void partners_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      link_release_edge[p] = NEVER;
+      link_first_credit[p] = NEVER;
+      link_last_credit[p] = NEVER;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        link_credit[p][v] = 0;
+        link_received[p][v] = 0;
+        link_sent[p][v] = 0;
+        if (link_current[p][v] >= 0) begin
+          link_current[p][v] = -1;
+        end
+      end
+    end
+    down_release_edge = NEVER;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        down_count[o][v] = 0;
+        down_owed[o][v] = 0;
+        down_received[o][v] = 0;
+        down_returned[o][v] = 0;
+        vc_open[o][v] = -1;
+      end
+      down_owed_total[o] = 0;
+      down_held[o] = 0;
+      for (int k = 0; k < RETURN_DELAY - 1; k++) begin
+        down_delay[o][k] = -1;
+      end
+    end
+    for (int i = 0; i < packets.size(); i++) begin
+      if (packets[i].state == SENDING) begin
+        packets[i].state = LOST;
+        packets_open--;
+      end
+    end
+  endfunction
+
+  // whether a value driven now is sampled while the quad is in reset
+  function automatic bit in_reset_window(int after_low, int after_high);
+    if (core_low_edge == NEVER || cycle < core_low_edge + LOW_PORT_RELEASE_EDGES + after_low) begin
+      return 1'b0;
+    end
+    return core_high_edge < core_low_edge || cycle <= core_high_edge + after_high;
+  endfunction
+
+  // core clock: reset tracking, link partners, downstream model and scoreboard
+  always @(posedge clk) begin
+    bit quiet_window;
+    int credit_vc_number;
+    int drained;
+    int due;
+    int drain_vc;
+    int return_vc;
+    int return_choice;
+    logic [31:0] bits;
+    int chosen;
+    int mid_packet;
+    int send_vc;
+    int index;
+    logic [FLIT_W-1:0] flit;
+    cycle++;
+
+    // reset edges
+    if (rst_n === 1'b0 && rst_sampled !== 1'b0) begin
+      core_low_edge = cycle;
+      if (first_low_edge == NEVER) begin
+        first_low_edge = cycle;
+      end
+      partners_reset();
+      for (int i = 0; i < ring_response_expected.size(); i++) begin
+        ring_response_expected[i].maybe_lost = 1'b1;
+      end
+    end
+    if (rst_n === 1'b1 && rst_sampled === 1'b0) begin
+      core_high_edge = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        link_release_edge[p] = cycle + PORT_RELEASE_EDGES + link_skew[p];
+      end
+      down_release_edge = cycle + PORT_RELEASE_EDGES + down_skew;
+    end
+    rst_sampled = rst_n;
+
+    // outputs held while the ports are in reset
+    quiet_window = (core_low_edge != NEVER && cycle >= core_low_edge + LOW_PORT_RELEASE_EDGES &&
+                    (core_high_edge < core_low_edge || cycle <= core_high_edge + PORT_RELEASE_EDGES));
+    if (first_low_edge != NEVER && cycle >= first_low_edge + LOW_PORT_RELEASE_EDGES && !suspended) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if ($isunknown(east_valid[p]) || $isunknown(west_credit_valid[p])) begin
+          fail_now($sformatf("port %0d: east_valid or west_credit_valid is unknown", p));
+        end else begin
+          if (east_valid[p] && ($isunknown(east_port[p]) || $isunknown(east_flit[p]))) begin
+            fail_now($sformatf("east%0d: port or flit unknown while valid", p));
+          end
+          if (west_credit_valid[p] && $isunknown(west_credit_vc[p])) begin
+            fail_now($sformatf("west%0d: credit VC unknown while valid", p));
+          end
+        end
+        if (quiet_window && (east_valid[p] !== 1'b0 || west_credit_valid[p] !== 1'b0)) begin
+          fail_now($sformatf("port %0d: east_valid %b, west_credit_valid %b while the port is in reset",
+                             p, east_valid[p], west_credit_valid[p]));
+        end
+      end
+    end
+
+    // credits from the quad to the upstream partners
+    for (int p = 0; p < PORTS; p++) begin
+      if (cycle >= link_release_edge[p] && west_credit_valid[p] === 1'b1) begin
+        credit_vc_number = int'(west_credit_vc[p]);
+        if (credit_vc_number > ESCAPE_VC) begin
+          fail_now($sformatf("west%0d: credit for VC %0d", p, credit_vc_number));
+        end else begin
+          if (link_first_credit[p] == NEVER) begin
+            link_first_credit[p] = cycle;
+            if (cycle != core_high_edge + FIRST_CREDIT_EDGES) begin
+              fail_now($sformatf("west%0d: first credit at edge %0d after rst_n was sampled high, expected %0d",
+                                 p, cycle - core_high_edge, FIRST_CREDIT_EDGES));
+            end
+          end
+          link_last_credit[p] = cycle;
+          link_credit[p][credit_vc_number]++;
+          link_received[p][credit_vc_number]++;
+          assert (link_received[p][credit_vc_number] <= link_sent[p][credit_vc_number] + vc_depth(credit_vc_number))
+            else fail_now($sformatf("west%0d VC %0d: %0d credits returned for %0d flits and a buffer of %0d",
+                                    p, credit_vc_number, link_received[p][credit_vc_number], link_sent[p][credit_vc_number], vc_depth(credit_vc_number)));
+        end
+      end
+    end
+
+    // flits taken from the east links
+    for (int p = 0; p < PORTS; p++) begin
+      if (cycle >= down_release_edge && !quiet_window) begin
+        if (east_stalled[p] && (east_valid[p] !== 1'b1 || east_flit[p] !== east_stalled_flit[p] ||
+                                east_port[p] !== east_stalled_port[p])) begin
+          fail_now($sformatf("east%0d: valid, flit or port changed while ready was low", p));
+        end
+        east_stalled[p] = (east_valid[p] === 1'b1 && east_ready[p] === 1'b0);
+        east_stalled_flit[p] = east_flit[p];
+        east_stalled_port[p] = east_port[p];
+        if (east_valid[p] === 1'b1 && east_ready[p] === 1'b1) begin
+          east_arrival(p, east_flit[p], int'(east_port[p]));
+        end
+      end else begin
+        east_stalled[p] = 1'b0;
+      end
+    end
+
+    // downstream credits as the quad samples them
+    if (cycle >= down_release_edge) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (east_credit_valid[o]) begin
+          down_returned[o][int'(east_credit_vc[VC_W*o +: VC_W])]++;
+        end
+      end
+    end
+
+    // output-side buffers drain and return credits
+    if (cycle >= down_release_edge) begin
+      if (cycle == down_release_edge + 15) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          for (int v = 0; v < NUM_VCS; v++) begin
+            down_owed[o][v] += ALLOTMENT;
+          end
+          down_owed_total[o] += NUM_VCS * ALLOTMENT;
+        end
+      end
+      for (int o = 0; o < OUTPUTS; o++) begin
+        drained = -1;
+        if (drain_enable[o] && down_held[o] > 0) begin
+          drain_vc = down_drain_rr[o];
+          for (int k = 0; k < NUM_VCS; k++) begin
+            drain_vc = (drain_vc == NUM_VCS - 1) ? 0 : drain_vc + 1;
+            if (drained < 0 && down_count[o][drain_vc] > 0) begin
+              drained = drain_vc;
+            end
+          end
+          down_count[o][drained]--;
+          down_held[o]--;
+          down_drain_rr[o] = drained;
+        end
+        due = down_delay[o][0];
+        for (int k = 0; k < RETURN_DELAY - 2; k++) begin
+          down_delay[o][k] = down_delay[o][k + 1];
+        end
+        down_delay[o][RETURN_DELAY - 2] = drained;
+        if (due >= 0) begin
+          down_owed[o][due]++;
+          down_owed_total[o]++;
+        end
+        east_credit_valid[o] <= 1'b0;
+        east_credit_vc[VC_W*o +: VC_W] <= VC_W'(o + cycle);
+        if (down_owed_total[o] > 0) begin
+          return_vc = down_credit_rr[o];
+          return_choice = -1;
+          for (int k = 0; k < NUM_VCS; k++) begin
+            return_vc = (return_vc == NUM_VCS - 1) ? 0 : return_vc + 1;
+            if (return_choice < 0 && down_owed[o][return_vc] > 0) begin
+              return_choice = return_vc;
+            end
+          end
+          down_owed[o][return_choice]--;
+          down_owed_total[o]--;
+          down_credit_rr[o] = return_choice;
+          east_credit_valid[o] <= 1'b1;
+          east_credit_vc[VC_W*o +: VC_W] <= VC_W'(return_choice);
+        end
+      end
+    end else begin
+      bits = random_word();
+      for (int o = 0; o < OUTPUTS; o++) begin
+        east_credit_valid[o] <= (random_inputs || garbage_credit && in_reset_window(0, 0)) ? bits[o] : 1'b0;
+        east_credit_vc[VC_W*o +: VC_W] <= VC_W'(bits >> (o % 8));
+      end
+    end
+
+    // ready patterns
+    for (int p = 0; p < PORTS; p++) begin
+      case (ready_mode[p])
+        READY_ON: east_ready[p] <= 1'b1;
+        READY_RANDOM: east_ready[p] <= (random_below(100) < ready_pct[p]);
+        READY_OFF: east_ready[p] <= 1'b0;
+        default: begin
+          if (east_valid[p] === 1'b1 && east_ready[p] === 1'b1) begin
+            east_ready[p] <= 1'b0;
+            tail_hold_count[p] = 0;
+          end else if (east_valid[p] === 1'b1 && east_flit[p][TAIL_BIT] === 1'b1 && tail_hold_count[p] < tail_hold_cycles) begin
+            east_ready[p] <= 1'b0;
+            tail_hold_count[p]++;
+          end else begin
+            east_ready[p] <= (east_valid[p] === 1'b1);
+          end
+        end
+      endcase
+      if (cycle < down_release_edge && ready_mode[p] != READY_OFF) begin
+        east_ready[p] <= random_word() % 2;
+      end
+    end
+
+    // upstream partners send flits with credits
+    for (int p = 0; p < PORTS; p++) begin
+      west_valid[p] <= 1'b0;
+      west_flit[p] <= random_flit();
+      if (cycle >= link_release_edge[p]) begin
+        chosen = -1;
+        mid_packet = -1;
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (link_current[p][v] >= 0 && packets[link_current[p][v]].next_west > 0) begin
+            mid_packet = v;
+          end
+        end
+        if (!link_hold[p] && random_below(100) >= link_idle_pct[p]) begin
+          for (int k = 1; k <= NUM_VCS; k++) begin
+            send_vc = (link_rr[p] + k >= NUM_VCS) ? link_rr[p] + k - NUM_VCS : link_rr[p] + k;
+            if (chosen < 0 && link_credit[p][send_vc] > 0 && (link_current[p][send_vc] >= 0 || link_queue_size[p][send_vc] > 0) &&
+                (!link_whole[p] || mid_packet < 0 || mid_packet == send_vc)) begin
+              chosen = send_vc;
+            end
+          end
+        end
+        if (chosen >= 0) begin
+          if (link_current[p][chosen] < 0) begin
+            link_current[p][chosen] = link_pop(p, chosen);
+          end
+          index = link_current[p][chosen];
+          if (packets[index].next_west == 0) begin
+            packets[index].head_west = cycle + 1;
+            packets[index].state = SENDING;
+          end
+          west_valid[p] <= 1'b1;
+          west_flit[p] <= packet_flit(index, packets[index].next_west);
+          packets[index].next_west++;
+          if (packets[index].next_west == packets[index].length) begin
+            link_current[p][chosen] = -1;
+          end
+          link_credit[p][chosen]--;
+          link_sent[p][chosen]++;
+          link_rr[p] = chosen;
+        end
+      end else if (random_inputs || garbage_west && in_reset_window(1, PORT_RELEASE_EDGES - 2)) begin
+        // traffic that a port in reset must ignore
+        flit = random_flit();
+        flit[ID_LSB +: 32] = id_base - 32'd1 - 32'(random_below(1000));
+        west_valid[p] <= 1'b1;
+        west_flit[p] <= flit;
+      end
+    end
+
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR: watchdog expired at cycle %0d", cycle);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // ring model update when a request goes out
+  function automatic void ring_request_sent(ring_request_t request);
+    bit lost;
+    bit maybe;
+    lost = request.certain_lost || ring_loss_certain;
+    maybe = request.maybe_lost || ring_loss_possible;
+    case (request.kind)
+      OP_TABLE_WRITE: begin
+        if (!lost) begin
+          if (maybe) begin
+            route_alternative[request.address] = route_uncertain[request.address] ? route_alternative[request.address]
+                                                                                  : route_table[request.address];
+            route_uncertain[request.address] = 1'b1;
+          end else begin
+            route_uncertain[request.address] = 1'b0;
+            history_push(request.address, request.slot[63:0]);
+          end
+          route_table[request.address] = request.slot[63:0];
+        end
+      end
+      OP_CONFIG_WRITE: begin
+        if (!lost && request.address <= CFG_NONMIN_BIAS) begin
+          logic [63:0] value;
+          value = (request.address == CFG_STALL_LIMIT) ? {56'd0, request.slot[7:0]} : {62'd0, request.slot[1:0]};
+          if (maybe) begin
+            config_alternative[request.address] = config_uncertain[request.address] ? config_alternative[request.address]
+                                                                                     : config_value[request.address];
+            config_uncertain[request.address] = 1'b1;
+          end else begin
+            config_uncertain[request.address] = 1'b0;
+          end
+          config_value[request.address] = value;
+        end
+      end
+      OP_TABLE_READ, OP_CONFIG_READ: begin
+        ring_response_t response;
+        response.kind = request.kind;
+        response.address = request.address;
+        response.copy = request.copy;
+        response.maybe_lost = maybe || lost;
+        // a read sees the writes sent before it
+        if (request.kind == OP_TABLE_READ) begin
+          response.value = route_table[request.address];
+          response.alternative = route_alternative[request.address];
+          response.uncertain = route_uncertain[request.address];
+        end else if (request.address <= CFG_NONMIN_BIAS) begin
+          response.value = config_value[request.address];
+          response.alternative = config_alternative[request.address];
+          response.uncertain = config_uncertain[request.address];
+        end else begin
+          response.value = (request.address == CFG_QUAD_ID) ? 64'(ADAPTIVE_VCS) : '0;
+          response.alternative = response.value;
+          response.uncertain = 1'b0;
+        end
+        ring_response_expected.push_back(response);
+      end
+      default: begin
+        ring_pass_t pass;
+        pass.slot = request.slot;
+        pass.maybe_lost = maybe || lost;
+        pass.due = ring_cycle + 3;
+        ring_pass_expected.push_back(pass);
+      end
+    endcase
+  endfunction
+
+  // whether a read response carries an acceptable value
+  function automatic bit response_fits(ring_response_t response, logic [RING_W-1:0] slot);
+    logic [63:0] data;
+    data = slot[63:0];
+    if (int'(slot[72:66]) != response.address || int'(slot[65]) != response.copy) begin
+      return 1'b0;
+    end
+    return data == response.value || (response.uncertain && data == response.alternative);
+  endfunction
+
+  function automatic void response_resolves(ring_response_t response, logic [63:0] data);
+    if (!response.uncertain) begin
+      return;
+    end
+    if (response.kind == OP_TABLE_READ) begin
+      if (route_uncertain[response.address] && route_table[response.address] == response.value) begin
+        route_table[response.address] = data;
+        route_uncertain[response.address] = 1'b0;
+      end
+    end else if (response.address <= CFG_NONMIN_BIAS && config_uncertain[response.address] &&
+                 config_value[response.address] == response.value) begin
+      config_value[response.address] = data;
+      config_uncertain[response.address] = 1'b0;
+    end
+  endfunction
+
+  function automatic void ring_slot_out(logic [RING_W-1:0] slot);
+    if (int'(slot[79:76]) == master_node && int'(slot[75:73]) == OP_RESPONSE) begin
+      bit matched;
+      matched = 1'b0;
+      ring_responses++;
+      while (!matched && ring_response_expected.size() > 0) begin
+        if (response_fits(ring_response_expected[0], slot)) begin
+          response_resolves(ring_response_expected[0], slot[63:0]);
+          void'(ring_response_expected.pop_front());
+          matched = 1'b1;
+        end else if (ring_response_expected[0].maybe_lost) begin
+          void'(ring_response_expected.pop_front());
+        end else begin
+          fail_now($sformatf("ring: response %h to %s %0d (copy %0d) does not match the model (%h)", slot,
+                             ring_response_expected[0].kind == OP_TABLE_READ ? "table read" : "configuration read",
+                             ring_response_expected[0].address, ring_response_expected[0].copy,
+                             ring_response_expected[0].value));
+          void'(ring_response_expected.pop_front());
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail_now($sformatf("ring: response %h with no read outstanding", slot));
+      end
+    end else begin
+      bit matched;
+      matched = 1'b0;
+      while (!matched && ring_pass_expected.size() > 0) begin
+        if (ring_pass_expected[0].slot == slot) begin
+          matched = 1'b1;
+          if (ring_pass_expected[0].due != ring_cycle && !ring_pass_expected[0].maybe_lost) begin
+            fail_now($sformatf("ring: passing slot %h came out at ring edge %0d, expected %0d", slot, ring_cycle,
+                               ring_pass_expected[0].due));
+          end
+        end else if (!ring_pass_expected[0].maybe_lost) begin
+          fail_now($sformatf("ring: slot %h went out, expected the passing slot %h", slot, ring_pass_expected[0].slot));
+          matched = 1'b1;
+        end
+        void'(ring_pass_expected.pop_front());
+      end
+      if (!matched) begin
+        fail_now($sformatf("ring: slot %h went out, which was not passing through", slot));
+      end
+    end
+  endfunction
+
+  function automatic int count_reads();
+    int count;
+    count = 0;
+    for (int i = 0; i < ring_response_expected.size(); i++) begin
+      count += ring_response_expected[i].maybe_lost ? 0 : 1;
+    end
+    return count;
+  endfunction
+
+  // ring clock: ring master
+  always @(posedge ring_clk) begin
+    bit out_of_reset;
+    ring_cycle++;
+    if (ring_rst_n === 1'b0 && ring_sampled !== 1'b0) begin
+      ring_low_edge = ring_cycle;
+      if (ring_first_low_edge == NEVER) begin
+        ring_first_low_edge = ring_cycle;
+      end
+      for (int i = 0; i < ring_pass_expected.size(); i++) begin
+        ring_pass_expected[i].maybe_lost = 1'b1;
+      end
+      for (int i = 0; i < ring_response_expected.size(); i++) begin
+        ring_response_expected[i].maybe_lost = 1'b1;
+      end
+    end
+    if (ring_rst_n === 1'b1 && ring_sampled === 1'b0) begin
+      ring_high_edge = ring_cycle;
+    end
+    ring_sampled = ring_rst_n;
+    out_of_reset = (ring_high_edge != NEVER && ring_high_edge > ring_low_edge && ring_cycle > ring_high_edge + 2);
+
+    // ring output
+    if (ring_first_low_edge != NEVER && ring_cycle >= ring_first_low_edge + 3 && !suspended) begin
+      if ($isunknown(ring_out_valid)) begin
+        fail_now("ring_out_valid is unknown");
+      end else if (!out_of_reset && ring_cycle >= ring_low_edge + 3 && ring_out_valid !== 1'b0) begin
+        fail_now("ring_out_valid is high while the ring node is in reset");
+      end else if (out_of_reset && !ring_out_valid && ring_out_data !== '0) begin
+        fail_now("ring_out_data is not 0 in an empty slot");
+      end else if (out_of_reset && ring_out_valid) begin
+        if ($isunknown(ring_out_data)) begin
+          fail_now("ring_out_data is unknown while valid");
+        end else begin
+          ring_slot_out(ring_out_data);
+        end
+      end
+    end
+
+    // ring input
+    ring_in_valid <= 1'b0;
+    ring_in_data <= {random_word()[15:0], random_word(), random_word()};
+    if (ring_garbage) begin
+      ring_in_valid <= random_word() % 2;
+    end else if (ring_queue.size() > 0 && (ring_queue[0].kind != OP_TABLE_READ && ring_queue[0].kind != OP_CONFIG_READ ||
+                                           count_reads() < 4)) begin
+      ring_request_t request;
+      request = ring_queue.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data <= request.slot;
+      ring_request_sent(request);
+      ring_last_slot_time_cycle = cycle;
+    end else if (random_below(100) < ring_pass_pct) begin
+      ring_request_t request;
+      int target;
+      do begin
+        target = random_below(16);
+      end while (target == quad_node || target == master_node);
+      request.slot = {4'(target), random_word()[11:0], random_word(), random_word()};
+      request.kind = KIND_PASS;
+      request.address = 0;
+      request.copy = 0;
+      request.maybe_lost = 1'b0;
+      request.certain_lost = 1'b0;
+      ring_in_valid <= 1'b1;
+      ring_in_data <= request.slot;
+      ring_request_sent(request);
+    end
+  end
+
+  // ring requests
+  function automatic void ring_push(int kind, int address, int copy, logic [63:0] data, bit maybe_lost, bit certain_lost);
+    ring_request_t request;
+    request.slot = ring_slot(quad_node, kind, address, copy, data);
+    request.kind = kind;
+    request.address = address;
+    request.copy = copy;
+    request.maybe_lost = maybe_lost;
+    request.certain_lost = certain_lost;
+    ring_queue.push_back(request);
+  endfunction
+
+  function automatic void table_write(int dest, logic [ROUTE_W-1:0] entry);
+    ring_push(OP_TABLE_WRITE, dest, 0, entry, 1'b0, 1'b0);
+  endfunction
+
+  function automatic void table_read(int dest, int copy);
+    ring_push(OP_TABLE_READ, dest, copy, 64'(master_node), 1'b0, 1'b0);
+  endfunction
+
+  function automatic void config_write(int address, logic [63:0] value);
+    ring_push(OP_CONFIG_WRITE, address, 0, value, 1'b0, 1'b0);
+  endfunction
+
+  function automatic void config_read(int address);
+    ring_push(OP_CONFIG_READ, address, 0, 64'(master_node), 1'b0, 1'b0);
+  endfunction
+
+  task automatic ring_wait_idle(int limit_cycles, string what);
+    longint deadline;
+    deadline = cycle + limit_cycles;
+    while ((ring_queue.size() > 0 || count_reads() > 0) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (ring_queue.size() > 0 || count_reads() > 0) begin
+      fail($sformatf("ring: %s not finished, %0d requests unsent, %0d reads unanswered", what, ring_queue.size(), count_reads()));
+    end
+    repeat (40) @(posedge clk);
+  endtask
+
+  // ring slots that a reset may have dropped are forgotten once the ring is idle again
+  task automatic ring_settle();
+    repeat (24) @(posedge ring_clk);
+    for (int i = ring_response_expected.size() - 1; i >= 0; i--) begin
+      if (ring_response_expected[i].maybe_lost) begin
+        ring_response_expected.delete(i);
+      end
+    end
+    for (int i = ring_pass_expected.size() - 1; i >= 0; i--) begin
+      if (ring_pass_expected[i].maybe_lost) begin
+        ring_pass_expected.delete(i);
+      end
+    end
+  endtask
+
+  task automatic load_tables();
+    $display("[%0d] loading both route tables over the ring", cycle);
+    for (int d = 0; d < DESTS; d++) begin
+      table_write(d, route_table[d]);
+    end
+    config_read(CFG_STALL_LIMIT);
+    config_read(CFG_NONMIN_BIAS);
+    config_read(CFG_QUAD_ID);
+    table_read(DESTS - 1, 0);
+    table_read(DESTS - 1, 1);
+    ring_wait_idle(4000, "table load");
+  endtask
+
+  task automatic full_readback(string when);
+    $display("[%0d] reading back both table copies (%s)", cycle, when);
+    for (int d = 0; d < DESTS; d++) begin
+      table_read(d, 0);
+      table_read(d, 1);
+    end
+    for (int a = 0; a < 4; a++) begin
+      config_read(a);
+    end
+    ring_wait_idle(20000, "table read-back");
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit links_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_queue_size[p][v] > 0 || link_current[p][v] >= 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet(int limit_cycles, string what);
+    longint deadline;
+    deadline = cycle + limit_cycles;
+    while ((packets_open > 0 || !links_empty()) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (packets_open > 0 || !links_empty()) begin
+      int shown;
+      shown = 0;
+      fail($sformatf("%s: %0d packets not delivered after %0d cycles", what, packets_open, limit_cycles));
+      for (int i = 0; i < packets.size() && shown < 8; i++) begin
+        if (packets[i].state == QUEUED || packets[i].state == SENDING) begin
+          $display("  packet %0d: west%0d VC %0d dest %0d length %0d, sent %0d, delivered %0d", i, packets[i].port,
+                   packets[i].vc, packets[i].dest, packets[i].length, packets[i].next_west, packets[i].next_east);
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  // partners hold the whole allotment once traffic is over
+  task automatic check_credits_home(string when);
+    repeat (120) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_credit[p][v] != vc_depth(v)) begin
+          fail($sformatf("%s: west%0d partner holds %0d credits for VC %0d, expected %0d", when, p, link_credit[p][v], v,
+                         vc_depth(v)));
+        end
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (down_returned[o][v] - down_received[o][v] != ALLOTMENT) begin
+          fail($sformatf("%s: output %0d VC %0d returned %0d credits for %0d flits", when, o, v, down_returned[o][v],
+                         down_received[o][v]));
+        end
+      end
+    end
+  endtask
+
+  // resets
+  task automatic power_on_reset(int core_cycles, int ring_cycles);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(ring_cycles * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(core_cycles * core_period);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_link_ready();
+    while (!(core_high_edge != NEVER && core_high_edge > core_low_edge)) begin
+      @(posedge clk);
+    end
+    while (cycle < core_high_edge + FIRST_CREDIT_EDGES + ADAPTIVE_VCS * ADAPTIVE_DEPTH + ESCAPE_DEPTH + 20 ||
+           cycle < down_release_edge + 20 + ALLOTMENT * NUM_VCS) begin
+      @(posedge clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (link_first_credit[p] == NEVER) begin
+        fail($sformatf("west%0d: no credit returned after reset", p));
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_sent[p][v] > 0) begin
+          fail($sformatf("west%0d: partner sent during credit initialization", p));
+        end else if (link_received[p][v] != vc_depth(v)) begin
+          fail($sformatf("west%0d: partner released %0d cycles after the quad received %0d credits for VC %0d, expected %0d",
+                         p, link_skew[p], link_received[p][v], v, vc_depth(v)));
+        end
+      end
+    end
+  endtask
+
+  task automatic start_run(int core_cycles, int ring_cycles);
+    power_on_reset(core_cycles, ring_cycles);
+    $display("[%0d] resets released", cycle);
+    wait_link_ready();
+    $display("[%0d] link credits initialized", cycle);
+    load_tables();
+  endtask
+
+  // configuration registers as a core reset leaves them
+  function automatic void config_defaults();
+    config_value[CFG_STALL_LIMIT] = STALL_LIMIT_RESET;
+    config_value[CFG_NONMIN_BIAS] = NONMIN_BIAS_RESET;
+    config_uncertain[CFG_STALL_LIMIT] = 1'b0;
+    config_uncertain[CFG_NONMIN_BIAS] = 1'b0;
+  endfunction
+
+  // core reset in mid-run, with an access in the first cycle after it
+  task automatic core_reset(int length_cycles, bit access_after);
+    real phase;
+    phase = real'(random_below(1000)) / 1000.0 * core_period;
+    for (int p = 0; p < PORTS; p++) begin
+      link_skew[p] = (p == 0) ? 0 : (p == 1) ? RELEASE_SKEW : random_below(RELEASE_SKEW + 1);
+    end
+    down_skew = random_below(RELEASE_SKEW + 1);
+    @(posedge clk);
+    #(phase);
+    $display("[%0d] core reset for %0d cycles, partner skews %0d %0d %0d %0d, downstream %0d", cycle, length_cycles,
+             link_skew[0], link_skew[1], link_skew[2], link_skew[3], down_skew);
+    for (int p = 0; p < PORTS; p++) begin
+      link_hold[p] = 1'b1;
+    end
+    rst_n = 1'b0;
+    config_defaults();
+    garbage_west = access_after;
+    garbage_credit = access_after;
+    ring_loss_possible = 1'b1;
+    #(length_cycles * core_period);
+    rst_n = 1'b1;
+    if (access_after) begin
+      // requests in the first ring cycle after the reset ends
+      @(posedge ring_clk);
+      ring_push(OP_TABLE_WRITE, DESTS - 2, 0, random_route(2), 1'b1, 1'b0);
+      ring_push(OP_CONFIG_WRITE, CFG_STALL_LIMIT, 0, 64'(random_range(20, 200)), 1'b1, 1'b0);
+    end
+    repeat (8) @(posedge ring_clk);
+    ring_loss_possible = 1'b0;
+    while (!(core_high_edge > core_low_edge && cycle > core_high_edge + PORT_RELEASE_EDGES + 2)) begin
+      @(posedge clk);
+    end
+    garbage_west = 1'b0;
+    garbage_credit = 1'b0;
+    wait_link_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      link_hold[p] = 1'b0;
+    end
+    ring_settle();
+  endtask
+
+  // traffic helpers
+  task automatic stream_home(int per_port, int min_length, int max_length);
+    for (int n = 0; n < per_port; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(random_packet(p, random_below(ADAPTIVE_VCS), min_length, max_length));
+      end
+    end
+  endtask
+
+  function automatic longint west_flits(int port);
+    longint total;
+    total = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      total += link_sent[port][v];
+    end
+    return total;
+  endfunction
+
+  function automatic real port_gbps(longint flits, longint cycles);
+    return real'(flits) * real'(DATA_W) / (real'(cycles) * core_period);
+  endfunction
+
+  // count the cycles in a window of a port's east link without a transfer
+  task automatic measure_gaps(int port, int window, output int gaps);
+    gaps = 0;
+    for (int k = 0; k < window; k++) begin
+      longint earlier;
+      earlier = east_transfers[port];
+      @(posedge clk);
+      #0.01;
+      if (east_transfers[port] == earlier) begin
+        gaps++;
+      end
+    end
+  endtask
+
+  // whether every adaptive VC of an output took a flit since the counts were noted
+  function automatic bit all_taken(int out, longint noted [ADAPTIVE_VCS]);
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      if (down_received[out][v] <= noted[v]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // run 1: all four ports streaming
+  task automatic test_workload();
+    longint start_flits [PORTS];
+    longint start_west [PORTS];
+    longint start_cycle;
+    real lowest;
+    int window;
+    window = 2048;
+    start_run(40, 12);
+    $display("[%0d] workload: packets of 2 to 8 flits on every port", cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      link_whole[p] = 1'b0;
+    end
+    ring_pass_pct = 30;
+    stream_home(520, 2, 8);
+    while (!(east_transfers[0] > 300 && east_transfers[1] > 300 && east_transfers[2] > 300 && east_transfers[3] > 300)) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #0.01;
+    start_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      start_flits[p] = east_transfers[p];
+      start_west[p] = west_flits(p);
+    end
+    wait_cycles(window);
+    #0.01;
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate = port_gbps(east_transfers[p] - start_flits[p], cycle - start_cycle);
+      $display("[%0d] port %0d: %0d flits in %0d cycles, %0.2f Gb/s, %0d flits sent on west%0d", cycle, p,
+               east_transfers[p] - start_flits[p], cycle - start_cycle, rate, west_flits(p) - start_west[p], p);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      if (link_queue_size[p][0] + link_queue_size[p][1] + link_queue_size[p][2] + link_queue_size[p][3] == 0) begin
+        fail($sformatf("workload: port %0d ran out of packets inside the window", p));
+      end
+    end
+    $display("FIGURE min_port_gbps %0.2f", lowest);
+    ring_pass_pct = 0;
+    wait_quiet(20000, "workload");
+    check_credits_home("after the workload");
+  endtask
+
+  // run 2: single packets into empty queues
+  task automatic test_latency();
+    int index;
+    int port;
+    start_run(40, 12);
+    exact_bias = NONMIN_BIAS_RESET;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        config_write(CFG_NONMIN_BIAS, 0);
+        config_read(CFG_NONMIN_BIAS);
+        ring_wait_idle(400, "bias change");
+        exact_bias = 0;
+      end
+      for (int n = 0; n < 2 * PORTS * NUM_VCS; n++) begin
+        int dest;
+        int vc;
+        port = n % PORTS;
+        vc = (n / PORTS) % NUM_VCS;
+        dest = home_dest(port);
+        index = add_packet(port, vc, dest, random_range(1, 3), DIMS'(random_below(8)), home_terminal(dest));
+        packets[index].exact = 1'b1;
+        wait_quiet(200, "latency");
+        wait_cycles(30 + random_below(2));
+        if (packets[index].state == DONE) begin
+          $display("[%0d] west%0d VC %0d dest %0d: head latency %0d cycles, output %0d VC %0d", cycle, port, vc, dest,
+                   packets[index].head_east - packets[index].head_west, packets[index].out_port, packets[index].out_vc);
+        end
+      end
+    end
+    $display("FIGURE head_latency_cycles %0d", max_head_latency);
+    if (max_head_latency > HEAD_LATENCY_LIMIT) begin
+      fail($sformatf("head latency %0d cycles exceeds %0d", max_head_latency, HEAD_LATENCY_LIMIT));
+    end
+    check_credits_home("after the latency run");
+  endtask
+
+  // run 3: one long packet alone on one VC
+  task automatic test_long_packet();
+    int index;
+    int gaps;
+    int length;
+    length = 400;
+    start_run(40, 12);
+    route_table[110] = single_route(21);
+    table_write(110, route_table[110]);
+    ring_wait_idle(400, "route entry");
+    index = add_packet(2, 1 + random_below(ADAPTIVE_VCS - 1), 110, length, 3'b000, 0);
+    while (!(packets[index].next_east >= 40)) begin
+      @(posedge clk);
+    end
+    measure_gaps(2, length - 80, gaps);
+    $display("[%0d] long packet: %0d gaps in %0d cycles", cycle, gaps, length - 80);
+    $display("FIGURE long_packet_gbps %0.2f", port_gbps(length - 80 - gaps, length - 80));
+    if (gaps != 0) begin
+      fail($sformatf("one packet alone on one VC did not stream at one flit per cycle (%0d gaps)", gaps));
+    end
+    wait_quiet(2000, "long packet");
+    check_credits_home("after the long packet");
+  endtask
+
+  // run 4: queued packets on one VC each checked against its own route, then a backlog
+  task automatic test_same_vc();
+    int gaps;
+    start_run(40, 12);
+    // every port aims several packets on VC 0 at one output, each followed by packets to other outputs
+    for (int p = 0; p < PORTS; p++) begin
+      route_table[100 + p] = single_route(8 * p + 1);
+      table_write(100 + p, route_table[100 + p]);
+      route_table[104 + p] = single_route(8 * p + 2);
+      table_write(104 + p, route_table[104 + p]);
+    end
+    route_table[108] = single_route(30);
+    table_write(108, route_table[108]);
+    ring_wait_idle(400, "route entries");
+    $display("[%0d] back-to-back packets on VC 0, the first heads contending for output 30", cycle);
+    for (int round = 0; round < 24; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(add_packet(p, 0, 108, random_range(1, 4), DIMS'(random_below(8)), 0));
+        void'(add_packet(p, 0, 100 + p, random_range(1, 3), DIMS'(random_below(8)), 0));
+        void'(add_packet(p, 0, 104 + p, random_range(1, 3), DIMS'(random_below(8)), 0));
+        void'(add_packet(p, 0, home_dest(p), random_range(1, 3), 3'b000, 8 * p));
+      end
+      wait_quiet(3000, "contending heads");
+      wait_cycles(random_below(4));
+    end
+
+    $display("[%0d] backlog: east0 not ready deadline VC 0 holds 16 two-flit packets", cycle);
+    ready_mode[0] = READY_OFF;
+    for (int n = 0; n < 80; n++) begin
+      void'(random_packet(0, 0, 2, 2));
+    end
+    while (!(link_credit[0][0] == 0 && link_sent[0][0] > 0)) begin
+      @(posedge clk);
+    end
+    begin
+      longint last;
+      last = link_last_credit[0];
+      wait_cycles(40);
+      while (link_last_credit[0] != last || link_credit[0][0] != 0) begin
+        last = link_last_credit[0];
+        wait_cycles(40);
+      end
+    end
+    ready_mode[0] = READY_ON;
+    wait_cycles(10);
+    measure_gaps(0, 64, gaps);
+    $display("[%0d] backlog drain: %0d gaps in 64 cycles", cycle, gaps);
+    if (gaps != 0) begin
+      fail($sformatf("after the backlog east0 did not return to one flit per cycle (%0d gaps in 64 cycles)", gaps));
+    end
+    wait_quiet(4000, "backlog");
+    check_credits_home("after the backlog");
+  endtask
+
+  // run 5: contention for one output
+  task automatic test_contention();
+    longint owner_counts [ADAPTIVE_VCS];
+    int gaps;
+    int waiting;
+    start_run(40, 12);
+    route_table[100] = single_route(5);
+    route_table[101] = single_route(9);
+    route_table[102] = single_route(17);
+    route_table[103] = single_route(25);
+    route_table[103][36 +: PORT_W] = 5'd26;
+    for (int d = 100; d < 104; d++) begin
+      table_write(d, route_table[d]);
+    end
+    ring_wait_idle(400, "route entries");
+
+    $display("[%0d] two ports on output 5, escape packets on port 0", cycle);
+    for (int n = 0; n < 30; n++) begin
+      void'(add_packet(0, random_below(ADAPTIVE_VCS), 100, random_range(1, 5), DIMS'(random_below(8)), 0));
+      void'(add_packet(0, ESCAPE_VC, 100, random_range(1, 3), DIMS'(random_below(8)), 0));
+      void'(add_packet(1, random_below(ADAPTIVE_VCS), 100, random_range(1, 5), DIMS'(random_below(8)), 0));
+    end
+    wait_quiet(6000, "two ports on one output");
+
+    $display("[%0d] sixteen packets at once to output 9", cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        void'(add_packet(p, v, 101, random_range(3, 6), DIMS'(random_below(8)), 0));
+      end
+    end
+    wait_quiet(6000, "more packets than VCs");
+
+    $display("[%0d] port 0 streams on VC 0 while its VC 1 head waits for output 25", cycle);
+    config_write(CFG_STALL_LIMIT, 255);
+    ring_wait_idle(400, "stall limit");
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      owner_counts[v] = down_received[25][v];
+      void'(add_packet(1 + v % 2, v / 2, 103, 160, 3'b000, 0));
+    end
+    while (!all_taken(25, owner_counts)) begin
+      @(posedge clk);
+    end
+    link_whole[0] = 1'b0;
+    waiting = add_packet(0, 1, 103, 4, 3'b000, 0);
+    void'(add_packet(0, 0, 102, 300, 3'b000, 0));
+    while (packets[waiting].head_west == NEVER) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    measure_gaps(0, 120, gaps);
+    $display("[%0d] port 0 VC 0: %0d gaps in 120 cycles, VC 1 head delivered: %0d", cycle, gaps,
+             packets[waiting].next_east > 0);
+    if (packets[waiting].next_east > 0) begin
+      fail("the VC 1 head did not wait, so the case was not exercised");
+    end
+    if (gaps != 0) begin
+      fail($sformatf("port 0 VC 0 lost rate while VC 1 waited (%0d gaps in 120 cycles)", gaps));
+    end
+    wait_quiet(8000, "streaming beside a waiting head");
+    check_credits_home("after contention");
+  endtask
+
+  // run 6: a tail held at east0 while another port wants the same output
+  task automatic test_tail_hold();
+    start_run(40, 12);
+    route_table[100] = single_route(12);
+    table_write(100, route_table[100]);
+    ring_wait_idle(400, "route entry");
+    tail_hold_cycles = 30;
+    ready_mode[0] = READY_TAIL_HOLD;
+    $display("[%0d] east0 holds each tail for %0d cycles, port 1 targets the same output", cycle, tail_hold_cycles);
+    for (int round = 0; round < 12; round++) begin
+      void'(add_packet(0, random_below(ADAPTIVE_VCS), 100, random_range(2, 4), DIMS'(random_below(8)), 0));
+      void'(add_packet(0, random_below(ADAPTIVE_VCS), 100, random_range(1, 3), DIMS'(random_below(8)), 0));
+      for (int n = 0; n < 6; n++) begin
+        void'(add_packet(1, random_below(ADAPTIVE_VCS), 100, random_range(1, 3), DIMS'(random_below(8)), 0));
+      end
+      wait_quiet(4000, "held tail");
+    end
+    ready_mode[0] = READY_ON;
+    check_credits_home("after held tails");
+  endtask
+
+  // run 7: heads stall into the escape VC
+
+  task automatic test_escape();
+    longint taken_3 [ADAPTIVE_VCS];
+    longint taken_4 [ADAPTIVE_VCS];
+    int victims [4];
+    int gaps;
+    int limit;
+    int first;
+    start_run(40, 12);
+    // destination 100: minimal outputs 3 and 4, escape output 6
+    route_table[100] = '0;
+    route_table[100][0 +: CAND_W] = candidate_field(3, 1'b0, 0);
+    route_table[100][CAND_W +: CAND_W] = candidate_field(4, 1'b0, 1);
+    route_table[100][36 +: PORT_W] = 5'd6;
+    route_table[101] = route_table[100];
+    route_table[102] = single_route(13);
+    table_write(100, route_table[100]);
+    table_write(101, route_table[101]);
+    table_write(102, route_table[102]);
+    ring_wait_idle(400, "route entries");
+    for (int round = 0; round < 2; round++) begin
+      limit = (round == 0) ? STALL_LIMIT_RESET : random_range(12, 40);
+      if (round == 1) begin
+        config_write(CFG_STALL_LIMIT, limit);
+        ring_wait_idle(400, "stall limit");
+      end
+      $display("[%0d] outputs 3 and 4 blocked, stall limit %0d", cycle, limit);
+      drain_enable[3] = 1'b0;
+      drain_enable[4] = 1'b0;
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        taken_3[v] = down_received[3][v];
+        taken_4[v] = down_received[4][v];
+      end
+      for (int p = 1; p <= 2; p++) begin
+        for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+          void'(add_packet(p, v, 101, 24, 3'b000, 0));
+        end
+      end
+      while (!all_taken(3, taken_3) || !all_taken(4, taken_4)) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      for (int n = 0; n < 4; n++) begin
+        victims[n] = add_packet(n == 3 ? 3 : 0, n % ADAPTIVE_VCS, 100, random_range(1, 4), DIMS'(random_below(8)), 0);
+      end
+      while (!(packets[victims[0]].tail_east != NEVER && packets[victims[1]].tail_east != NEVER &&
+            packets[victims[2]].tail_east != NEVER && packets[victims[3]].tail_east != NEVER)) begin
+        @(posedge clk);
+      end
+      for (int n = 0; n < 4; n++) begin
+        longint waited;
+        waited = packets[victims[n]].head_east - packets[victims[n]].head_west;
+        $display("[%0d] blocked packet %0d left on output %0d VC %0d after %0d cycles", cycle, victims[n],
+                 packets[victims[n]].out_port, packets[victims[n]].out_vc, waited);
+        if (packets[victims[n]].out_vc != ESCAPE_VC || packets[victims[n]].out_port != 6) begin
+          fail($sformatf("blocked packet %0d did not move to the escape VC of output 6", victims[n]));
+        end
+        if (waited < limit || waited > limit + 4 * HEAD_LATENCY_LIMIT) begin
+          fail($sformatf("blocked packet %0d waited %0d cycles with a stall limit of %0d", victims[n], waited, limit));
+        end
+      end
+      drain_enable[3] = 1'b1;
+      drain_enable[4] = 1'b1;
+      wait_quiet(4000, "escape");
+    end
+
+    $display("[%0d] two-flit packets back to back on the escape VC", cycle);
+    for (int n = 0; n < 60; n++) begin
+      void'(add_packet(3, ESCAPE_VC, 102, 2, DIMS'(random_below(8)), 0));
+    end
+    while (!(east_transfers[3] > 0 && packets[packets.size() - 60].next_east > 0)) begin
+      @(posedge clk);
+    end
+    first = packets.size() - 60;
+    wait_cycles(24);
+    measure_gaps(3, 64, gaps);
+    $display("[%0d] escape VC stream: %0d gaps in 64 cycles", cycle, gaps);
+    $display("FIGURE escape_short_gbps %0.2f", port_gbps(64 - gaps, 64));
+    wait_quiet(4000, "escape stream");
+    // the first run of five packets on the idle output VC goes back to back
+    if (packets[first + 4].tail_east - packets[first].head_east != 9) begin
+      fail($sformatf("the first five two-flit escape packets took %0d cycles, expected 10",
+                     packets[first + 4].tail_east - packets[first].head_east + 1));
+    end
+    check_credits_home("after escape");
+  endtask
+
+  // run 8: two ports on one output, each ready half the time
+  task automatic test_backpressure();
+    start_run(40, 12);
+    route_table[100] = single_route(7);
+    table_write(100, route_table[100]);
+    ring_wait_idle(400, "route entry");
+    $display("[%0d] ports 0 and 1 on output 7, each ready half the time", cycle);
+    for (int p = 0; p < 2; p++) begin
+      ready_mode[p] = READY_RANDOM;
+      ready_pct[p] = 50;
+    end
+    for (int n = 0; n < 150; n++) begin
+      void'(add_packet(0, random_below(ADAPTIVE_VCS), 100, random_range(1, 6), DIMS'(random_below(8)), 0));
+      void'(add_packet(1, random_below(ADAPTIVE_VCS), 100, random_range(1, 6), DIMS'(random_below(8)), 0));
+      if (n % 3 == 0) begin
+        void'(random_packet(2, random_below(ADAPTIVE_VCS), 1, 6));
+      end
+    end
+    wait_quiet(20000, "back-pressure");
+    ready_mode[0] = READY_ON;
+    ready_mode[1] = READY_ON;
+    check_credits_home("after back-pressure");
+  endtask
+
+  // run 9: ring traffic during packet traffic
+  task automatic test_ring();
+    start_run(40, 12);
+    ring_pass_pct = 40;
+    stream_home(200, 1, 6);
+    $display("[%0d] table and configuration writes during traffic", cycle);
+    for (int n = 0; n < 120; n++) begin
+      int choice;
+      choice = random_below(10);
+      if (choice < 5) begin
+        int dest;
+        dest = random_below(DESTS);
+        route_table[dest] = random_route(dest % 4);
+        table_write(dest, route_table[dest]);
+      end else if (choice < 7) begin
+        table_read(random_below(DESTS), random_below(2));
+      end else if (choice == 7) begin
+        int address;
+        address = random_below(4);
+        config_write(address, {random_word(), random_word()});
+      end else begin
+        config_read(random_below(5));
+      end
+      wait_cycles(random_range(1, 12));
+    end
+    wait_quiet(20000, "ring traffic");
+    ring_pass_pct = 0;
+    full_readback("after traffic");
+    check_credits_home("after ring traffic");
+  endtask
+
+  // run 10: core reset alone in mid-traffic
+  task automatic test_core_reset();
+    start_run(40, 12);
+    for (int round = 0; round < 2; round++) begin
+      ring_pass_pct = 30;
+      stream_home(80, 1, 6);
+      config_write(CFG_STALL_LIMIT, 100 + round);
+      config_write(CFG_NONMIN_BIAS, 2);
+      ring_wait_idle(400, "configuration");
+      wait_cycles(random_range(60, 200));
+      core_reset(CORE_RESET_CYCLES, 1'b1);
+      $display("[%0d] ports out of reset, credits counted", cycle);
+      config_read(CFG_STALL_LIMIT);
+      config_read(CFG_NONMIN_BIAS);
+      table_read(DESTS - 2, 0);
+      table_read(DESTS - 2, 1);
+      ring_wait_idle(800, "reads after reset");
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          while (link_queue_size[p][v] > 0) begin
+            int index;
+            index = link_pop(p, v);
+            packets[index].state = LOST;
+            packets_open--;
+          end
+        end
+      end
+      ring_pass_pct = 0;
+      stream_home(40, 1, 6);
+      wait_quiet(8000, "after core reset");
+      check_credits_home("after core reset");
+    end
+  endtask
+
+  // run 11: ring reset alone, swept over a table write crossing into the core
+  task automatic test_ring_reset();
+    int steps;
+    start_run(40, 12);
+    stream_home(150, 1, 6);
+    steps = 30;
+    for (int step = 0; step < steps; step++) begin
+      int dest;
+      real offset;
+      dest = TRAFFIC_DESTS + step % (DESTS - TRAFFIC_DESTS);
+      offset = -6.0 + real'(step) * 0.9 + real'(random_below(100)) / 200.0;
+      ring_pass_pct = 50;
+      @(negedge ring_clk);
+      ring_push(OP_TABLE_WRITE, dest, 0, random_route(dest % 4), 1'b1, 1'b0);
+      // the slot is sampled on the second rising edge from here
+      #(RING_PERIOD_NS * 1.5 + 6.0 + offset);
+      ring_loss_possible = 1'b1;
+      ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * RING_PERIOD_NS);
+      ring_rst_n = 1'b1;
+      if (step % 3 == 0) begin
+        ring_push(OP_CONFIG_WRITE, CFG_NONMIN_BIAS, 0, 64'(random_below(4)), 1'b1, 1'b0);
+      end
+      repeat (3) @(posedge ring_clk);
+      ring_loss_possible = 1'b0;
+      ring_pass_pct = 0;
+      ring_settle();
+      table_read(dest, 0);
+      table_read(dest, 1);
+      config_read(CFG_STALL_LIMIT);
+      ring_wait_idle(800, $sformatf("reads after ring reset %0d", step));
+    end
+
+    $display("[%0d] table write in the middle of a ring reset", cycle);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_push(OP_TABLE_WRITE, DESTS - 1, 0, random_route(3), 1'b0, 1'b1);
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_settle();
+    full_readback("after ring resets");
+    wait_quiet(20000, "traffic beside ring resets");
+    check_credits_home("after ring resets");
+  endtask
+
+  // run 12: both resets together from a random start
+  task automatic test_both_resets();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    garbage_west = 1'b0;
+    ring_garbage = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      real phase;
+      int busy;
+      busy = random_range(40, 300);
+      $display("[%0d] random inputs for %0d cycles", cycle, busy);
+      // nothing is judged while the inputs are random
+      suspended = 1'b1;
+      partners_reset();
+      ring_response_expected.delete();
+      ring_pass_expected.delete();
+      random_inputs = 1'b1;
+      ring_garbage = 1'b1;
+      wait_cycles(busy);
+      phase = real'(random_below(1000)) / 1000.0 * core_period;
+      #(phase);
+      for (int p = 0; p < PORTS; p++) begin
+        link_skew[p] = random_below(RELEASE_SKEW + 1);
+      end
+      down_skew = random_below(RELEASE_SKEW + 1);
+      $display("[%0d] both resets at their minimum lengths", cycle);
+      ring_loss_possible = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        link_hold[p] = 1'b1;
+      end
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      config_defaults();
+      ring_garbage = 1'b0;
+      random_inputs = 1'b0;
+      suspended = 1'b0;
+      fork
+        begin
+          #(RING_RESET_CYCLES * RING_PERIOD_NS);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          #(CORE_RESET_CYCLES * core_period);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (6) @(posedge ring_clk);
+      ring_loss_possible = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          while (link_queue_size[p][v] > 0) begin
+            int index;
+            index = link_pop(p, v);
+            packets[index].state = LOST;
+            packets_open--;
+          end
+        end
+      end
+      wait_link_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        link_hold[p] = 1'b0;
+      end
+      ring_settle();
+      if (round == 0) begin
+        load_tables();
+      end else begin
+        config_read(CFG_STALL_LIMIT);
+        config_read(CFG_NONMIN_BIAS);
+        ring_wait_idle(400, "configuration after reset");
+      end
+      ring_pass_pct = 30;
+      stream_home(60, 1, 6);
+      wait_cycles(random_range(50, 150));
+      ring_pass_pct = 0;
+      config_write(CFG_STALL_LIMIT, random_range(30, 200));
+      if (round == 1) begin
+        wait_quiet(8000, "after both resets");
+        full_readback("after both resets");
+      end else begin
+        ring_wait_idle(400, "configuration");
+      end
+    end
+    check_credits_home("after both resets");
+  endtask
+
+  // run control
+  initial begin
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    watchdog_cycles = 60000;
+    rst_sampled = 1'b1;
+    ring_sampled = 1'b1;
+    core_low_edge = NEVER;
+    core_high_edge = NEVER;
+    first_low_edge = NEVER;
+    ring_low_edge = NEVER;
+    ring_high_edge = NEVER;
+    ring_first_low_edge = NEVER;
+    ring_last_slot_time_cycle = 0;
+    id_base = random_word();
+    packets_open = 0;
+    max_head_latency = 0;
+    exact_bias = NONMIN_BIAS_RESET;
+    down_skew = 0;
+    down_release_edge = NEVER;
+    tail_hold_cycles = 0;
+    garbage_west = 1'b0;
+    garbage_credit = 1'b0;
+    random_inputs = 1'b0;
+    suspended = 1'b0;
+    ring_garbage = 1'b0;
+    ring_pass_pct = 0;
+    ring_loss_possible = 1'b0;
+    ring_loss_certain = 1'b0;
+    ring_responses = 0;
+    master_node = random_below(16);
+    do begin
+      quad_node = random_below(16);
+    end while (quad_node == master_node);
+    for (int p = 0; p < PORTS; p++) begin
+      link_skew[p] = 0;
+      link_release_edge[p] = NEVER;
+      link_first_credit[p] = NEVER;
+      link_last_credit[p] = NEVER;
+      link_rr[p] = 0;
+      link_whole[p] = random_below(2);
+      link_idle_pct[p] = 0;
+      link_hold[p] = 1'b0;
+      east_transfers[p] = 0;
+      ready_mode[p] = READY_ON;
+      ready_pct[p] = 100;
+      tail_hold_count[p] = 0;
+      east_stalled[p] = 1'b0;
+      east_stalled_flit[p] = '0;
+      east_stalled_port[p] = '0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        link_current[p][v] = -1;
+        link_credit[p][v] = 0;
+        link_received[p][v] = 0;
+        link_sent[p][v] = 0;
+        link_queue_head[p][v] = 0;
+        link_queue_size[p][v] = 0;
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      drain_enable[o] = 1'b1;
+      down_drain_rr[o] = 0;
+      down_credit_rr[o] = 0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        down_count[o][v] = 0;
+        down_owed[o][v] = 0;
+        down_received[o][v] = 0;
+        down_returned[o][v] = 0;
+        vc_open[o][v] = -1;
+        vc_last_accept[o][v] = -1;
+      end
+      down_owed_total[o] = 0;
+      down_held[o] = 0;
+      for (int k = 0; k < RETURN_DELAY - 1; k++) begin
+        down_delay[o][k] = -1;
+      end
+    end
+    config_value[CFG_STALL_LIMIT] = STALL_LIMIT_RESET;
+    config_value[CFG_NONMIN_BIAS] = NONMIN_BIAS_RESET;
+    config_value[CFG_QUAD_ID] = 64'(ADAPTIVE_VCS);
+    for (int a = 0; a < 3; a++) begin
+      config_alternative[a] = config_value[a];
+      config_uncertain[a] = 1'b0;
+    end
+    generate_tables();
+
+    // inputs before any reset
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    west_valid = '0;
+    east_ready = '0;
+    east_credit_valid = '0;
+    east_credit_vc = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_node_id = NODE_W'(quad_node);
+    for (int p = 0; p < PORTS; p++) begin
+      west_flit[p] = '0;
+    end
+
+    $display("rip_quad_tb: test %s, seed %0d, ring node %0d, master node %0d", test_name, seed, quad_node, master_node);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "long_packet": test_long_packet();
+      "same_vc": test_same_vc();
+      "contention": test_contention();
+      "tail_hold": test_tail_hold();
+      "escape": test_escape();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // final checks
+    wait_quiet(2000, "end of run");
+    ring_wait_idle(2000, "end of run");
+    for (int i = 0; i < ring_pass_expected.size(); i++) begin
+      if (!ring_pass_expected[i].maybe_lost) begin
+        fail($sformatf("ring: passing slot %h never came out", ring_pass_expected[i].slot));
+        break;
+      end
+    end
+    $display("[%0d] %0d packets, %0d ring responses, %0d errors", cycle, packets.size(), ring_responses, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
