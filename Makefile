@@ -14,8 +14,12 @@ BUILD_ROOT ?= build
 BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 LOG_DIR := $(BUILD_DIR)/logs
 
-include $(wildcard tools/*.mk)
-include $(wildcard mk/*.mk)
+# Tools of the flow, testbench runs, netlist checks and the Murphi models
+include tools/flow.mk
+-include tools/sim.mk
+-include tools/gatesim.mk
+include mk/model.mk
+-include mk/ci.mk
 
 .PHONY: FORCE
 FORCE:
@@ -110,11 +114,15 @@ define content_sum
 endef
 
 .PHONY: help synth floorplan power global_place place abstract abstract_early picture equivalence \
-  check_floorplan check_stage ir_estimate ir early ci adaptive_vcs clean_level
+  check_floorplan check_stage ir_estimate ir early ci adaptive_vcs clean_level model
 
 help:
 	@echo "make synth | floorplan | power | global_place | place | abstract | picture | equivalence"
 	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
+	@echo "make model   (Murphi models, outside CI)"
+
+# Murphi models: the recipe is in mk/model.mk
+model: model-tool
 
 # 1 synthesis
 SYNTH_DIR := $(BUILD_DIR)/1_synth
@@ -245,28 +253,68 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 $(BUILD_DIR)/4_1_global.def: $(BUILD_DIR)/4_1_global.odb
 
-# Continuous integration: the partition through global placement, its checks, equivalence and early
-# sign-off, then the top's early sign-off on its netlist, which reads the partition's abstract;
-# every step runs, and the target fails if any failed
-CI_STEPS := check_stage check_floorplan equivalence early
-ci:
-	$(MAKE) LEVEL=rip_port global_place
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  $(MAKE) LEVEL=rip_port $$step CHECK_STAGE=4_1_global FLOORPLAN_STAGE=4_1_global EQUIV_STAGE=4_1_global \
-	    || failed="$$failed rip_port:$$step"; \
-	done; \
-	$(MAKE) LEVEL=rip_port abstract && $(MAKE) LEVEL=rip_quad early || failed="$$failed rip_quad:early"; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL$$failed"; exit 1; fi; \
-	echo "ci: PASS"
+# Continuous integration of the flow. The partition runs through global placement with its stage,
+# floorplan and scan checks and the equivalence proof; then the partition's abstract and the top's
+# netlist. The early sign-off of both levels then runs side by side. Every step runs with its own
+# log in $(CI_DIR), and the target fails if any failed.
+CI_DIR := $(BUILD_ROOT)/ci
+CI_PORT := LEVEL=rip_port CHECK_STAGE=4_1_global FLOORPLAN_STAGE=4_1_global EQUIV_STAGE=4_1_global
+CI_SERIAL := port_flow port_check_stage port_check_floorplan port_equivalence port_abstract quad_synth
+CI_PARALLEL := port_early quad_early
 
-# Cell counts for each adaptive VC count
+.PHONY: $(addprefix ci-,$(CI_SERIAL) $(CI_PARALLEL))
+ci-port_flow:
+	$(MAKE) $(CI_PORT) global_place
+ci-port_check_stage:
+	$(MAKE) $(CI_PORT) check_stage
+ci-port_check_floorplan:
+	$(MAKE) $(CI_PORT) check_floorplan
+ci-port_equivalence:
+	$(MAKE) $(CI_PORT) equivalence
+ci-port_abstract:
+	$(MAKE) LEVEL=rip_port abstract
+ci-quad_synth:
+	$(MAKE) LEVEL=rip_quad synth
+ci-port_early:
+	$(MAKE) $(CI_PORT) early
+ci-quad_early:
+	$(MAKE) LEVEL=rip_quad early
+
+# Run one step into its log and print its verdict and time: $(1) step
+define ci_step
+step_start=$$(date +%s); \
+status=0; $(MAKE) --no-print-directory ci-$(1) > $(CI_DIR)/$(1).log 2>&1 || status=$$?; \
+seconds=$$(( $$(date +%s) - step_start )); \
+if [ $$status -eq 0 ]; then echo "ci: $(1) PASS in $$seconds s"; \
+else echo "ci: $(1) FAIL in $$seconds s, see $(CI_DIR)/$(1).log"; tail -n 12 $(CI_DIR)/$(1).log | sed 's/^/    /'; \
+  echo $(1) >> $(CI_DIR)/failed; fi
+endef
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@touch $(CI_DIR)/failed
+	@start=$$(date +%s); \
+	$(foreach step,$(CI_SERIAL),$(call ci_step,$(step));) \
+	echo "ci: starting $(CI_PARALLEL) side by side"; \
+	pids=""; \
+	$(foreach step,$(CI_PARALLEL),( $(call ci_step,$(step)) ) & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || true; done; \
+	failed=$$(tr '\n' ' ' < $(CI_DIR)/failed); \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$${failed// /}" ]; then echo "ci: FAIL in $$seconds s: $$failed"; exit 1; fi; \
+	echo "ci: PASS in $$seconds s"
+
+# Cell counts for each adaptive VC count, with the sums of the sources that each count was made from
+# (the package without its ADAPTIVE_VCS line), so that the table names its RTL
 ADAPTIVE_VALUES := 3 4 5 6
 ADAPTIVE_DIR := $(BUILD_DIR)/adaptive_vcs
 $(ADAPTIVE_DIR)/%/count.txt: $(RTL_FILES) $(LEVEL_SDC) $(SYNTH_SCRIPT)
 	@mkdir -p $(ADAPTIVE_DIR)/$* $(LOG_DIR)
 	@sed -E 's/(localparam int ADAPTIVE_VCS = )[0-9]+;/\1$*;/' rtl/rip_pkg.sv > $(ADAPTIVE_DIR)/$*/rip_pkg.sv
 	@grep -q 'ADAPTIVE_VCS = $*;' $(ADAPTIVE_DIR)/$*/rip_pkg.sv
+	@{ sha256sum $(filter-out rtl/rip_pkg.sv,$(RTL_FILES)); \
+	   sed '/int ADAPTIVE_VCS = /d' rtl/rip_pkg.sv | sha256sum | sed 's|-$$|rtl/rip_pkg.sv|'; } > $(ADAPTIVE_DIR)/$*/rtl.sha256
 	@SYNTH_DIR=$(ADAPTIVE_DIR)/$* SYNTH_LIB_FILES="$(LIB_SLOW)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  RTL_FILES="$(ADAPTIVE_DIR)/$*/rip_pkg.sv $(filter-out rtl/rip_pkg.sv,$(RTL_FILES))" SDC_FILE=$(LEVEL_SDC) SYNTH_STAGES=1 \
 	  $(SYNTHESIZE) > $(LOG_DIR)/adaptive_vcs_$*.log 2>&1 || { tail -30 $(LOG_DIR)/adaptive_vcs_$*.log; false; }

@@ -12,7 +12,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
-# Legalize
+# Legalize, then repair setup by sizing and buffering
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,9 +1,9 @@
 # Port partition settings
 
-# Outline: 3842 sites by 258 rows with a margin of two rows, so that the core top lies on the M4 grid;
-# sized from the first placement of the whole partition (runs/outline.rst)
-set die_width 207.468
-set die_height 69.66
+# Outline: 3728 sites by 250 rows with a margin of two rows, so that the core top lies on the M4 grid;
+# sized from the placement at three adaptive VCs (runs/outline.rst)
+set die_width 201.312
+set die_height 67.5
 set core_margin_x 0.54
 set core_margin_y 0.54
 

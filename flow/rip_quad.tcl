@@ -5,8 +5,10 @@ set north_strip 15.0
 set port_channel 10.0
 set centre_band 40.0
 set south_margin 5.0
-set die_width 200.0
 set core_margin 0.54
+
+# Die width: the partition's width and a gap on each side for the flit port buffers
+set side_gap 5.0
 
 # Partition instances, north to south, with their orientation; control pins face the centre band
 set partition_master rip_port

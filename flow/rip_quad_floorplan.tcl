@@ -40,6 +40,7 @@ set partition_height [ord::dbu_to_microns [$partition_lef getHeight]]
 # offset, since mirroring moves each pin to the height minus its own offset.
 set track 0.048
 set track_offset 0.012
+set die_width [snap_up [expr {$partition_width + 2.0 * $side_gap}] 0.054]
 set partition_x [snap_down [expr {($die_width - $partition_width) / 2.0}] $track]
 set band_y(u_port3) [snap_up $south_margin $track $track_offset]
 set band_y(u_port2) [snap_up [expr {$band_y(u_port3) + $partition_height + $port_channel}] $track $track_offset]

@@ -66,10 +66,50 @@ every slack that passes through an SRAM is an estimate.
      - not routed
      - 4,871
      - ``r1_first_full_placement.rst``
+   * - R4, 3 VCs, 207 x 70 um
+     - placement
+     - -3.5
+     - -4.4
+     - +18.8
+     - 0.0989
+     - not routed
+     - 4,390
+     - ``r4_three_adaptive_vcs.rst``
+   * - R4, 3 VCs, 201 x 67.5 um
+     - placement
+     - -15.0
+     - -26.6
+     - +14.5
+     - 0.0986
+     - not routed
+     - 4,391
+     - ``r4_three_adaptive_vcs.rst``, ``outline.rst``
+   * - R5, configuration registered, repair_design only
+     - placement
+     - -82.1
+     - -437.3
+     - +19.2
+     - 0.0996
+     - not routed
+     - 4,390
+     - ``r5_placement_repair.rst``
+   * - R5, with setup repair at placement
+     - placement
+     - +63.6
+     - 0
+     - +13.1
+     - 0.0996
+     - not routed
+     - 4,383
+     - ``r5_placement_repair.rst``
 
 P1 ran before the selection unit was written (see its record), so its figures
 are provisional. R1 is the first run of the whole partition, R2 and R3 the same flow
-after the selection was reworked (R3 on the RTL of a few minutes later). The other records are ``outline.rst`` (the
+after the selection was reworked (R3 on the RTL of a few minutes later), all at
+four adaptive VCs. R4 is the first run at three adaptive VCs, in the old
+outline and in the outline derived from it. R5 runs the RTL that registers
+the configuration inputs, before and after setup repair joined the placement
+stage. The other records are ``outline.rst`` (the
 outline and its correction), ``power_grid_pitch.rst`` (the M5 strap pitch),
 ``check_bad_inputs.rst`` (the checks on spoiled inputs) and
 ``adaptive_vcs.rst`` (cell counts by adaptive VC count, ``make adaptive_vcs``).
@@ -79,9 +119,11 @@ Runs of the quad top
 
 Each row is one placement of ``rip_quad`` at the slow corner with
 ``constraints/rip_quad.sdc`` in the flow's mode (functional clocks, ``scan_en``
-free), ideal clocks and estimated wires. The allocator and the credit counters
-were interim models written only for these runs, and the partition was an early
-abstract, so every figure is an estimate of the floorplan. Overflow is the
+free), ideal clocks and estimated wires. Up to quad-19 the allocator and the
+credit counters were interim models written only for these runs, and the
+partition was an early abstract, so those figures are estimates of the
+floorplan. quad-20 is the first run on the whole top RTL, with the timing view
+of the placed partition R4, and quad-21 the same with the view of R5. Overflow is the
 global router's total overflow on M2 to M7 from a check after placement, and
 hold is before hold repair. Area is the standard-cell area without taps and
 macros.
@@ -269,3 +311,21 @@ macros.
      -
      - 5,239
      - quad_place_legalization.rst
+   * - quad-20 real top RTL, partition R4, die 211.36 x 350.19 um
+     - placement
+     - -23.6
+     - -52.8
+     - -60.6
+     - not run
+     -
+     - 5,246
+     - quad_real_rtl.rst
+   * - quad-21 quad-20 with the partition R5
+     - placement
+     - -29.2
+     - -44.6
+     - -62.0
+     - not run
+     -
+     - 5,233
+     - quad_real_rtl.rst
