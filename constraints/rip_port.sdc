@@ -113,8 +113,9 @@ set_input_delay {*}$core -min 0 $state_inputs
 set_input_delay {*}$core -max $from_top_register [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# Scan: 30% of the period at the top pin, and about 300 um of wire to the farthest partition
-set scan_budget [expr {0.3 * $period + 200}]
+# Scan: 30% of the period at the top pin, and about 300 um of buffered wire between the
+# north edge and the farthest partition (483 ps measured to u_port3 at placement)
+set scan_budget [expr {0.3 * $period + 500}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]

@@ -1,0 +1,39 @@
+# Landing checks
+
+CI_OUT := build/signoff
+CI_JOBS ?= 8
+
+.PHONY: test test-model test-docs test-bench-port test-bench-quad test-xprop test-flow test-scan
+
+# run every step, then report the count
+test:
+	@passed=0; failed=0; missed=""; \
+	for step in test-model test-docs test-bench-quad test-bench-port test-xprop test-flow test-scan; do \
+	  echo "test: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "test: failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-model:
+	python3 -m pytest -q model/test_rip_model.py
+
+test-docs:
+	python3 -c "import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), source_path=f, settings_overrides={'halt_level': 2}) for f in sys.argv[1:]]; print('docs: parsed', len(sys.argv) - 1, 'files')" doc/*.rst
+
+test-bench-quad:
+	signoff run signoff/rip_quad.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_quad
+
+test-bench-port:
+	signoff run signoff/rip_port.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_port
+
+test-xprop:
+	$(MAKE) --no-print-directory xprop
+
+test-flow:
+	$(MAKE) --no-print-directory ci
+
+test-scan:
+	$(MAKE) --no-print-directory scan_port

@@ -1,0 +1,120 @@
+# Falkenberg-RIP port partition (rip_port)
+include = "signoff/rip_port.limits.toml"
+design = "designs/rip_port.json"
+
+# Views that the flow writes
+[files]
+synth = "build/rip_port/1_synth.v"
+def = "build/rip_port/final.def"
+gds = "build/rip_port/final.gds"
+
+# Flit store banks
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Modes from one SDC, which reads the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/rip_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rip_port.sdc"]
+
+# Port budgets, derived from the top's
+# West link: 390 ps (flit in) and 450 ps (credit out) at the top pin, plus 40 ps in the top
+[[timing.port]]
+name = ["west_valid", "west_flit"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["west_credit_valid", "west_credit_vc"]
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+# East link: 555 ps (ready in) and 610 ps (flit out) at the top pin, plus 40 ps in the top
+[[timing.port]]
+name = ["east_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.595]
+
+[[timing.port]]
+name = ["east_valid", "east_flit", "east_port"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+# Edge links in scan shift: 30% of 10 ns at the top pin, plus 40 ps in the top
+[[timing.port]]
+name = ["west_valid", "west_flit", "east_ready"]
+modes = ["shift"]
+input_ns = [0.0, 3.040]
+
+[[timing.port]]
+name = ["west_credit_valid", "west_credit_vc", "east_valid", "east_flit", "east_port"]
+modes = ["shift"]
+output_ns = [0.0, 3.040]
+
+# Route lookup: request to the table's read address; entry straight from the table SRAM
+[[timing.port]]
+name = ["lookup_valid", "lookup_dest"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["route_entry"]
+input_ns = [0.0, 0.420]
+
+# Allocator request and tail strobe: the top takes 900 ps of the cycle
+[[timing.port]]
+name = ["req_*", "tail_*"]
+output_ns = [0.0, 0.900]
+
+# Top registers about 100 um from the partition pin
+[[timing.port]]
+name = ["lookup_turn", "grant_valid", "grant_vc", "rst_n"]
+input_ns = [0.0, 0.250]
+
+# Downstream state and configuration, fanned out from the top to all four partitions
+[[timing.port]]
+name = ["credit_level", "vc_avail", "cfg_*"]
+input_ns = [0.0, 0.300]
+
+# Scan: 30% of the period at the top pin, plus 500 ps for about 300 um of buffered wire
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 3.500]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 3.500]
+
+# Loads: top port buffers at the edges, wires to the centre band elsewhere
+[[timing.port]]
+name = ["west_credit_valid", "west_credit_vc", "east_valid", "east_flit", "east_port"]
+load_ff = 5
+
+[[timing.port]]
+name = ["lookup_*", "req_*", "tail_*", "scan_out"]
+load_ff = 10
+
+# Drivers of every input
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
