@@ -122,6 +122,11 @@ store reads ahead, so that one VC alone streams at one flit per cycle. When a
 flit of a VC is requested, the VC's following flit is read in the same cycle,
 and the head register takes it when the grant arrives.
 
+The adaptive bank has one read port, and a fill of an empty head register has
+priority over a read-ahead. A read-ahead that loses the port to a fill is
+made up while its request is still in flight, and the head register takes
+that flit two cycles later. A denial of the VC drops it.
+
 Each VC has a route queue of three entries in packet order. A lookup is
 issued for the oldest pending head of a VC only while the VC's route queue
 has room for it and for every lookup in flight, so every head is looked up

@@ -1653,6 +1653,9 @@ module rip_quad_tb;
     $display("[%0d] port 0 streams on VC 0 while its VC 1 head waits for output 25", cycle);
     config_write(CFG_STALL_LIMIT, 255);
     ring_wait_idle(400, "stall limit");
+    // interleave the owners' packets so that all three own output 25 for the whole case
+    link_whole[1] = 1'b0;
+    link_whole[2] = 1'b0;
     for (int v = 0; v < ADAPTIVE_VCS; v++) begin
       owner_counts[v] = down_received[25][v];
       void'(add_packet(1 + v % 2, v / 2, 103, 160, 3'b000, 0));

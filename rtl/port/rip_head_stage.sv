@@ -56,6 +56,10 @@ module rip_head_stage
   logic [NUM_VCS-1:0]                head_valid;
   logic [NUM_VCS-1:0]                fill_address;
   logic [NUM_VCS-1:0]                fill_data;
+  logic [NUM_VCS-1:0]                late_needed;
+  logic [NUM_VCS-1:0]                late_issue;
+  logic [NUM_VCS-1:0]                late_address;
+  logic [NUM_VCS-1:0]                late_data;
   logic [NUM_VCS-1:0]                front_ready;
   logic [NUM_VCS-1:0]                readahead_possible;
   logic [NUM_VCS-1:0]                needs_fill;
@@ -63,8 +67,11 @@ module rip_head_stage
   logic [NUM_VCS-1:0]                boundary;
   logic [NUM_VCS-1:0][ADDRESS_W-1:0] fill_read_address;
   logic [NUM_VCS-1:0][ADDRESS_W-1:0] ahead_read_address;
+  logic [NUM_VCS-1:0][ADDRESS_W-1:0] late_read_address;
   logic [ESCAPE_VC-1:0]              fill_pick;
   logic                              fill_wins;
+  logic [ESCAPE_VC-1:0]              late_pick;
+  logic                              late_wins;
   logic                              adaptive_ahead;
   logic                              escape_ahead;
   logic [ADDRESS_W-1:0]              adaptive_address_next;
@@ -92,16 +99,25 @@ module rip_head_stage
     assign readahead_possible[v] = (available >= (COUNT_W'(issued[v]) + COUNT_W'(2)));
 
     // head register holds, or is being filled with, the oldest flit
-    assign front_ready[v] = head_valid[v] | fill_address[v] | fill_data[v];
+    assign front_ready[v] = head_valid[v] | fill_address[v] | fill_data[v] | late_address[v] | late_data[v];
 
     // the next flit is in the head register when its grant arrives
     assign flit_ready[v] = (issued[v] == 2'd0) ? front_ready[v] : ahead[v];
 
     assign needs_fill[v] = ~front_ready[v] & (issued[v] == 2'd0) & (available != '0);
 
+    // a read-ahead that lost the read port is made up while its request is in flight
+    if (v == ESCAPE_VC) begin : g_no_late
+      assign late_needed[v] = 1'b0;
+    end else begin : g_late
+      assign late_needed[v] = ((issued[v] - 2'(outcome_grant[v])) == 2'd1) & ~ahead[v] & ~outcome_deny[v] & ~issue[v] &
+                              ~late_address[v] & ~late_data[v] & (available >= (COUNT_W'(issued[v]) + COUNT_W'(1)));
+    end
+
     assign next_slot[v] = (request_slot[v] == SLOT_W'(DEPTH - 1)) ? '0 : request_slot[v] + SLOT_W'(1);
     assign fill_read_address[v] = ADDRESS_W'(BASE) + ADDRESS_W'(free_slot[v]);
     assign ahead_read_address[v] = ADDRESS_W'(BASE) + ADDRESS_W'(next_slot[v]);
+    assign late_read_address[v] = ADDRESS_W'(BASE) + ADDRESS_W'(request_slot[v]);
 
     // free and request pointers
     always_ff @(posedge clk) begin
@@ -132,18 +148,22 @@ module rip_head_stage
 
         if (issue[v]) begin
           ahead[v] <= issue_ahead;
+        end else if (late_issue[v]) begin
+          ahead[v] <= 1'b1;
         end
       end
     end
 
     // head register load from a fill or from a read-ahead on grant
-    assign head_load = fill_data[v] | (outcome_grant[v] & outcome_ahead);
+    assign head_load = fill_data[v] | late_data[v] | (outcome_grant[v] & outcome_ahead);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head_valid[v] <= 1'b0;
         fill_address[v] <= 1'b0;
         fill_data[v] <= 1'b0;
+        late_address[v] <= 1'b0;
+        late_data[v] <= 1'b0;
       end else begin
         if (head_load) begin
           head_valid[v] <= 1'b1;
@@ -152,6 +172,9 @@ module rip_head_stage
         end
         fill_address[v] <= fill_issue[v];
         fill_data[v] <= fill_address[v];
+        // a denial rewinds to the flit in the head register, so a late read is dropped
+        late_address[v] <= late_issue[v];
+        late_data[v] <= late_address[v] & ~outcome_deny[v];
       end
     end
 
@@ -213,8 +236,13 @@ module rip_head_stage
   assign fill_wins = |needs_fill[ESCAPE_VC-1:0];
   assign fill_issue = {needs_fill[ESCAPE_VC], fill_pick};
 
+  // late read-ahead after the fill, lowest VC first
+  assign late_pick = late_needed[ESCAPE_VC-1:0] & (~late_needed[ESCAPE_VC-1:0] + ESCAPE_VC'(1));
+  assign late_wins = (|late_needed[ESCAPE_VC-1:0]) & ~fill_wins;
+  assign late_issue = {1'b0, late_wins ? late_pick : '0};
+
   // read-ahead of the flit after the one requested
-  assign adaptive_ahead = (|(issue[ESCAPE_VC-1:0] & readahead_possible[ESCAPE_VC-1:0])) & ~fill_wins;
+  assign adaptive_ahead = (|(issue[ESCAPE_VC-1:0] & readahead_possible[ESCAPE_VC-1:0])) & ~fill_wins & ~late_wins;
   assign escape_ahead = issue[ESCAPE_VC] & readahead_possible[ESCAPE_VC];
   assign issue_ahead = adaptive_ahead | escape_ahead;
 
@@ -223,10 +251,10 @@ module rip_head_stage
     adaptive_vc_next = '0;
     adaptive_slot_next = '0;
     for (int v = 0; v < ESCAPE_VC; v++) begin
-      if (fill_wins ? fill_pick[v] : issue[v]) begin
-        adaptive_address_next = fill_wins ? fill_read_address[v] : ahead_read_address[v];
+      if (fill_wins ? fill_pick[v] : (late_wins ? late_pick[v] : issue[v])) begin
+        adaptive_address_next = fill_wins ? fill_read_address[v] : (late_wins ? late_read_address[v] : ahead_read_address[v]);
         adaptive_vc_next[v] = 1'b1;
-        adaptive_slot_next = fill_wins ? free_slot[v] : next_slot[v];
+        adaptive_slot_next = fill_wins ? free_slot[v] : (late_wins ? request_slot[v] : next_slot[v]);
       end
     end
   end
@@ -237,7 +265,7 @@ module rip_head_stage
       adaptive_read <= 1'b0;
       escape_read <= 1'b0;
     end else begin
-      adaptive_read <= fill_wins | adaptive_ahead;
+      adaptive_read <= fill_wins | late_wins | adaptive_ahead;
       escape_read <= needs_fill[ESCAPE_VC] | escape_ahead;
     end
   end
