@@ -119,7 +119,8 @@ Plan
 Second check of the plan
 ------------------------
 
-The plan was checked again after the fixes above, with the same method.
+A second reading of the plan and the requirements found the cases below,
+which the specification now settles.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,9 @@ The plan was checked again after the fixes above, with the same method.
      - The east credits count slots of the output-side buffer, which is sized
        for the round trip to it, so the output side alone spends the
        downstream link's credits.
-     - Interface requirement. A one-quad testbench cannot show it.
+     - Interface requirement. ``test=long_packet`` streams one packet at one
+       flit per cycle against a downstream model with that buffer, the
+       return delay of 4 cycles and an allotment of 16.
    * - A head that waits for an output VC owned by another port takes request
        slots from a streaming VC of its port.
      - moderate
