@@ -251,8 +251,9 @@ Bits            Field
 ==============  =======================================================
 
 A non-minimal candidate in dimension ``d`` is allowed only while bit ``d``
-of the packet's misroute mask is 0. An entry with no allowed candidate routes
-the packet by its escape output, in the escape class.
+of the packet's misroute mask is 0. A non-minimal candidate whose dimension
+field is 3 is never allowed. An entry with no allowed candidate routes the
+packet by its escape output, in the escape class.
 
 When the local bit is set, the only candidate is the output given by the
 head's data [11:7], and it is minimal. The head requests it in the adaptive
@@ -509,6 +510,9 @@ While a domain is in reset no port behind it accepts a transfer, as
 clears all credit state of the quad, so it is a link reset, and the link
 partners must reset their credit state with it. A ring write that arrives
 while either domain is in reset is lost.
+
+Both resets must be low at power-up for at least their minimum lengths.
+Outputs are undefined until the first reset has acted.
 
 Link initialization
 ~~~~~~~~~~~~~~~~~~~

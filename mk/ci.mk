@@ -1,14 +1,15 @@
 # Landing checks
 
 CI_OUT := build/signoff
-CI_JOBS ?= 8
+CI_JOBS ?= 7
+CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-docs test-bench-port test-bench-quad test-xprop test-flow test-scan
+.PHONY: test test-model test-docs test-bench test-bench-port test-bench-quad test-xprop test-flow test-scan
 
 # run every step, then report the count
 test:
 	@passed=0; failed=0; missed=""; \
-	for step in test-model test-docs test-bench-quad test-bench-port test-xprop test-flow test-scan; do \
+	for step in test-model test-docs test-bench test-xprop test-flow test-scan; do \
 	  echo "test: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
@@ -23,11 +24,21 @@ test-model:
 test-docs:
 	python3 -c "import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), source_path=f, settings_overrides={'halt_level': 2}) for f in sys.argv[1:]]; print('docs: parsed', len(sys.argv) - 1, 'files')" doc/*.rst
 
+# run both levels side by side, each with its own folder and log
+test-bench:
+	@mkdir -p $(CI_OUT)
+	@echo "test-bench: both levels side by side, logs in $(CI_OUT)/ci_rip_*.log"
+	@$(MAKE) --no-print-directory test-bench-quad > $(CI_OUT)/ci_rip_quad.log 2>&1 & quad=$$!; \
+	$(MAKE) --no-print-directory test-bench-port > $(CI_OUT)/ci_rip_port.log 2>&1 & port=$$!; \
+	wait $$quad; quad_status=$$?; wait $$port; port_status=$$?; \
+	cat $(CI_OUT)/ci_rip_quad.log $(CI_OUT)/ci_rip_port.log; \
+	[ $$quad_status -eq 0 ] && [ $$port_status -eq 0 ]
+
 test-bench-quad:
-	signoff run signoff/rip_quad.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_quad
+	signoff run signoff/rip_quad.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_quad
 
 test-bench-port:
-	signoff run signoff/rip_port.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_port
+	signoff run signoff/rip_port.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_port
 
 test-xprop:
 	$(MAKE) --no-print-directory xprop

@@ -163,6 +163,9 @@ module rip_quad_tb;
   bit link_whole [PORTS];
   int link_idle_pct [PORTS];
   bit link_hold [PORTS];
+  // idle link cycles after each head of a longer packet, and the cycles still to wait
+  int link_gap [PORTS];
+  int link_pause [PORTS];
   bit garbage_west;
   bit garbage_credit;
   bit random_inputs;
@@ -178,6 +181,16 @@ module rip_quad_tb;
   longint down_returned [OUTPUTS][NUM_VCS];
   int down_drain_rr [OUTPUTS];
   int down_credit_rr [OUTPUTS];
+  // credits of a paced output return only in cycles that are multiples of its period
+  int down_pace [OUTPUTS];
+  // flits accepted on one watched output VC, in order
+  localparam int WATCH_DEPTH = 512;
+  int watch_output;
+  int watch_vc;
+  int watch_count;
+  int watch_port [WATCH_DEPTH];
+  int watch_packet [WATCH_DEPTH];
+  longint watch_cycle [WATCH_DEPTH];
   bit drain_enable [OUTPUTS];
   longint down_release_edge;
   int vc_open [OUTPUTS][NUM_VCS];
@@ -186,6 +199,12 @@ module rip_quad_tb;
   int ready_pct [PORTS];
   int tail_hold_cycles;
   int tail_hold_count [PORTS];
+  // packets of one port back to back on one output VC: the run limit allows five
+  localparam int RUN_PACKETS = 5;
+  int run_out [PORTS];
+  int run_vc [PORTS];
+  longint run_tail [PORTS];
+  int run_length [PORTS];
   logic [PORTS-1:0] east_stalled;
   logic [FLIT_W-1:0] east_stalled_flit [PORTS];
   logic [PORT_W-1:0] east_stalled_port [PORTS];
@@ -194,6 +213,8 @@ module rip_quad_tb;
   logic [ROUTE_W-1:0] route_table [DESTS];
   logic [ROUTE_W-1:0] route_alternative [DESTS];
   bit route_uncertain [DESTS];
+  // entries that random ring inputs may have written
+  bit garbage_written [DESTS];
   // versions of each entry and the cycle each was sent
   localparam int HISTORY_DEPTH = 16;
   logic [ROUTE_W-1:0] route_history [DESTS][HISTORY_DEPTH];
@@ -450,6 +471,7 @@ module rip_quad_tb;
       route_alternative[d] = route_table[d];
       route_uncertain[d] = 1'b0;
       route_history_size[d] = 0;
+      garbage_written[d] = 1'b0;
     end
   endfunction
 
@@ -548,16 +570,16 @@ module rip_quad_tb;
       if (start <= cycle && finish >= packets[index].head_west) begin
         string verdict;
         verdict = judge_entry(route_history[dest][k], index, out, vc, mask_out);
-        if (verdict == "") begin
-          if (packets[index].exact) begin
-            int expected_out;
-            int expected_vc;
-            quiet_choice(route_history[dest][k], index, expected_out, expected_vc);
-            if (expected_out != out || expected_vc != vc) begin
-              return $sformatf("with every VC idle the choice is output %0d VC %0d, not output %0d VC %0d",
-                               expected_out, expected_vc, out, vc);
-            end
+        if (verdict == "" && packets[index].exact) begin
+          int expected_out;
+          int expected_vc;
+          quiet_choice(route_history[dest][k], index, expected_out, expected_vc);
+          if (expected_out != out || expected_vc != vc) begin
+            verdict = $sformatf("with every VC idle the choice is output %0d VC %0d, not output %0d VC %0d",
+                                expected_out, expected_vc, out, vc);
           end
+        end
+        if (verdict == "") begin
           return "";
         end
         problem = verdict;
@@ -620,6 +642,18 @@ module rip_quad_tb;
       packets[index].out_vc = vc;
       packets[index].out_mask = mask_out;
       packets[index].head_east = cycle;
+      // a head right behind the previous tail on the same output VC was granted while that tail was pending
+      if (out == run_out[port] && vc == run_vc[port] && cycle == run_tail[port] + 1) begin
+        run_length[port]++;
+        if (run_length[port] > RUN_PACKETS) begin
+          fail_now($sformatf("east%0d: %0d packets in a row on output %0d VC %0d, the run limit allows %0d", port,
+                             run_length[port], out, vc, RUN_PACKETS));
+        end
+      end else begin
+        run_length[port] = 1;
+      end
+      run_out[port] = out;
+      run_vc[port] = vc;
       if (int'(cycle - packets[index].head_west) > max_head_latency) begin
         max_head_latency = int'(cycle - packets[index].head_west);
       end
@@ -649,6 +683,13 @@ module rip_quad_tb;
           vc_open[out][vc] = -1;
         end
       end
+      // acceptance order on the watched output VC
+      if (out == watch_output && vc == watch_vc && watch_count < WATCH_DEPTH) begin
+        watch_port[watch_count] = port;
+        watch_packet[watch_count] = index;
+        watch_cycle[watch_count] = cycle;
+        watch_count++;
+      end
       // credit conservation on the east link
       down_received[out][vc]++;
       down_count[out][vc]++;
@@ -660,6 +701,9 @@ module rip_quad_tb;
         else fail_now($sformatf("output %0d VC %0d: buffer holds %0d flits", out, vc, down_count[out][vc]));
     end
     packets[index].next_east++;
+    if (flit[TAIL_BIT]) begin
+      run_tail[port] = cycle;
+    end
     if (packets[index].next_east == packets[index].length) begin
       packets[index].state = DONE;
       packets[index].tail_east = cycle;
@@ -858,7 +902,7 @@ module rip_quad_tb;
         end
         east_credit_valid[o] <= 1'b0;
         east_credit_vc[VC_W*o +: VC_W] <= VC_W'(o + cycle);
-        if (down_owed_total[o] > 0) begin
+        if (down_owed_total[o] > 0 && (down_pace[o] == 0 || cycle % down_pace[o] == 0)) begin
           return_vc = down_credit_rr[o];
           return_choice = -1;
           for (int k = 0; k < NUM_VCS; k++) begin
@@ -917,7 +961,10 @@ module rip_quad_tb;
             mid_packet = v;
           end
         end
-        if (!link_hold[p] && random_below(100) >= link_idle_pct[p]) begin
+        if (link_pause[p] > 0) begin
+          link_pause[p]--;
+        end
+        if (!link_hold[p] && random_below(100) >= link_idle_pct[p] && link_pause[p] == 0) begin
           for (int k = 1; k <= NUM_VCS; k++) begin
             send_vc = (link_rr[p] + k >= NUM_VCS) ? link_rr[p] + k - NUM_VCS : link_rr[p] + k;
             if (chosen < 0 && link_credit[p][send_vc] > 0 && (link_current[p][send_vc] >= 0 || link_queue_size[p][send_vc] > 0) &&
@@ -944,6 +991,9 @@ module rip_quad_tb;
           link_credit[p][chosen]--;
           link_sent[p][chosen]++;
           link_rr[p] = chosen;
+          if (packets[index].next_west == 1 && packets[index].length > 1) begin
+            link_pause[p] = link_gap[p];
+          end
         end
       end else if (random_inputs || garbage_west && in_reset_window(1, PORT_RELEASE_EDGES - 2)) begin
         // traffic that a port in reset must ignore
@@ -1111,6 +1161,8 @@ module rip_quad_tb;
   // ring clock: ring master
   always @(posedge ring_clk) begin
     bit out_of_reset;
+    logic [RING_W-1:0] noise;
+    bit noise_valid;
     ring_cycle++;
     if (ring_rst_n === 1'b0 && ring_sampled !== 1'b0) begin
       ring_low_edge = ring_cycle;
@@ -1149,9 +1201,21 @@ module rip_quad_tb;
 
     // ring input
     ring_in_valid <= 1'b0;
-    ring_in_data <= {random_word()[15:0], random_word(), random_word()};
+    noise = {random_word()[15:0], random_word(), random_word()};
+    ring_in_data <= noise;
     if (ring_garbage) begin
-      ring_in_valid <= random_word() % 2;
+      noise_valid = random_word() % 2;
+      // half of the random slots are requests to this quad
+      if (random_word() % 2) begin
+        noise[79:76] = NODE_W'(quad_node);
+        noise[75:73] = 3'(OP_TABLE_WRITE + random_below(4));
+      end
+      ring_in_data <= noise;
+      ring_in_valid <= noise_valid;
+      // a random table write to this quad may land while both domains run
+      if (noise_valid && int'(noise[79:76]) == quad_node && int'(noise[75:73]) == OP_TABLE_WRITE) begin
+        garbage_written[int'(noise[72:66])] = 1'b1;
+      end
     end else if (ring_queue.size() > 0 && (ring_queue[0].kind != OP_TABLE_READ && ring_queue[0].kind != OP_CONFIG_READ ||
                                            count_reads() < 4)) begin
       ring_request_t request;
@@ -1504,12 +1568,166 @@ module rip_quad_tb;
     check_credits_home("after the workload");
   endtask
 
+  // route with a non-minimal first and a minimal second candidate: the bias decides between them
+  function automatic logic [ROUTE_W-1:0] bias_route(int port);
+    logic [ROUTE_W-1:0] entry;
+    entry = '0;
+    entry[0 +: CAND_W] = candidate_field(8 * port + 1, 1'b1, port % DIMS);
+    entry[CAND_W +: CAND_W] = candidate_field(8 * port + 2, 1'b0, 0);
+    entry[36 +: PORT_W] = PORT_W'(8 * port + 2);
+    return entry;
+  endfunction
+
+  // the quad holds the whole allotment of every output VC, and spends no credit it does not hold
+  task automatic credit_audit();
+    int group;
+    longint noted [OUTPUTS][NUM_VCS];
+    longint deadline;
+    bit complete;
+    $display("[%0d] credit audit: short packets, streams, then one allotment per output VC with the drains off", cycle);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      route_table[TRAFFIC_DESTS + o] = single_route(o);
+      table_write(TRAFFIC_DESTS + o, route_table[TRAFFIC_DESTS + o]);
+    end
+    ring_wait_idle(1000, "audit routes");
+    // single-flit packets and streams from every port on every output
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int k = 0; k < NUM_VCS; k++) begin
+        void'(add_packet((o + k) % PORTS, k, TRAFFIC_DESTS + o, 1, 3'b000, 0));
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int k = 0; k < NUM_VCS; k++) begin
+        void'(add_packet((o + k + 1) % PORTS, k, TRAFFIC_DESTS + o, 24, 3'b000, 0));
+      end
+    end
+    // single-flit packets beside streams, so that they take the higher adaptive VCs
+    for (int o = 0; o < OUTPUTS; o++) begin
+      void'(add_packet((o + 1) % PORTS, 0, TRAFFIC_DESTS + o, 12, 3'b000, 0));
+      void'(add_packet((o + 2) % PORTS, 1, TRAFFIC_DESTS + o, 12, 3'b000, 0));
+      for (int n = 0; n < 3; n++) begin
+        void'(add_packet((o + 3) % PORTS, 2, TRAFFIC_DESTS + o, 1, 3'b000, 0));
+      end
+    end
+    wait_quiet(6000, "audit streams");
+    wait_cycles(40);
+    // with the drains off, each output VC takes one packet of a whole allotment
+    for (int o = 0; o < OUTPUTS; o++) begin
+      drain_enable[o] = 1'b0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        noted[o][v] = down_received[o][v];
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int k = 0; k < NUM_VCS; k++) begin
+        void'(add_packet((o + k + 2) % PORTS, k, TRAFFIC_DESTS + o, ALLOTMENT, 3'b000, 0));
+      end
+    end
+    deadline = cycle + 3000;
+    complete = 1'b0;
+    while (!complete && cycle < deadline) begin
+      @(posedge clk);
+      complete = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (down_received[o][v] != noted[o][v] + ALLOTMENT) begin
+            complete = 1'b0;
+          end
+        end
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (down_received[o][v] != noted[o][v] + ALLOTMENT) begin
+          fail($sformatf("credit audit: output %0d VC %0d took %0d flits with the drain off, expected its allotment of %0d",
+                         o, v, down_received[o][v] - noted[o][v], ALLOTMENT));
+        end
+      end
+    end
+    // every counter is now 0: a probe on each output must wait for the drain
+    for (group = 0; group < OUTPUTS / PORTS; group++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(add_packet(p, 0, TRAFFIC_DESTS + PORTS * group + p, 1, 3'b000, 0));
+        void'(add_packet(p, ESCAPE_VC, TRAFFIC_DESTS + PORTS * group + p, 1, 3'b000, 0));
+      end
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        drain_enable[PORTS * group + p] = 1'b1;
+      end
+    end
+    wait_quiet(4000, "credit audit");
+  endtask
+
+  // bodies that arrive well after their granted head, on every input VC, in the escape class
+  task automatic late_bodies();
+    logic [ROUTE_W-1:0] entry;
+    $display("[%0d] escape-class packets whose body arrives 12 cycles after the head", cycle);
+    // destination 84: no candidate is allowed under mask 001, so heads take the escape VC of output 13
+    entry = '0;
+    entry[0 +: CAND_W] = candidate_field(9, 1'b1, 0);
+    entry[36 +: PORT_W] = 5'd13;
+    route_table[84] = entry;
+    table_write(84, entry);
+    ring_wait_idle(400, "route entry");
+    for (int p = 0; p < PORTS; p++) begin
+      link_gap[p] = 12;
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(add_packet(p, v, 84, 2, 3'b001, 0));
+        wait_quiet(400, "late bodies");
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_gap[p] = 0;
+    end
+  endtask
+
+  // every slot of every pending-head queue carries a local head
+  task automatic local_sweep();
+    $display("[%0d] local routes through every pending-head slot", cycle);
+    for (int d = TRAFFIC_DESTS; d < DESTS; d++) begin
+      route_table[d] = '0;
+      route_table[d][36 +: PORT_W] = PORT_W'(d % OUTPUTS);
+      route_table[d][41] = 1'b1;
+      table_write(d, route_table[d]);
+    end
+    ring_wait_idle(1000, "local routes");
+    // twice, the second time with idle link cycles, so that entries wait for their lookups for varied times
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        link_idle_pct[p] = 30 * round;
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        for (int n = 0; n < vc_depth(v) + 2; n++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            void'(add_packet(p, v, TRAFFIC_DESTS + random_below(DESTS - TRAFFIC_DESTS), 1, 3'b000, random_below(OUTPUTS)));
+          end
+        end
+      end
+      wait_quiet(6000, "local sweep");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_idle_pct[p] = 0;
+    end
+  endtask
+
   // run 2: single packets into empty queues
   task automatic test_latency();
     int index;
+    int timed_latency;
     int port;
     start_run(40, 12);
     exact_bias = NONMIN_BIAS_RESET;
+    for (int p = 0; p < PORTS; p++) begin
+      route_table[88 + p] = single_route(8 * p + 7);
+      table_write(88 + p, route_table[88 + p]);
+      route_table[92 + p] = bias_route(p);
+      table_write(92 + p, route_table[92 + p]);
+    end
+    ring_wait_idle(400, "route entries");
+    // only the new entries are current from here
+    wait_cycles(LAND_MARGIN);
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
         config_write(CFG_NONMIN_BIAS, 0);
@@ -1517,6 +1735,30 @@ module rip_quad_tb;
         ring_wait_idle(400, "bias change");
         exact_bias = 0;
       end
+      // each port chooses between a non-minimal and a minimal candidate by the bias; not timed
+      timed_latency = max_head_latency;
+      for (int p = 0; p < PORTS; p++) begin
+        index = add_packet(p, p % ADAPTIVE_VCS, 92 + p, 2, 3'b000, 0);
+        packets[index].exact = 1'b1;
+      end
+      wait_quiet(200, "bias choice");
+      if (round == 0) begin
+        // a head behind a stalled packet of its VC has not waited at the front, so it takes an adaptive VC
+        for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            drain_enable[8 * p + 7] = 1'b0;
+            void'(add_packet(p, v, 88 + p, 2 * ALLOTMENT, 3'b000, 0));
+            index = add_packet(p, v, 92 + p, 1, 3'b000, 0);
+            packets[index].exact = 1'b1;
+          end
+          wait_cycles(STALL_LIMIT_RESET + 60);
+          for (int p = 0; p < PORTS; p++) begin
+            drain_enable[8 * p + 7] = 1'b1;
+          end
+          wait_quiet(600, "head behind a stalled packet");
+        end
+      end
+      max_head_latency = timed_latency;
       for (int n = 0; n < 2 * PORTS * NUM_VCS; n++) begin
         int dest;
         int vc;
@@ -1537,6 +1779,9 @@ module rip_quad_tb;
     if (max_head_latency > HEAD_LATENCY_LIMIT) begin
       fail($sformatf("head latency %0d cycles exceeds %0d", max_head_latency, HEAD_LATENCY_LIMIT));
     end
+    credit_audit();
+    late_bodies();
+    local_sweep();
     check_credits_home("after the latency run");
   endtask
 
@@ -1567,6 +1812,9 @@ module rip_quad_tb;
   // run 4: queued packets on one VC each checked against its own route, then a backlog
   task automatic test_same_vc();
     int gaps;
+    int slow;
+    int first;
+    int run;
     start_run(40, 12);
     // every port aims several packets on VC 0 at one output, each followed by packets to other outputs
     for (int p = 0; p < PORTS; p++) begin
@@ -1615,6 +1863,36 @@ module rip_quad_tb;
       fail($sformatf("after the backlog east0 did not return to one flit per cycle (%0d gaps in 64 cycles)", gaps));
     end
     wait_quiet(4000, "backlog");
+
+    // short packets of port 0 back to back on output 29 while port 1 holds its VC 0
+    $display("[%0d] two-flit packets back to back on output 29 beside a slow packet on its VC 0", cycle);
+    route_table[109] = single_route(29);
+    table_write(109, route_table[109]);
+    ring_wait_idle(400, "route entry");
+    link_idle_pct[1] = 60;
+    slow = add_packet(1, 0, 109, 120, 3'b000, 0);
+    while (packets[slow].head_east == NEVER) begin
+      @(posedge clk);
+    end
+    link_whole[0] = 1'b1;
+    first = packets.size();
+    for (int n = 0; n < 16; n++) begin
+      void'(add_packet(0, 1, 109, 2, 3'b000, 0));
+    end
+    wait_quiet(4000, "short packets beside a slow packet");
+    link_idle_pct[1] = 0;
+    // VC 1 is the lowest VC port 0 can take: each run on it ends after exactly five packets
+    run = 1;
+    for (int i = first + 1; i < first + 16; i++) begin
+      if (packets[i].out_vc == packets[i - 1].out_vc) begin
+        run++;
+      end else begin
+        if (packets[i - 1].out_vc == 1 && run != RUN_PACKETS) begin
+          fail($sformatf("west0: %0d packets in a row on output 29 VC 1, the run limit gives %0d", run, RUN_PACKETS));
+        end
+        run = 1;
+      end
+    end
     check_credits_home("after the backlog");
   endtask
 
@@ -1680,7 +1958,67 @@ module rip_quad_tb;
       fail($sformatf("port 0 VC 0 lost rate while VC 1 waited (%0d gaps in 120 cycles)", gaps));
     end
     wait_quiet(8000, "streaming beside a waiting head");
+
+    route_table[104] = single_route(20);
+    table_write(104, route_table[104]);
+    ring_wait_idle(400, "route entry");
+    escape_priority(2, 104, 20);
+    escape_priority(PORTS, 104, 20);
     check_credits_home("after contention");
+  endtask
+
+  // escape-class packets of several ports on one output whose credits return every 16 cycles
+  task automatic escape_priority(int contenders, int dest, int out);
+    int left [PORTS];
+    // grants to other ports since each port's last grant
+    int served [PORTS];
+    int total;
+    longint deadline;
+    $display("[%0d] %0d ports send escape packets to output %0d, one credit every 16 cycles", cycle, contenders, out);
+    empty_escape_counter(3, dest, out);
+    watch_output = out;
+    watch_vc = ESCAPE_VC;
+    watch_count = 0;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      left[p] = 0;
+      served[p] = 0;
+    end
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < contenders; p++) begin
+        void'(add_packet(p, ESCAPE_VC, dest, 1, DIMS'(random_below(8)), 0));
+        left[p]++;
+        total++;
+      end
+    end
+    wait_cycles(60);
+    down_pace[out] = 16;
+    drain_enable[out] = 1'b1;
+    deadline = cycle + 3000;
+    while (watch_count < total && cycle < deadline) begin
+      @(posedge clk);
+    end
+    // the output's port priority moves to the next port after each head grant
+    for (int k = 0; k < watch_count; k++) begin
+      int p;
+      p = watch_port[k];
+      left[p]--;
+      for (int q = 0; q < contenders; q++) begin
+        if (q == p) begin
+          served[q] = 0;
+        end else if (left[q] > 0) begin
+          served[q]++;
+          if (served[q] == contenders) begin
+            fail($sformatf("west%0d: waiting escape packet passed over by %0d grants on output %0d (cycle %0d)", q,
+                           contenders, out, watch_cycle[k]));
+          end
+        end
+      end
+    end
+    $display("[%0d] %0d grants on output %0d VC %0d in port order", cycle, watch_count, out, ESCAPE_VC);
+    watch_output = -1;
+    down_pace[out] = 0;
+    wait_quiet(4000, "escape packets of several ports");
   endtask
 
   // run 6: a tail held at east0 while another port wants the same output
@@ -1702,6 +2040,94 @@ module rip_quad_tb;
     end
     ready_mode[0] = READY_ON;
     check_credits_home("after held tails");
+  endtask
+
+  // empty the escape VC counter of an output: drain off, a full allotment of single-flit packets
+  task automatic empty_escape_counter(int port, int dest, int out);
+    longint noted;
+    drain_enable[out] = 1'b0;
+    noted = down_received[out][ESCAPE_VC];
+    for (int n = 0; n < ALLOTMENT; n++) begin
+      void'(add_packet(port, ESCAPE_VC, dest, 1, 3'b000, 0));
+    end
+    while (down_received[out][ESCAPE_VC] < noted + ALLOTMENT) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  // timed-out heads of two input VCs beside their port's escape stream, escape credits returned one at a time
+  task automatic escape_turn();
+    longint taken_3 [ADAPTIVE_VCS];
+    longint taken_4 [ADAPTIVE_VCS];
+    int left [NUM_VCS];
+    // grants to other input VCs since each VC's last grant
+    int served [NUM_VCS];
+    longint deadline;
+    $display("[%0d] port 0: timed-out heads on VC 0 and 1 and an escape stream on output 6, one escape credit every 12 cycles",
+             cycle);
+    config_write(CFG_STALL_LIMIT, 8);
+    ring_wait_idle(400, "stall limit");
+    drain_enable[3] = 1'b0;
+    drain_enable[4] = 1'b0;
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      taken_3[v] = down_received[3][v];
+      taken_4[v] = down_received[4][v];
+    end
+    for (int p = 1; p <= 2; p++) begin
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        void'(add_packet(p, v, 101, 24, 3'b000, 0));
+      end
+    end
+    while (!all_taken(3, taken_3) || !all_taken(4, taken_4)) begin
+      @(posedge clk);
+    end
+    empty_escape_counter(3, 100, 6);
+    watch_output = 6;
+    watch_vc = ESCAPE_VC;
+    watch_count = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      left[v] = 0;
+      served[v] = 0;
+    end
+    for (int n = 0; n < 8; n++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (v != 2) begin
+          void'(add_packet(0, v, 100, 1, 3'b000, 0));
+          left[v]++;
+        end
+      end
+    end
+    wait_cycles(60);
+    down_pace[6] = 12;
+    drain_enable[6] = 1'b1;
+    deadline = cycle + 3000;
+    while (watch_count < 24 && cycle < deadline) begin
+      @(posedge clk);
+    end
+    // round robin over the three waiting input VCs: none is passed over by three grants
+    for (int k = 0; k < watch_count; k++) begin
+      int v;
+      v = packets[watch_packet[k]].vc;
+      left[v]--;
+      for (int u = 0; u < NUM_VCS; u++) begin
+        if (u == v) begin
+          served[u] = 0;
+        end else if (left[u] > 0) begin
+          served[u]++;
+          if (served[u] == 3) begin
+            fail($sformatf("port 0 VC %0d: waiting escape-class head passed over by three grants on output 6 (cycle %0d)",
+                           u, watch_cycle[k]));
+          end
+        end
+      end
+    end
+    $display("[%0d] %0d grants on output 6 VC %0d in turn", cycle, watch_count, ESCAPE_VC);
+    watch_output = -1;
+    down_pace[6] = 0;
+    drain_enable[3] = 1'b1;
+    drain_enable[4] = 1'b1;
+    wait_quiet(4000, "timed-out heads beside an escape stream");
   endtask
 
   // run 7: heads stall into the escape VC
@@ -1789,7 +2215,50 @@ module rip_quad_tb;
       fail($sformatf("the first five two-flit escape packets took %0d cycles, expected 10",
                      packets[first + 4].tail_east - packets[first].head_east + 1));
     end
+    escape_turn();
     check_credits_home("after escape");
+  endtask
+
+  // credits returned to one port's upstream partner
+  function automatic longint west_credits(int port);
+    longint total;
+    total = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      total += link_received[port][v];
+    end
+    return total;
+  endfunction
+
+  // with ready low from the first head, a port takes 4 grants: output register and 3 queue entries
+  task automatic egress_room(int port, int dest, bit mixed);
+    longint noted;
+    int last;
+    int granted;
+    ready_mode[port] = READY_OFF;
+    wait_cycles(4);
+    noted = west_credits(port);
+    if (mixed) begin
+      // a two-flit packet, then single-flit packets of the escape input VC
+      last = add_packet(port, random_below(ADAPTIVE_VCS), dest, 2, 3'b000, 0);
+      for (int n = 0; n < 6; n++) begin
+        last = add_packet(port, ESCAPE_VC, dest, 1, 3'b000, 0);
+      end
+    end else begin
+      last = add_packet(port, random_below(ADAPTIVE_VCS), dest, 12, 3'b000, 0);
+    end
+    while (packets[last].next_west < packets[last].length) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+    granted = int'(west_credits(port) - noted);
+    $display("[%0d] east%0d not ready: %0d flits granted (%s)", cycle, port, granted,
+             mixed ? "two input VCs" : "one long packet");
+    if (granted != 4) begin
+      fail($sformatf("east%0d not ready: %0d flits granted, expected 4 (output register and three queue entries)",
+                     port, granted));
+    end
+    ready_mode[port] = READY_ON;
+    wait_quiet(2000, "grant queue room");
   endtask
 
   // run 8: two ports on one output, each ready half the time
@@ -1797,7 +2266,14 @@ module rip_quad_tb;
     start_run(40, 12);
     route_table[100] = single_route(7);
     table_write(100, route_table[100]);
-    ring_wait_idle(400, "route entry");
+    route_table[101] = single_route(11);
+    table_write(101, route_table[101]);
+    ring_wait_idle(400, "route entries");
+    $display("[%0d] grant queue room with each east link not ready", cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      egress_room(p, 101, 1'b0);
+      egress_room(p, 101, 1'b1);
+    end
     $display("[%0d] ports 0 and 1 on output 7, each ready half the time", cycle);
     for (int p = 0; p < 2; p++) begin
       ready_mode[p] = READY_RANDOM;
@@ -1927,46 +2403,52 @@ module rip_quad_tb;
     check_credits_home("after ring resets");
   endtask
 
-  // run 12: both resets together from a random start
+  // run 12: both resets together, from power-up and from a busy state
   task automatic test_both_resets();
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    garbage_west = 1'b0;
-    ring_garbage = 1'b1;
     for (int round = 0; round < 2; round++) begin
-      real phase;
-      int busy;
-      busy = random_range(40, 300);
-      $display("[%0d] random inputs for %0d cycles", cycle, busy);
-      // nothing is judged while the inputs are random
-      suspended = 1'b1;
-      partners_reset();
-      ring_response_expected.delete();
-      ring_pass_expected.delete();
-      random_inputs = 1'b1;
-      ring_garbage = 1'b1;
-      wait_cycles(busy);
-      phase = real'(random_below(1000)) / 1000.0 * core_period;
-      #(phase);
       for (int p = 0; p < PORTS; p++) begin
         link_skew[p] = random_below(RELEASE_SKEW + 1);
-      end
-      down_skew = random_below(RELEASE_SKEW + 1);
-      $display("[%0d] both resets at their minimum lengths", cycle);
-      ring_loss_possible = 1'b1;
-      for (int p = 0; p < PORTS; p++) begin
         link_hold[p] = 1'b1;
       end
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
-      config_defaults();
-      ring_garbage = 1'b0;
-      random_inputs = 1'b0;
-      suspended = 1'b0;
+      down_skew = random_below(RELEASE_SKEW + 1);
+      if (round == 0) begin
+        // power-up: both resets low from time 0 with random inputs; an unreset quad is not judged
+        $display("[%0d] both resets from power-up at their minimum lengths, random inputs", cycle);
+        ring_loss_possible = 1'b1;
+        garbage_west = 1'b1;
+        garbage_credit = 1'b1;
+        ring_garbage = 1'b1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+      end else begin
+        real phase;
+        int busy;
+        busy = random_range(40, 300);
+        $display("[%0d] random inputs for %0d cycles", cycle, busy);
+        // nothing is judged while the inputs are random; ring writes among them may land
+        suspended = 1'b1;
+        partners_reset();
+        ring_response_expected.delete();
+        ring_pass_expected.delete();
+        random_inputs = 1'b1;
+        ring_garbage = 1'b1;
+        wait_cycles(busy);
+        phase = real'(random_below(1000)) / 1000.0 * core_period;
+        #(phase);
+        $display("[%0d] both resets at their minimum lengths", cycle);
+        ring_loss_possible = 1'b1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        config_defaults();
+        ring_garbage = 1'b0;
+        random_inputs = 1'b0;
+        suspended = 1'b0;
+      end
       fork
         begin
           #(RING_RESET_CYCLES * RING_PERIOD_NS);
           ring_rst_n = 1'b1;
+          ring_garbage = 1'b0;
         end
         begin
           #(CORE_RESET_CYCLES * core_period);
@@ -1975,6 +2457,11 @@ module rip_quad_tb;
       join
       repeat (6) @(posedge ring_clk);
       ring_loss_possible = 1'b0;
+      while (!(core_high_edge > core_low_edge && cycle > core_high_edge + PORT_RELEASE_EDGES + 2)) begin
+        @(posedge clk);
+      end
+      garbage_west = 1'b0;
+      garbage_credit = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           while (link_queue_size[p][v] > 0) begin
@@ -1993,9 +2480,22 @@ module rip_quad_tb;
       if (round == 0) begin
         load_tables();
       end else begin
+        // write again the entries that ring writes of the random phase may have changed
+        int rewritten;
+        rewritten = 0;
+        for (int d = 0; d < DESTS; d++) begin
+          if (garbage_written[d]) begin
+            table_write(d, route_table[d]);
+            rewritten++;
+          end
+        end
+        $display("[%0d] %0d entries written again after the random phase", cycle, rewritten);
         config_read(CFG_STALL_LIMIT);
         config_read(CFG_NONMIN_BIAS);
-        ring_wait_idle(400, "configuration after reset");
+        ring_wait_idle(1000, "configuration after reset");
+      end
+      for (int d = 0; d < DESTS; d++) begin
+        garbage_written[d] = 1'b0;
       end
       ring_pass_pct = 30;
       stream_home(60, 1, 6);
@@ -2042,6 +2542,9 @@ module rip_quad_tb;
     down_skew = 0;
     down_release_edge = NEVER;
     tail_hold_cycles = 0;
+    watch_output = -1;
+    watch_vc = -1;
+    watch_count = 0;
     garbage_west = 1'b0;
     garbage_credit = 1'b0;
     random_inputs = 1'b0;
@@ -2064,6 +2567,12 @@ module rip_quad_tb;
       link_whole[p] = random_below(2);
       link_idle_pct[p] = 0;
       link_hold[p] = 1'b0;
+      link_gap[p] = 0;
+      link_pause[p] = 0;
+      run_out[p] = -1;
+      run_vc[p] = -1;
+      run_tail[p] = -1;
+      run_length[p] = 0;
       east_transfers[p] = 0;
       ready_mode[p] = READY_ON;
       ready_pct[p] = 100;
@@ -2082,6 +2591,7 @@ module rip_quad_tb;
     end
     for (int o = 0; o < OUTPUTS; o++) begin
       drain_enable[o] = 1'b1;
+      down_pace[o] = 0;
       down_drain_rr[o] = 0;
       down_credit_rr[o] = 0;
       for (int v = 0; v < NUM_VCS; v++) begin
