@@ -24,6 +24,9 @@ define sim_judge
 if grep -q 'BENCH FAIL' $(1); then \
   echo "FAIL $(2): $$(grep -m1 'BENCH FAIL' $(1))"; exit 1; \
 fi; \
+if grep -q -e 'ProcAssertFail' -e 'Assertion failed' $(1); then \
+  echo "FAIL $(2): $$(grep -m1 -e 'ProcAssertFail' -e 'Assertion failed' $(1))"; exit 1; \
+fi; \
 last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(1) | tail -n 1); \
 if [ "$$last" != "BENCH PASS" ]; then \
   echo "FAIL $(2): last line is '$$last'"; exit 1; \
