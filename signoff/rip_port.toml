@@ -17,6 +17,19 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# Scan inserted by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Reserved bits of the route entry
+[[allow]]
+what = "unread_input"
+names = ["route_entry[42]", "route_entry[43]", "route_entry[44]", "route_entry[45]", "route_entry[46]", "route_entry[47]", "route_entry[48]", "route_entry[49]", "route_entry[50]", "route_entry[51]", "route_entry[52]", "route_entry[53]", "route_entry[54]", "route_entry[55]", "route_entry[56]", "route_entry[57]", "route_entry[58]", "route_entry[59]", "route_entry[60]", "route_entry[61]", "route_entry[62]", "route_entry[63]"]
+reason = "bits 63 to 42 of a route entry are reserved and ignored, as the specification defines the entry"
+
 # Modes from one SDC, which reads the mode's name
 [[mode]]
 name = "func"
