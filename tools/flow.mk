@@ -5,6 +5,7 @@ SYNTHESIS_TOOL ?= gatesyn
 ROUTER_TOOL ?= laypnr
 EQUIVALENCE_TOOL ?= eqcheck
 PICTURE_TOOL ?= openroad
+STREAM_TOOL ?= klayout
 
 # Synthesis script
 SYNTH_SCRIPT := tools/synth.tcl
@@ -21,6 +22,17 @@ ROUTE_CHECK = $(ROUTER_TOOL) -no_splash -threads $(CHECK_THREADS) -exit $(1) > $
 # Run a picture or check script in OpenROAD, which reads DEF only
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen
 DRAW = $(PICTURE_ENV) $(PICTURE_TOOL) -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
+
+# Write a KLayout technology whose LEF paths count from the DEF's folder: $(1) template, $(2) output,
+# $(3) LEF files, $(4) DEF folder
+STREAM_TECH = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(1) --output $(2) \
+  --lef-files $(3) --reference-dir $(4)
+
+# Stream a DEF to GDS with the cells' GDS merged in: $(1) DEF, $(2) technology, $(3) cell GDS files,
+# $(4) pattern of cells allowed to stay empty, $(5) output, $(6) log
+STREAM = GDS_ALLOW_EMPTY='$(4)' $(STREAM_TOOL) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(1) \
+  -rd in_files="$(3)" -rd seal_file="" -rd out_file=$(5) -rd tech_file=$(2) -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py > $(6) 2>&1 || { tail -30 $(6); false; }
 
 # Write the equivalence reference: $(1) output, $(2) removed ports, $(3) sources
 EQUIV_REFERENCE = $(SYNTHESIS_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIB_FILES)) \
