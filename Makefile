@@ -113,11 +113,12 @@ define content_sum
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-.PHONY: help synth floorplan power global_place place abstract abstract_early picture equivalence \
+.PHONY: help synth floorplan power global_place place cts groute route eco final gds backend abstract abstract_early picture equivalence \
   check_floorplan check_stage ir_estimate ir early ci adaptive_vcs clean_level model
 
 help:
 	@echo "make synth | floorplan | power | global_place | place | abstract | picture | equivalence"
+	@echo "make cts | groute | route | eco | final | gds | backend   (partition stages after placement)"
 	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
 	@echo "make model   (Murphi models, outside CI)"
 
@@ -175,6 +176,83 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
 	  $(call ROUTE,$(PLACE_TCL),$(LOG_DIR)/4_place.log)
 	@cat $(BUILD_DIR)/4_place.summary
 place: $(BUILD_DIR)/4_place.odb
+
+# Stages after placement (partition): the clock tree with repair behind it, global and detailed
+# routing, fill and the final views. Each restarts from the stage before it when that changed.
+CTS_TCL ?= flow/cts.tcl
+GROUTE_TCL ?= flow/groute.tcl
+ROUTE_TCL ?= flow/route.tcl
+ECO_TCL ?= flow/eco.tcl
+FINAL_TCL ?= flow/final.tcl
+BACKEND_COMMON = flow/backend.tcl $(FLOW_COMMON) $(LIB_FAST)
+BACKEND_SETTINGS = $(FLOW_SETTINGS) $(LIB_FAST)
+
+# 5 clock tree, setup repair behind it, hold repair at both corners
+$(BUILD_DIR)/5_cts.sum: $(BUILD_DIR)/4_place.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(CTS_TCL) $(BACKEND_COMMON),$(BACKEND_SETTINGS))
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.sum
+	@echo "clock tree: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/4_place.odb STAGE_OUT=$(BUILD_DIR)/5_cts SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(CTS_TCL),$(LOG_DIR)/5_cts.log)
+	@cat $(BUILD_DIR)/5_cts.summary
+cts: $(BUILD_DIR)/5_cts.odb
+
+# 6 global routing and repair on its wires
+$(BUILD_DIR)/6_groute.sum: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(GROUTE_TCL) $(BACKEND_COMMON),$(BACKEND_SETTINGS))
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.sum
+	@echo "global routing: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/5_cts.odb STAGE_OUT=$(BUILD_DIR)/6_groute SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(GROUTE_TCL),$(LOG_DIR)/6_groute.log)
+	@cat $(BUILD_DIR)/6_groute.summary
+groute: $(BUILD_DIR)/6_groute.odb
+
+# 7 detailed routing
+$(BUILD_DIR)/7_route.sum: $(BUILD_DIR)/6_groute.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(ROUTE_TCL) $(BACKEND_COMMON),$(BACKEND_SETTINGS))
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.sum
+	@echo "detailed routing: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/6_groute.odb STAGE_OUT=$(BUILD_DIR)/7_route SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(ROUTE_TCL),$(LOG_DIR)/7_route.log)
+	@echo "router violations: $$(grep -c '^violation type' $(BUILD_DIR)/7_route.drc.rpt || true)"
+route: $(BUILD_DIR)/7_route.odb
+
+# 8 hold repair on extracted wires, placed and routed again where it changed
+$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/7_route.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(ECO_TCL) $(BACKEND_COMMON),$(BACKEND_SETTINGS))
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
+	@echo "hold repair on the routed layout: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/7_route.odb STAGE_OUT=$(BUILD_DIR)/8_eco SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(ECO_TCL),$(LOG_DIR)/8_eco.log)
+	@grep '^eco:' $(LOG_DIR)/8_eco.log
+	@echo "router violations: $$(grep -c '^violation type' $(BUILD_DIR)/8_eco.drc.rpt || true)"
+eco: $(BUILD_DIR)/8_eco.odb
+
+# 9 fill, final database, DEF and netlist, and timing on extracted wires
+$(BUILD_DIR)/final.sum: $(BUILD_DIR)/8_eco.odb FORCE
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(FINAL_TCL) $(BACKEND_COMMON),$(BACKEND_SETTINGS))
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
+	@echo "fill and final views: $(DESIGN_TOP)"
+	@STAGE_IN=$(BUILD_DIR)/8_eco.odb STAGE_OUT=$(BUILD_DIR)/final SDC_FILE=$(LEVEL_SDC) \
+	  $(call ROUTE,$(FINAL_TCL),$(LOG_DIR)/final.log)
+	@cat $(BUILD_DIR)/final.summary
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+final: $(BUILD_DIR)/final.odb
+
+# GDS: the final DEF with the kit's cells streamed in; the SRAMs have no layout and stay empty
+STREAM_LEF_FILES = $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)
+STREAM_GDS_FILES := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := fakeregfile.*
+$(BUILD_DIR)/stream.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(STREAM_LEF_FILES)
+	@$(call STREAM_TECH,$<,$@,$(STREAM_LEF_FILES),$(BUILD_DIR))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/stream.lyt $(STREAM_GDS_FILES)
+	@echo "GDS: $(DESIGN_TOP)"
+	@$(call STREAM,$(BUILD_DIR)/final.def,$(BUILD_DIR)/stream.lyt,$(STREAM_GDS_FILES),$(STREAM_EMPTY),$@,$(LOG_DIR)/gds.log)
+	@grep -E '^\[(ERROR|WARNING)\]' $(LOG_DIR)/gds.log | sort | uniq -c | head -20 || true
+gds: $(BUILD_DIR)/final.gds
+
+# The whole flow after placement
+backend: $(BUILD_DIR)/final.gds
 
 # Picture of the placed partition
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb $(PICTURE_TCL)

@@ -49,7 +49,7 @@ puts "floorplan: macro row [format %.2f $row_width] um wide from x [format %.2f 
 for {set slice 0} {$slice < $pair_count} {incr slice} {
   set adaptive [lindex $adaptive_macros $slice]
   set escape [lindex $escape_macros $slice]
-  set pair_x [snap_down [expr {$row_x0 + $slice * ($pair_width + $pair_gap)}] 0.054]
+  set pair_x [snap_down [expr {$row_x0 + $slice * ($pair_width + $pair_gap)}] $pair_grid $pair_grid_offset]
 
   # Turn the adaptive macro so that its pins face east, into the channel
   set height [ord::dbu_to_microns [[$adaptive getMaster] getHeight]]

@@ -29,6 +29,11 @@ set pair_channel 6.0
 set pair_gap 2.0
 set macro_halo 1.0
 
+# Pair grid: sites (0.054) and M5 tracks (0.048) meet every 0.432 um, so that each macro's pins meet
+# the tracks alike; a pair off this grid left 320 router violations at its pins (runs/b1_backend.rst)
+set pair_grid 0.432
+set pair_grid_offset 0.378
+
 # Pins on the ends, from north to south
 set west_pins {west_valid west_flit* west_credit_valid west_credit_vc*}
 set east_pins {east_valid east_flit* east_port* east_ready}

@@ -44,6 +44,40 @@ proc centre {inst} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Tell whether a flop's clock comes through a clock gate
+proc gated_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move the ungated flop nearest each end of an ordered chain to that end, so that scan_in and
+# scan_out reach no gated register
+proc ungated_ends {ordered} {
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    if {![gated_flop [lindex $ordered $index 0]]} {
+      set entry [lindex $ordered $index]
+      set ordered [concat [lreplace $ordered $index $index] [list $entry]]
+      break
+    }
+  }
+  for {set index 0} {$index < [llength $ordered]} {incr index} {
+    if {![gated_flop [lindex $ordered $index 0]]} {
+      set entry [lindex $ordered $index]
+      set ordered [concat [list $entry] [lreplace $ordered $index $index]]
+      break
+    }
+  }
+  return $ordered
+}
+
 # Collect the scan flops with their places
 set flops {}
 foreach inst [$block getInsts] {
@@ -73,6 +107,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend keyed [list $inst $column $along]
   }
   set ordered [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  set ordered [ungated_ends $ordered]
 
   # Connect scan_in to the first flop, each flop to the next, the last to scan_out
   set in_net [port_net "${scan_in_port}\[$chain\]"]

@@ -102,6 +102,57 @@ every slack that passes through an SRAM is an estimate.
      - not routed
      - 4,383
      - ``r5_placement_repair.rst``
+   * - B1, routed, RTL of 01:09
+     - final (extracted)
+     - +24.8
+     - 0
+     - +23.7 / +8.2
+     - 0 (global route)
+     - 0
+     - 4,813
+     - ``b1_backend.rst``, ``b1_signoff.rst``
+   * - B2, B1 with scan chains ending on ungated flops
+     - final (extracted)
+     - +48.4
+     - 0
+     - +21.0 / +9.2
+     - 0 (global route)
+     - 0
+     - 4,776
+     - ``b1_backend.rst``
+   * - B3, B2 with a tree of OpenROAD options only
+     - final (extracted)
+     - +36.4
+     - 0
+     - +18.7 / +8.1
+     - 0 (global route)
+     - 0
+     - 4,757
+     - ``b1_backend.rst``
+   * - B4, B3 with SRAM clock buffers 6 um below the pins
+     - final (extracted)
+     - +37.6
+     - 0
+     - +19.5 / +8.1
+     - 0 (global route)
+     - 0
+     - 4,758
+     - ``b1_backend.rst``, ``b1_signoff.rst``
+   * - B5, B4 with SRAM clock buffers below the macro row
+     - final (extracted)
+     - +39.5
+     - 0
+     - +23.7 / +8.2
+     - 0 (global route)
+     - 0
+     - 4,811
+     - ``b1_backend.rst``, ``b1_signoff.rst``
+
+B1 to B5 run past placement: clock tree, repair, global and detailed
+routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
+Their slacks are on extracted wires, hold at SS / FF, overflow is the global
+router's (0 in both of its passes), DRC the detailed router's violations, and
+area the standard-cell area without taps and fill.
 
 P1 ran before the selection unit was written (see its record), so its figures
 are provisional. R1 is the first run of the whole partition, R2 and R3 the same flow

@@ -1,0 +1,30 @@
+# Global routing stage
+
+source flow/backend.tcl
+open_corners
+read_tree_constraints
+
+# Route globally on M2 to M6, clock on M4 to M6
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $max_routing_layer $top_layer_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+
+# Report the figures before repair
+estimate_parasitics -global_routing
+report_backend_stage groute_before_repair
+file rename -force $::env(STAGE_OUT).summary $::env(STAGE_OUT).before_repair.summary
+
+# Repair on the global routes: setup, then hold at both corners
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Route again over the repaired placement
+global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+
+# Report and save the stage
+estimate_parasitics -global_routing
+report_backend_stage groute
+save_stage
