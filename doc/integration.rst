@@ -42,18 +42,22 @@ Make builds a level with ``make LEVEL=NAME TARGET`` and writes it under
    * - placed layout and netlist of the partition
      - ``place``
      - ``build/rip_port/4_place.def`` and ``4_place.v``
+   * - routed layout, netlist, parasitics and GDS of the partition
+     - ``gds``
+     - ``build/rip_port/final.def``, ``final.v``, ``final.spef`` and
+       ``final.gds``
    * - SDC of both modes
      -
      - ``constraints/rip_port.sdc`` and ``constraints/rip_quad.sdc``, whose
        mode ``SIGNOFF_MODE`` chooses (``func`` or ``shift``)
 
-The top's views, the routed views, the GDS, the SPEF and the flat timing
-reports are not built yet.
+The top's routed views and GDS, the partition's views from its routed
+layout, and the flat timing reports are not built yet.
 
 Floorplan and pins
 ------------------
 
-The top is about 210 um wide and 347 um tall (est.), with the four partitions
+The top is 211.356 um wide and 350.19 um tall (run quad-21), with the four partitions
 stacked from north to south in port order. ``u_port0`` and ``u_port1`` are
 placed R0, and ``u_port2`` and ``u_port3`` are mirrored (MX). The bands are
 listed in *Falkenberg-RIP specification*, section Floorplan.
@@ -138,33 +142,33 @@ VDD at x = 7.54 + 10k um and VSS at x = 2.54 + 10k um) and the M8 straps at
 the same pitch in y put two straps of each rail under every bump. The IR
 analysis models each bump as six sources, on its two M9 straps at the bump
 centre and 6 um either side along the strap. The grid below belongs to the
-top's first floorplan of 200 by 332.91 um. Coordinates are from the lower left
-corner of the top:
+top's floorplan of 211.356 by 350.19 um (run quad-21), and
+``scripts/power_sources.py`` writes it into the top's sign-off configuration
+from the power grid stage. Coordinates are from the lower left corner of the
+top:
 
 =====  =====  ==============================  ====================================
 Rail   Bumps  Bump centres x (um)             Bump centres y (um)
 =====  =====  ==============================  ====================================
 VDD    28     12.5, 62.5, 112.5, 162.5        16.5, 66.5, 116.5, 166.5, 216.5,
                                               266.5, 316.5
-VSS    24     37.5, 87.5, 137.5, 187.5        41.5, 91.5, 141.5, 191.5, 241.5,
-                                              291.5
+VSS    28     37.5, 87.5, 137.5, 187.5        41.5, 91.5, 141.5, 191.5, 241.5,
+                                              291.5, 341.5
 =====  =====  ==============================  ====================================
 
 Sign-off status
 ---------------
 
-Neither level is signed off. The partition's flow has run through placement on
-its complete RTL with four adaptive VCs (run R3), where its worst setup slack
-is -30.2 ps with an ideal clock, and the partition's constraints pass the
-early sign-off checks in both modes. The placements with three adaptive VCs,
-the value the design now has, are not yet recorded. The top's flow has run
-through placement with interim models of the allocator and the credit
-counters, and its placed layout passes the early sign-off checks lock,
-placement, exceptions, constrained and sdc. The scan shift check passes
-through every chain of the placed partition and the placed top with three
-adaptive VCs, and the four-state check finds no unknown control output after
-reset on the RTL. Clock trees, routing, flat timing, the sign-off IR-drop
-check, DRC and LVS have not run at either level.
+Neither level is signed off. The partition is routed and streamed to GDS
+(run B5). The sign-off command finds setup slack of +59.3 ps at the slow
+corner, hold slack of +7.4 ps at the fast corner, 24.9 ps of clock skew and a
+static IR drop of 0.341% against the partition's 0.3%. In the whole run B4,
+DRC, LVS, timing, clocks, crossings, gate-level simulation and coverage
+passed. The top is placed (run quad-21) with worst setup slack of -29.2 ps
+and passes the early sign-off checks. Its clock tree, routing and sign-off,
+and flat timing across both levels, have not run. The scan shift check passes
+through every chain of the placed partition and the placed top, and the
+four-state check finds no unknown control output after reset on the RTL.
 
 One throughput case is a known miss. A stream of two-flit packets from one
 input VC on one escape output VC stays below the specification's 230 Gb/s,

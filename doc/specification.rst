@@ -664,11 +664,17 @@ with a margin of two rows is 207.468 by 69.66 um. Runs R1 to R3 place at
 about 53% routed. The placed utilization must therefore stay within 40 to
 49.5%, which the floorplan check holds.
 
-These runs had four adaptive VCs. ``ADAPTIVE_VCS`` was then set to 3, which
-leaves 3,631 um2 of synthesized cells and so a core of about 13,300 um2, an
-outline of about 200 by 66.6 um (est.). The outline is derived again from
-the first placement with three adaptive VCs, and again at the first routed
-run.
+These runs had four adaptive VCs. ``ADAPTIVE_VCS`` was then set to 3. Run
+R4 placed 4,390 um2 of cells, which gives
+
+::
+
+    core = (1.12 x 4,390 + 2,060 + 72) / 0.53 = 13,300 um2
+
+The core rows must number 6 + 8k to keep the core's top edge on the M4 grid,
+and 246 rows come nearest 3:1. The outline is 201.312 by 67.5 um, with a
+core of 200.232 by 66.42 um. Run R5 places at 49.0% in it, and the routed
+run B5 lands at 52%.
 
 The SRAM pairs are 22.72 um wide (two macros and the 6 um channel), so the
 row of four pairs with 2 um between them is 96.9 um long, about half of the
@@ -679,13 +685,15 @@ Die and channels
 ~~~~~~~~~~~~~~~~
 
 The die height is the sum of the bands, with each partition band as tall as
-the partition. With the bands of the top's first floorplan this gives
-15.138 + 4 x 66.6 + 2 x 10.02 + 40.008 + 5.004 = 346.6 um (est.), and the
-width is the partition length plus the side gaps of 4.944 um for the port
-buffers of the edge pins, about 210 um (est.). The top's floorplan is
-derived again from the partition's abstract, with the bands snapped to the
-rows and tracks. The plain channels are 10.02 um wide, below the
-specification's limit of 12 um.
+the partition:
+
+::
+
+    height = 15.138 + 4 x 67.5 + 2 x 10.02 + 40.008 + 5.004 = 350.19 um
+
+The width is the partition length plus side gaps of about 5 um for the port
+buffers of the edge pins, 211.356 um (run quad-21). The plain channels are
+10.02 um wide, below the specification's limit of 12 um.
 
 Each partition has 505 control pins, spread from 20 to 90% of its width,
 140 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
