@@ -528,7 +528,7 @@ release skew between the link partners.
 Floorplan
 ---------
 
-The die is about 210 um wide and 347 um tall (est.). Flits enter on the west
+The die is 211.356 um wide and 350.19 um tall. Flits enter on the west
 edge and leave on the east edge, in port order from north to south. Ring and
 scan pins sit on the north edge, and ``clk`` and ``rst_n`` on the west edge
 beside the centre band. From north to south:
@@ -538,17 +538,17 @@ Band              Height (um)  Contents
 ================  ===========  ==================================================
 north strip       15.138       ring node and its FIFOs, ring clock root, port
                                buffers for the ring and scan pins
-partition 0       66.6 (est.)  ``u_port0``, R0, control pins on its south edge
+partition 0       67.5         ``u_port0``, R0, control pins on its south edge
 plain channel     10.02        wires from ``u_port0``, rising to M7 over
                                ``u_port1``
-partition 1       66.6 (est.)  ``u_port1``, R0, control pins on its south edge
+partition 1       67.5         ``u_port1``, R0, control pins on its south edge
 centre band       40.008       route tables A and B, VC allocator, credit
                                counters near the east edge, configuration, reset
                                synchronizers, core clock root
-partition 2       66.6 (est.)  ``u_port2``, MX, control pins on its north edge
+partition 2       67.5         ``u_port2``, MX, control pins on its north edge
 plain channel     10.02        wires from ``u_port3``, rising to M7 over
                                ``u_port2``
-partition 3       66.6 (est.)  ``u_port3``, MX, control pins on its north edge
+partition 3       67.5         ``u_port3``, MX, control pins on its north edge
 south margin      5.004
 ================  ===========  ==================================================
 
@@ -561,7 +561,7 @@ itself. The channels of the top carry no logic but repeaters. The partition
 routes on M1 to M6 and the top on M1 to M7. The top reaches ``u_port0`` and
 ``u_port3`` over ``u_port1`` and ``u_port2`` on M7. M8 and M9 carry power.
 
-Each partition is about 200 um by 66.6 um (est.), with its core 0.54 um inside
+Each partition is 201.312 um by 67.5 um, with its core 0.54 um inside
 the outline on every side. Its flit pins sit on M4 on its west and east ends,
 in the same order as the top's edge pins, from north to south with bit 0
 nearest the north edge. Its control pins sit on M5 on one long edge, spread
