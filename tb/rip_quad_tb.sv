@@ -159,6 +159,7 @@ module rip_quad_tb;
   longint link_release_edge [PORTS];
   longint link_first_credit [PORTS];
   longint link_last_credit [PORTS];
+  int link_initial_index [PORTS];
   int link_rr [PORTS];
   bit link_whole [PORTS];
   int link_idle_pct [PORTS];
@@ -717,6 +718,7 @@ module rip_quad_tb;
       link_release_edge[p] = NEVER;
       link_first_credit[p] = NEVER;
       link_last_credit[p] = NEVER;
+      link_initial_index[p] = 0;
       for (int v = 0; v < NUM_VCS; v++) begin
         link_credit[p][v] = 0;
         link_received[p][v] = 0;
@@ -829,6 +831,16 @@ module rip_quad_tb;
               fail_now($sformatf("west%0d: first credit at edge %0d after rst_n was sampled high, expected %0d",
                                  p, cycle - core_high_edge, FIRST_CREDIT_EDGES));
             end
+          end
+          // initial return: every VC owes, so one credit a cycle in VC order
+          if (link_initial_index[p] < NUM_VCS * ADAPTIVE_DEPTH) begin
+            if (cycle != link_first_credit[p] + link_initial_index[p] ||
+                credit_vc_number != link_initial_index[p] % NUM_VCS) begin
+              fail_now($sformatf("west%0d: initial credit %0d for VC %0d at edge %0d after the first, expected VC %0d at edge %0d",
+                                 p, link_initial_index[p], credit_vc_number, cycle - link_first_credit[p],
+                                 link_initial_index[p] % NUM_VCS, link_initial_index[p]));
+            end
+            link_initial_index[p]++;
           end
           link_last_credit[p] = cycle;
           link_credit[p][credit_vc_number]++;
@@ -2563,6 +2575,7 @@ module rip_quad_tb;
       link_release_edge[p] = NEVER;
       link_first_credit[p] = NEVER;
       link_last_credit[p] = NEVER;
+      link_initial_index[p] = 0;
       link_rr[p] = 0;
       link_whole[p] = random_below(2);
       link_idle_pct[p] = 0;
