@@ -5,6 +5,7 @@ import re
 import sys
 
 PORT = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+BLOCK = re.compile(r"^\[power\.sources\]\n(?:.*\n)*?(?=^\[|\Z)", re.MULTILINE)
 
 
 def read_pins(path, nets):
@@ -24,29 +25,54 @@ def read_pins(path, nets):
     return shapes
 
 
+def sources_block(def_file, nets, spacing):
+    """The [power.sources] table: each pad piece's centre, and one point either side along its strap"""
+    shapes = read_pins(def_file, nets)
+    lines = ["[power.sources]"]
+    for net in nets:
+        if not shapes[net]:
+            sys.exit(f"power_sources: FAIL, no pin shapes of {net} in {def_file}")
+        points = []
+        for layer, x, y0, y1 in sorted(shapes[net], key=lambda shape: (shape[1], shape[2])):
+            # Keep every point on the piece, which is cut short where the strap ends at the die's edge
+            centre = (y0 + y1) / 2
+            ys = sorted({round(min(max(y, y0 + 0.1), y1 - 0.1), 1) for y in (centre - spacing, centre, centre + spacing)})
+            points += [f'["{layer}", {x:.3f}, {y:.1f}]' for y in ys]
+        lines.append(f"{net} = [")
+        for start in range(0, len(points), 4):
+            lines.append("  " + ", ".join(points[start:start + 4]) + ",")
+        lines.append("]")
+        print(f"power_sources: {net}, {len(shapes[net])} pad pieces, {len(points)} points", file=sys.stderr)
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--spacing", type=float, default=6.0, help="points either side of a pad centre, um")
+    parser.add_argument("--config", help="sign-off configuration whose [power.sources] table is written or checked")
+    parser.add_argument("--check", action="store_true", help="fail if the configuration's table differs")
     args = parser.parse_args()
 
-    # one point at each pad centre on its strap, and one either side along the strap
-    shapes = read_pins(args.def_file, args.nets)
-    lines = ["[power.sources]"]
-    for net in args.nets:
-        if not shapes[net]:
-            sys.exit(f"power_sources: FAIL, no pin shapes of {net} in {args.def_file}")
-        points = []
-        for layer, x, y0, y1 in sorted(shapes[net], key=lambda shape: (shape[1], shape[2])):
-            centre = (y0 + y1) / 2
-            points += [f'["{layer}", {x:.3f}, {y:.1f}]' for y in (centre - args.spacing, centre, centre + args.spacing)]
-        lines.append(f"{net} = [")
-        for start in range(0, len(points), 4):
-            lines.append("  " + ", ".join(points[start:start + 4]) + ",")
-        lines.append("]")
-        print(f"# power_sources: {net}, {len(shapes[net])} pad pieces, {len(points)} points", file=sys.stderr)
-    print("\n".join(lines))
+    block = sources_block(args.def_file, args.nets, args.spacing)
+    if not args.config:
+        print(block, end="")
+        return
+
+    # Replace or compare the table in the configuration
+    text = open(args.config).read()
+    found = BLOCK.search(text)
+    if not found:
+        sys.exit(f"power_sources: FAIL, no [power.sources] table in {args.config}")
+    if args.check:
+        if found.group(0).rstrip("\n") != block.rstrip("\n"):
+            sys.exit(f"power_sources: FAIL, the table in {args.config} does not match the bumps of {args.def_file}; run make power_sources")
+        print(f"power_sources: PASS, {args.config} matches {args.def_file}")
+        return
+    ending = "\n" if found.end() < len(text) else ""
+    open(args.config, "w").write(text[:found.start()] + block + ending + text[found.end():])
+    print(f"power_sources: wrote the table of {args.config}")
 
 
 if __name__ == "__main__":

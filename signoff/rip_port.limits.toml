@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.5
 fakeregfile_64x64 = 1.5
+
+# Outline from RTL freeze: the routed partition's cells, taps and SRAMs (about 6,900 um2) at 53% utilization of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 13330.0

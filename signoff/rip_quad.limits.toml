@@ -85,17 +85,28 @@ ir_drop_pct = 2.2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for IR, as the specification counts it.
+# SRAM power for IR, as the specification counts it. The top's own SRAMs are the route tables;
+# each partition counts with the power of its own sign-off run, SRAMs included.
 [power.macro_mw]
 fakeregfile_128x64 = 2.5
-fakeregfile_64x64 = 1.5
 
 # Throughput: one flit per cycle per port, 256 data bits at 900 MHz.
 [[goal]]
 figure = "bench_min_port_gbps"
 min = 230.0
 
+# Throughput on the escape VC: two-flit packets back to back from one input VC to one output.
+[[goal]]
+figure = "bench_escape_short_gbps"
+min = 230.0
+
 # West-to-east latency of a head flit with empty queues.
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 13
+
+# Outline from RTL freeze: four partitions at 53% utilization, stacked with two 10 um channels,
+# the 40 um centre band, the 15 um north strip, 5 um side gaps and a 5 um south margin.
+[[goal]]
+figure = "die_area_um2"
+max = 73100.0
