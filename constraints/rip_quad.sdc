@@ -38,6 +38,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock slew: 60 ps at every pin of the tree, at every corner (specification, clocking)
+set_max_transition -clock_path 60 [all_clocks]
+
 # Scan enable
 if {$hold_scan_en} {
     # Hold scan_en at 1 in shift and at 0 in func, the two modes that sign-off times

@@ -598,6 +598,26 @@ taken from the tree about 60 ps before the register leaves, because every
 SRAM input needs 50 ps of hold at every corner. The ring clock stays in the
 north strip.
 
+The slew at every pin of both clock trees (buffers, clock gates, register,
+SRAM and partition clock pins) is at most 60 ps at every corner, and both
+SDCs set it with ``set_max_transition -clock_path``. The limit is derived as
+follows:
+
+* The sign-off rule allows 60 ps of clock-pin slew at the typical corner on
+  ASAP7. The slow corner gives the largest slew of the three, so a tree that
+  holds 60 ps at the slow corner meets the rule at typical with the slow
+  corner's excess as margin. One number then serves every corner.
+* The flip-flops' clock pins are characterized at 5 to 320 ps (table points
+  at 40 and 80 ps), and the SRAMs' clock pins at 9 to 227 ps. At 60 ps the
+  clock-to-output, setup and hold tables are interpolated between measured
+  points, never extrapolated.
+* The tree is built to 50 ps at the slow corner on estimated wires, which
+  leaves 10 ps for extraction.
+
+You can check the slew with ``make own_checks`` (step clock_slew), which reads
+every clock tree pin of each level's final layout in both modes at both
+corners.
+
 Wide internal registers are gated with ``rip_clock_gate``, whose test enable
 is ``scan_en``, and each gate's enable includes the reset. A gate serves about
 32 bits or more behind one enable, such as a head register, a grant queue

@@ -6,10 +6,11 @@ source flow/settings.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+# The tree's target stays 10 ps under the SDC's clock slew limit of 60 ps, which extraction needs
 set clock_max_slew 50
 
 # SRAM clock pins: taken from the tree this much before the registers' mean arrival, since
-# every SRAM input needs 50 ps of hold; one buffer for each SRAM
+# every SRAM input needs 50 ps of hold; one buffer for each SRAM clock pin in the partition, for each SRAM in the top
 set sram_clock_pins {rclk wclk}
 set sram_clock_lead 60
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
@@ -19,6 +20,9 @@ set sram_clock_buffer_delay 80.0
 set sram_clock_reach 80.0
 set sram_clock_window 25.0
 set sram_feed_share 10.0
+# Rounds of moving SRAM buffers off feeds over the slew target, and the share that bars such a feed
+set sram_feed_rounds 4
+set sram_feed_barred 1000
 
 # Repair margins: hold covers the flat top, 4 to 6 ps worse than the block alone
 set setup_margin 10

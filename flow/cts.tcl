@@ -17,9 +17,9 @@ puts "cts: [llength $sram_iterms] SRAM clock pins taken off [$clock_net getName]
 # Build the tree from clk at the middle of the south edge, and read the constraints again behind it
 build_clock_trees
 
-# Give each SRAM one clock buffer near its clock pins, fed from the register tree net whose
-# driver switches about sram_clock_lead before the registers' mean arrival; a bare tree net
-# would carry the 25 fF pins and slow its own registers
+# Give each SRAM clock pin one clock buffer, fed from the register tree net whose driver switches
+# about sram_clock_lead before the registers' mean arrival; a bare tree net would carry the 25 fF
+# pins and slow its own registers
 lassign [arrival_figures [register_clock_pins]] mean least most
 set target [expr {$mean - $sram_clock_lead}]
 puts [format "cts: registers' mean arrival %.1f ps (%.1f to %.1f), SRAM clock target %.1f ps" $mean $least $most $target]
@@ -28,14 +28,19 @@ puts [format "cts: registers' mean arrival %.1f ps (%.1f to %.1f), SRAM clock ta
 set candidates [tree_candidates [[ord::get_db_block] findNet clk]]
 puts "cts: [llength $candidates] tree nets"
 
-# Group the SRAM clock pins by macro
+# Number the SRAM clock pins by macro and pin. One buffer for both pins of a macro drove 50 fF
+# through the 33 um wire up to the pins and reached 89 ps of slew there at the slow corner,
+# over the SDC's 60 ps (runs/clock_slew.rst).
 foreach iterm $sram_iterms {
   lappend macro_pins([[$iterm getInst] getName]) $iterm
 }
 set sram 0
 foreach name [lsort -dictionary [array names macro_pins]] {
-  set sram_pins($sram) $macro_pins($name)
-  incr sram
+  set pins [lmap iterm $macro_pins($name) {list [[$iterm getMTerm] getName] $iterm}]
+  foreach entry [lsort -index 0 $pins] {
+    set sram_pins($sram) [list [lindex $entry 1]]
+    incr sram
+  }
 }
 
 # Place each buffer below the macro row, under its SRAM's clock pins: the rails in the channels
@@ -45,9 +50,15 @@ set row_bottom 1e9
 foreach iterm $sram_iterms {
   set row_bottom [expr {min($row_bottom, [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]])}]
 }
+# Stand each buffer a little into the channel from its macro's pin edge. Along the edge the
+# access vias of the data pins fill the M5 tracks, and a clock wire there took 66.9 ps of slew
+# through M3 and M4 detours (runs/clock_slew.rst).
 set sram_buffers {}
 foreach sram [lsort -integer [array names sram_pins]] {
   set x [lindex [iterms_centroid $sram_pins($sram)] 0]
+  set box [[[lindex $sram_pins($sram) 0] getInst] getBBox]
+  set macro_centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x [expr {$x > $macro_centre ? $x + $sram_clock_buffer_offset : $x - $sram_clock_buffer_offset}]
   set y [expr {$row_bottom - $sram_clock_buffer_gap}]
   set buffer [place_clock_buffer $sram_clock_buffer sram_clock_buffer_$sram sram_clock_$sram $x $y]
 
@@ -73,6 +84,46 @@ foreach entry $sram_buffers {
   puts [format "cts: SRAM %s, buffer and wire %.1f ps, fed from %s (driver at %.1f ps)" $sram $delay [$feed getName] $arrival]
 }
 estimate_parasitics -placement
+
+# Worst slew over the loads of a net, in ps
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Move buffers off feeds whose loads the added wire pushed over the tree's slew target, and keep
+# other buffers off those feeds. A weak leaf buffer feeding an SRAM buffer 60 um away, and a
+# level-one net feeding four, reached 81 ps at the slow corner (runs/clock_slew.rst).
+for {set round 0} {$round < $sram_feed_rounds} {incr round} {
+  set moved 0
+  foreach entry $sram_buffers {
+    lassign $entry sram buffer x y
+    set feed [[$buffer findITerm A] getNet]
+    set slew [net_load_slew $feed]
+    if {$slew <= $clock_max_slew} {
+      continue
+    }
+    set sram_feeds([$feed getName]) $sram_feed_barred
+    set pin_name [iterm_name [lindex $sram_pins($sram) 0]]
+    lassign [refeed_sram_buffer $buffer $pin_name $x $y $candidates $target] delay next arrival
+    estimate_parasitics -placement
+    puts [format "cts: SRAM %s, feed %s at %.1f ps of slew, moved to %s (driver at %.1f ps)" \
+      $sram [$feed getName] $slew [$next getName] $arrival]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+foreach entry $sram_buffers {
+  set feed [[[lindex $entry 1] findITerm A] getNet]
+  puts [format "cts: SRAM %s, feed %s, load slew %.1f ps" [lindex $entry 0] [$feed getName] [net_load_slew $feed]]
+}
 
 # Report the SRAM clock buffers and arrivals
 foreach entry $sram_buffers {

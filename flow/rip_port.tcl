@@ -1,16 +1,18 @@
 # Port partition settings
 
-# Outline: 3728 sites by 250 rows with a margin of two rows, so that the core top lies on the M4 grid;
-# sized from the placement at three adaptive VCs (runs/outline.rst)
-set die_width 201.312
+# Outline: 3653 sites by 250 rows with a margin of two rows, so that the core top lies on the M4 grid.
+# Derived from the routed area of run P6 (6,906.2 um2 of cells, taps and SRAMs) at 53%: a core of
+# 13,030 um2, 246 rows high (66.42 um), so 3,633 sites wide (196.182 um), ratio 2.95. Redo it from
+# a new routed DEF with scripts/check_utilization.py --derive (runs/outline.rst).
+set die_width 197.262
 set die_height 67.5
 set core_margin_x 0.54
 set core_margin_y 0.54
 
 # Utilization: routed target, and the band allowed at placement; the tree, hold buffers and repair
-# add about 3.5 points after placement (runs/outline.rst)
+# added 2.7 points after placement in P6 (runs/outline.rst)
 set utilization_target 53.0
-set utilization_band {40.0 49.5}
+set utilization_band {40.0 50.8}
 set slvt_limit 35.0
 
 # Routing layers and pin layers
@@ -29,9 +31,11 @@ set pair_channel 6.0
 set pair_gap 2.0
 set macro_halo 1.0
 
-# SRAMs of the flit store; each clock buffer stands this far below the macro row
+# SRAMs of the flit store; each clock buffer stands this far below the macro row and this far
+# into the channel from its pin edge
 set sram_masters [list $adaptive_master $escape_master]
 set sram_clock_buffer_gap 1.5
+set sram_clock_buffer_offset 1.5
 
 # Pair grid: sites (0.054) and M5 tracks (0.048) meet every 0.432 um, so that each macro's pins meet
 # the tracks alike; a pair off this grid left 320 router violations at its pins (runs/b1_backend.rst)

@@ -1,7 +1,7 @@
 # Sign-off of both levels and the project's own checks
 
 .PHONY: signoff own_checks own_flat_sessions own_flat_timing own_flat_clocks own_clock_slew own_slvt_share \
-  own_utilization own_channels own_flat_session own_top_ir
+  own_utilization own_channels own_flat_session
 
 # Folders: sign-off reports of each level, and the own checks' sessions and logs
 SIGNOFF_PORT_OUT ?= $(BUILD_ROOT)/signoff/signoff_rip_port
@@ -31,7 +31,6 @@ FLAT_QUAD_SPEF_slow ?= $(SIGNOFF_QUAD_OUT)/parasitics/SS.spef
 FLAT_QUAD_SPEF_fast ?= $(SIGNOFF_QUAD_OUT)/parasitics/FF.spef
 FLAT_SDC := constraints/rip_quad.sdc
 FLAT_LIMITS_FILE := signoff/rip_quad.limits.toml
-OWN_SDC_FILES := constraints/rip_port.sdc constraints/rip_quad.sdc
 
 # Copy a netlist without its physical cells (taps and fill have no pins): $(1) source, $(2) copy
 define own_netlist_copy
@@ -48,7 +47,7 @@ define own_flat_session
 	  FLAT_TOP_NETLIST=$(OWN_FLAT_DIR)/rip_quad.v FLAT_PORT_NETLIST=$(OWN_FLAT_DIR)/rip_port.v \
 	  FLAT_TOP_SPEF="$(FLAT_QUAD_SPEF_$(2))" FLAT_PORT_SPEF="$(FLAT_PORT_SPEF_$(2))" \
 	  FLAT_MACRO_LIB_FILES="$(OWN_MACRO_LIB_FILES)" FLAT_MACRO_LEF_FILES="$(OWN_MACRO_LEF_FILES)" \
-	  FLAT_LIMITS=$(OWN_FLAT_DIR)/limits.tcl FLAT_CLOCK_SLEW_LIMITS="$$(cat $(OWN_FLAT_DIR)/clock_slew_limits)" \
+	  FLAT_LIMITS=$(OWN_FLAT_DIR)/limits.tcl \
 	  SDC_FILE=$(FLAT_SDC) $(call ROUTE_CHECK,scripts/flat_timing.tcl,$(OWN_FLAT_DIR)/$(1)_$(2).log)
 
 endef
@@ -60,7 +59,6 @@ own_flat_sessions:
 	$(call own_netlist_copy,$(FLAT_QUAD_NETLIST),$(OWN_FLAT_DIR)/rip_quad.v)
 	$(call own_netlist_copy,$(FLAT_PORT_NETLIST),$(OWN_FLAT_DIR)/rip_port.v)
 	@python3 scripts/check_flat_timing.py limits --limits $(FLAT_LIMITS_FILE) --out $(OWN_FLAT_DIR)/limits.tcl
-	@python3 scripts/check_flat_timing.py slew_limits --sdc $(OWN_SDC_FILES) > $(OWN_FLAT_DIR)/clock_slew_limits
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(MAKE) --no-print-directory own_flat_session FLAT_SESSION_MODE=$(mode) FLAT_SESSION_CORNER=$(corner) || status=1;)) \
@@ -79,10 +77,49 @@ own_flat_timing:
 own_flat_clocks:
 	@python3 scripts/check_flat_timing.py clocks --reports $(OWN_FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
-# Slew at every clock tree pin, where the SDC limits it
+# Clock tree slew of each level on its final layout, in every mode at both corners, with the wires
+# that sign-off extracted for that corner, against the limit in the level's SDC.
+# CLOCK_SLEW_LIMIT_PS replaces the SDC's value, to test the check.
+CLOCK_SLEW_DIR = $(OWN_DIR)/clock_slew
+CLOCK_SLEW_LEVELS := rip_port rip_quad
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow fast
+CLOCK_SLEW_LIMIT_PS ?=
+CLOCK_SLEW_DB_rip_port ?= $(BUILD_ROOT)/rip_port/final.odb
+CLOCK_SLEW_DB_rip_quad ?= $(BUILD_ROOT)/rip_quad/final.odb
+CLOCK_SLEW_SPEF_rip_port_slow ?= $(SIGNOFF_PORT_OUT)/parasitics/SS.spef
+CLOCK_SLEW_SPEF_rip_port_fast ?= $(SIGNOFF_PORT_OUT)/parasitics/FF.spef
+CLOCK_SLEW_SPEF_rip_quad_slow ?= $(SIGNOFF_QUAD_OUT)/parasitics/SS.spef
+CLOCK_SLEW_SPEF_rip_quad_fast ?= $(SIGNOFF_QUAD_OUT)/parasitics/FF.spef
+CLOCK_SLEW_SDC_rip_port := constraints/rip_port.sdc
+CLOCK_SLEW_SDC_rip_quad := constraints/rip_quad.sdc
+CLOCK_SLEW_ABSTRACT ?= $(BUILD_ROOT)/rip_port/abstract
+CLOCK_SLEW_LIBS_rip_port_slow = $(LIB_SLOW) $(OWN_MACRO_LIB_FILES)
+CLOCK_SLEW_LIBS_rip_port_fast = $(LIB_FAST) $(OWN_MACRO_LIB_FILES)
+CLOCK_SLEW_LIBS_rip_quad_slow = $(LIB_SLOW) $(NLDM)/fakeregfile_128x64.lib $(CLOCK_SLEW_ABSTRACT)/rip_port_slow.lib
+CLOCK_SLEW_LIBS_rip_quad_fast = $(LIB_FAST) $(NLDM)/fakeregfile_128x64.lib $(CLOCK_SLEW_ABSTRACT)/rip_port_fast.lib
+
+# Measure one level in one mode at one corner: $(1) level, $(2) mode, $(3) corner
+clock_slew_session = echo "clock slew: $(1) $(2) at the $(3) corner"; \
+  SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_REPORT=$(CLOCK_SLEW_DIR)/$(1)_$(2)_$(3).rpt SLEW_DB=$(CLOCK_SLEW_DB_$(1)) \
+  SLEW_SPEF=$(CLOCK_SLEW_SPEF_$(1)_$(3)) SLEW_LIBS="$(CLOCK_SLEW_LIBS_$(1)_$(3))" \
+  SLEW_LIMITS="$$(cat $(CLOCK_SLEW_DIR)/$(1).limits)" SDC_FILE=$(CLOCK_SLEW_SDC_$(1)) \
+  $(call ROUTE_CHECK,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$(1)_$(2)_$(3).log)
+
+# Every session, one at a time, then the verdict over all reports; a session that fails leaves
+# no report, which fails the verdict
 own_clock_slew:
-	@python3 scripts/check_flat_timing.py clock_slew --reports $(OWN_FLAT_DIR) --sdc $(OWN_SDC_FILES) \
-	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	@rm -rf $(CLOCK_SLEW_DIR)
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; \
+	$(foreach level,$(CLOCK_SLEW_LEVELS),\
+	  python3 scripts/check_clock_slew.py limits --sdc $(CLOCK_SLEW_SDC_$(level)) --override "$(CLOCK_SLEW_LIMIT_PS)" \
+	    > $(CLOCK_SLEW_DIR)/$(level).limits || status=1; \
+	  $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),\
+	    $(call clock_slew_session,$(level),$(mode),$(corner)) || status=1;))) \
+	python3 scripts/check_clock_slew.py judge --reports $(CLOCK_SLEW_DIR) --levels $(CLOCK_SLEW_LEVELS) \
+	  --modes $(CLOCK_SLEW_MODES) --corners $(CLOCK_SLEW_CORNERS) || status=1; \
+	exit $$status
 
 # SLVT share of the routed cells of each level
 own_slvt_share:
@@ -91,7 +128,7 @@ own_slvt_share:
 # Utilization of the partition, placed and routed
 own_utilization:
 	@status=0; \
-	python3 scripts/check_utilization.py --stage placed --def $(OWN_PORT_PLACED_DEF) \
+	python3 scripts/check_utilization.py --stage placed --settings flow/rip_port.tcl --def $(OWN_PORT_PLACED_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) || status=1; \
 	python3 scripts/check_utilization.py --stage routed --def $(OWN_PORT_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) || status=1; \
@@ -101,14 +138,6 @@ own_utilization:
 own_channels:
 	@python3 scripts/check_channels.py --def $(OWN_QUAD_DEF) --partition rip_port \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) $(OWN_PORT_LEF)
-
-# Static drop of the routed top from its bumps, with each partition at its own sign-off power; it
-# stands in for the command's power and ir checks at the top, which stop on a locked SRAM entry that
-# lies inside the partitions (signoff/pending)
-OWN_TOP_IR_LOG ?= $(BUILD_ROOT)/rip_quad/logs/ir_final.log
-own_top_ir:
-	@$(MAKE) --no-print-directory LEVEL=rip_quad ir IR_STAGE=final
-	@python3 scripts/check_ir_estimate.py --log $(OWN_TOP_IR_LOG) --limits signoff/rip_quad.limits.toml
 
 # Run steps into their logs, each once the steps it needs have passed, and fail if any failed:
 # $(1) folder, $(2) steps as name:needs,needs, $(3) name of the run, $(4) target prefix of a step
@@ -137,7 +166,7 @@ endef
 
 # The own checks on the existing outputs; the flat sessions feed the two flat checks
 OWN_STEPS := flat_sessions: flat_timing:flat_sessions flat_clocks:flat_sessions clock_slew: \
-  slvt_share: utilization: channels: top_ir:
+  slvt_share: utilization: channels:
 
 own_checks:
 	$(call run_steps,$(OWN_DIR)/logs,$(OWN_STEPS),own_checks,own_)

@@ -120,18 +120,38 @@ and the same for ``u_port1`` to ``u_port3``.
 Clock slew
 ~~~~~~~~~~
 
-Neither SDC limits the slew on clock paths, so the check prints that it was
-not run::
+The old clock slew step printed that it was not run, and passed, while no SDC
+limited the slew on clock paths. Both SDCs now set 60 ps, and the step
+(``make own_clock_slew``, ``scripts/clock_slew.tcl`` and
+``scripts/check_clock_slew.py``) measures every clock tree pin of each
+level's final layout in both modes at both corners. An SDC without the limit
+now fails the step.
 
-    clock_slew: NOT RUN, no SDC limits the slew on clock paths (no set_max_transition -clock_path in constraints/rip_port.sdc, constraints/rip_quad.sdc)
+Its first real input failed it: run F2 of the partition, with the flow's
+extracted wires (``CLOCK_SLEW_LEVELS=rip_port
+CLOCK_SLEW_SPEF_rip_port_slow=build/flow/rip_port/final.spef``, and the same
+for fast)::
 
-A copy of the top's SDC with ``set_max_transition -clock_path 60 [all_clocks]``
-added (``FLAT_SDC=build/own_checks/bad/rip_quad_clock_slew.sdc OWN_SDC_FILES="constraints/rip_port.sdc
-build/own_checks/bad/rip_quad_clock_slew.sdc"``) made the session walk both trees
-to all 31,011 and 794 register clock pins, and the check fail::
+    clock_slew: FAIL rip_port func slow: 10 pins of the clk tree over 60.00 ps: sram_clock_buffer_7/A (buffer, 81.41 ps), sram_clock_buffer_2/A (buffer, 80.87 ps), sram_clock_buffer_3/A (buffer, 80.86 ps)
 
-    clock_slew: FAIL func slow: 4066 pins of the clk tree over 60.00 ps, worst 10125.31 ps at clk
-    clock_slew: FAIL func slow: 803 pins of the ring_clk tree over 60.00 ps, worst 614.62 ps at ring_clk
+On the routed run F4, with sign-off's extracted wires, the step passes at
+51.16 ps (slow) and 44.24 ps (fast). With the limit set below that by a
+variable, the design and its SDC unchanged (``make own_clock_slew
+BUILD_ROOT=build/flow CLOCK_SLEW_LEVELS=rip_port
+SIGNOFF_PORT_OUT=build/signoff/flow/rip_port CLOCK_SLEW_LIMIT_PS=45``), it
+fails at the slow corner in both modes and passes at the fast one::
+
+    clock_slew: rip_port func slow clk: 7095 tree pins, worst 51.16 ps at u_flit_store.g_slice\[2\].u_adaptive.u_macro/rclk, limit 45.00 ps, 17 over
+    clock_slew: FAIL rip_port func slow: 17 pins of the clk tree over 45.00 ps: u_flit_store.g_slice\[2\].u_adaptive.u_macro/rclk (macro, 51.16 ps), u_flit_store.g_slice\[0\].u_adaptive.u_macro/rclk (macro, 50.13 ps), u_flit_store.g_slice\[3\].u_adaptive.u_macro/rclk (macro, 50.01 ps)
+    clock_slew: FAIL, 2 faults
+
+A copy of the partition's SDC without the limit
+(``CLOCK_SLEW_SDC_rip_port=build/flow/own_checks/bad/rip_port_no_limit.sdc``)
+leaves the sessions without a limit, and the step fails rather than passing
+unrun::
+
+    Error: clock_slew.tcl, 21 clock slew: no limit given
+    clock_slew: FAIL rip_port func slow: missing report build/flow/own_checks/bad_nolimit/clock_slew/rip_port_func_slow.rpt, the session did not run
 
 SLVT share
 ~~~~~~~~~~
@@ -156,6 +176,17 @@ escape SRAM's LEF left out::
     utilization (routed): FAIL 56.88% over 53.0%
     utilization (routed): FAIL build/own_checks/bad/cut.def: no END DESIGN, the file is cut short
     utilization (routed): FAIL no LEF size for fakeregfile_64x64 (u_flit_store.g_slice\[0\].u_escape.u_macro)
+
+The check now also fails an outline that is larger than the cells need: it
+holds the routed partition to 53% within half a point. On the routed run P6,
+in the outline of 201.312 by 67.5 um that the new one replaced
+(``build/rip_port/final.def``)::
+
+    utilization (routed): 6906.2 um2 over the core, 51.93%, allowed 52.5 to 53.5%
+    utilization (routed): FAIL 51.93% under 52.5%, the outline is larger than the cells need
+
+The placed stage is held to the band of ``flow/rip_port.tcl`` (40 to 50.8%)
+and fails without it (``--stage placed`` with no ``--settings``).
 
 Plain channels
 ~~~~~~~~~~~~~~
@@ -183,8 +214,11 @@ VERIF_DIR=build/own_checks/verif SIGNOFF_STEPS="xprop: port_views:never_run own_
 Drop estimate of the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``own_top_ir`` (``scripts/check_ir_estimate.py``) judges the router's drop
-estimate of the routed top (``make LEVEL=rip_quad ir IR_STAGE=final``)
+This step is retired: the sign-off command's ir check now runs at the top
+(its VSS figure is listed in ``signoff/pending``), so an own estimate may no
+longer stand in for it. While it stood in, ``own_top_ir``
+(``scripts/check_ir_estimate.py``) judged the router's drop estimate of the
+routed top (``make LEVEL=rip_quad ir IR_STAGE=final``)
 against the top's locked drop limit. On run Q3 it passed (VDD 2.08%, VSS
 1.35%, limit 2.20%). It failed on a copy of the limits with 2.0%, on a log
 without the VSS figure, and on a log whose VDD percentage was garbled::

@@ -82,3 +82,82 @@ Consequences
   and a gap of 5 um on each side for the flit port buffers, and its bands are
   stacked from the partition's height (``runs/quad_real_rtl.rst``).
 - The outline is derived again at the first routed run, from the routed area.
+
+Derivation from the routed run P6
+---------------------------------
+
+P6, the first routed partition in the 201.312 by 67.5 um outline, held
+51.9% of its core, 1.1 points under the specification's 53%. The outline was
+derived again from that routed area, as the design review asked:
+
+===========================================  ===========
+Item of run P6 (``final.def``)               Area (um2)
+===========================================  ===========
+31,073 standard cells                        4,767.7
+2,693 taps and end caps                      78.5
+Four fakeregfile_128x64, four 64x64          2,059.9
+Total                                        6,906.2
+===========================================  ===========
+
+::
+
+    core = 6,906.2 / 0.53 = 13,030 um2
+
+The height stays at 246 rows (66.42 um), the nearest height to 3:1 on which
+the core's top edge lies on the M4 grid, so that the flush SRAMs' pins meet
+their tracks. The width follows:
+
+    13,030 / 66.42 = 196.18 um = 3,633 sites (196.182 um)
+
+With the margin of 0.54 um on every side the die is 197.262 by 67.5 um
+(3,653 sites by 250 rows), 13,315 um2 against the goal of 13,330 um2, ratio
+2.92 (core 2.95). The macro row stays centred and flush with the north edge,
+and the pins keep their order and their shares of each edge, so the scripts
+take the new width by query. ``clk`` now lies at x = 98.6 um.
+
+The placed utilization grew from 49.3% to 50.2%, and the tree, hold buffers
+and repair added 2.7 to 3.1 points after placement in the runs below, so the
+band allowed at placement is now 40 to 50.8% (``utilization_band``), which
+gives 53.5% routed at the most.
+
+To derive it again from a new routed run, for instance once the RTL grows,
+run the own check with ``--derive`` on its final DEF and set ``die_width`` in
+``flow/rip_port.tcl`` to the die width that it prints::
+
+    python3 scripts/check_utilization.py --derive --def BUILD/rip_port/final.def \
+      --lef TECH.lef CELLS.lef... fakeregfile_128x64.lef fakeregfile_64x64.lef
+
+The top's die follows by itself, since its floorplan reads the partition's
+width and height from the abstract.
+
+Runs in the new outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+F1 to F4 ran the same RTL as P6 (build ``build/flow``). They differ only in
+the clock tree of the SRAMs (``runs/clock_slew.rst``).
+
+====  ===================  ============  ============  ===========  ==========  =========
+Run   Cells, area (um2)    Placed        Routed        Setup (ps)   Hold (ps)   Router
+                                                                    SS / FF     DRC
+====  ===================  ============  ============  ===========  ==========  =========
+P6    31,073, 4,767.7      49.3%         51.9%         +39.1        +18.9/+7.3  0
+F1    31,593, 4,822.7      50.2%         53.33%        +50.0        +24.8/+7.5  0
+F2    31,801, 4,825.1      50.2%         53.35%        +34.8        +25.1/+7.7  0
+F3    31,517, 4,827.9      50.2%         53.38%        +57.5        +22.1/+8.2  0
+F4    31,029, 4,780.2      50.07%        53.01%        +44.8        +22.1/+7.4  0
+====  ===================  ============  ============  ===========  ==========  =========
+
+P6 is in the old outline, the others in the new one. The placed and routed
+figures are the own check's (``make own_utilization``) for P6, F1 and F4, and
+the flow's area report (cells, taps and SRAMs over the same core) for F2 and
+F3, whose layouts were overwritten by the next run. Slacks and router
+violations are the flow's final reports on its own extraction. On F4,
+sign-off's slack check gave +58.5 ps setup and +7.2 ps hold, and passed
+(``build/signoff/flow/rip_port``, run with ``--only slack,electrical,clocks``).
+
+F1 to F4 were synthesized from the working sources as they stood at
+09:38 UTC, while the lookup-order and claim changes were being written, and
+before the claim outputs (``req_claim``, ``req_claim_port``) were in
+``rip_port``. Each run's routed area moved by
+up to 0.4 points with the clock tree alone, so the next derivation should be
+taken from a routed run of the RTL that carries the claim mechanism.

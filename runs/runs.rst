@@ -156,8 +156,44 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,768
      - ``p6_backend.rst``
+   * - F1, P6's RTL in the outline of 197.262 x 67.5 um
+     - final (extracted)
+     - +50.0
+     - 0
+     - +24.8 / +7.5
+     - not kept
+     - 0
+     - 4,823
+     - ``outline.rst``
+   * - F2, F1 with one SRAM clock buffer for each pin
+     - final (extracted)
+     - +34.8
+     - 0
+     - +25.1 / +7.7
+     - not kept
+     - 0
+     - 4,825
+     - ``clock_slew.rst``
+   * - F3, F2 with SRAM buffer feeds held to the tree's slew
+     - final (extracted)
+     - +57.5
+     - 0
+     - +22.1 / +8.2
+     - not kept
+     - 0
+     - 4,828
+     - ``clock_slew.rst``
+   * - F4, F3 with the SRAM buffers 1.5 um into the channel
+     - final (extracted)
+     - +44.8
+     - 0
+     - +22.1 / +7.4
+     - 2, none short
+     - 0
+     - 4,780
+     - ``clock_slew.rst``, ``outline.rst``
 
-B1 to B5 and P6 run past placement: clock tree, repair, global and detailed
+B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
 Their slacks are on extracted wires, hold at SS / FF, overflow is the global
 router's (0 in both of its passes), DRC the detailed router's violations, and
@@ -430,3 +466,21 @@ stage, and area the top's standard-cell area without taps and fill.
      - 0
      - 5,527
      - ``q2_top_backend.rst``
+   * - QF1, new outline, on the views of F2
+     - GDS
+     - +56.8
+     - 0
+     - +33.1 / +10.6
+     - not kept
+     - 0
+     - 5,570
+     - ``clock_slew.rst``
+   * - QF2, new outline, on the views of F4
+     - GDS; sign-off slack, electrical and clocks pass
+     - +65.8
+     - 0
+     - +34.0 / +10.5
+     - 11 to 12
+     - 0
+     - 5,634
+     - ``clock_slew.rst``

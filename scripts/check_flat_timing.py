@@ -30,7 +30,6 @@ FIELDS = {
     "partition_clock": ["clock", "level", "pin", "arrival_ps"],
     "port_registers": ["clock", "count", "mean_ps", "worst_ps"],
     "port_register": ["clock", "pin", "arrival_ps", "deviation_ps"],
-    "clock_slew": ["clock", "pins", "reached", "registers", "limit_ps", "worst_ps", "over", "worst_pin"],
     "end": [],
 }
 
@@ -59,8 +58,6 @@ class Report:
             if key == "clock" and values[1:] == ["missing"]:
                 self.lines.append((key, {"name": values[0], "missing": True}))
                 continue
-            if key == "clock_slew" and values[1:] == ["missing"]:
-                self.lines.append((key, {"clock": values[0], "missing": True}))
                 continue
             if len(values) != len(names):
                 self.faults.append(f"{path.name}:{number}: unparsed line: {text}")
@@ -255,88 +252,26 @@ def judge_clocks(args):
     return verdict("flat_clocks", faults, f"port registers within {PORT_WINDOW_PS} ps of the mean in every session")
 
 
-SLEW_LINE = re.compile(r"^\s*set_max_transition\b(?P<rest>.*)$")
-
-
-def sdc_clock_slew_limits(paths):
-    """Clock path slew limits that the SDC files set, as {clock pattern: ps}"""
-    limits = {}
-    for path in paths:
-        for number_, text in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
-            match = SLEW_LINE.match(text.split("#")[0])
-            if not match or "-clock_path" not in match.group("rest"):
-                continue
-            rest = match.group("rest").replace("-clock_path", " ")
-            value = re.match(r"\s*(?:-(?:rise|fall)\s+)*([0-9.]+)\s+\[(get_clocks|all_clocks)\s*\{?([^\]\}]*)", rest)
-            if not value:
-                raise SystemExit(f"clock_slew: cannot read the limit in {path}:{number_}: {text.strip()}")
-            names = value.group(3).split() if value.group(2) == "get_clocks" else ["*"]
-            for name in names:
-                limits[name] = min(float(value.group(1)), limits.get(name, float("inf")))
-    return limits
-
-
-def slew_limits(args):
-    # print each clock pattern with its limit for the timing session, or nothing where the SDC sets none
-    limits = sdc_clock_slew_limits(args.sdc)
-    print(" ".join(f"{pattern} {ps}" for pattern, ps in sorted(limits.items())))
-    return 0
-
-
-def judge_clock_slew(args):
-    limits = sdc_clock_slew_limits(args.sdc)
-    if not limits:
-        print(f"clock_slew: NOT RUN, no SDC limits the slew on clock paths "
-              f"(no set_max_transition -clock_path in {', '.join(args.sdc)})")
-        return 0
-    reports = read_reports(args)
-    faults = []
-    for (mode, corner), report in reports.items():
-        tag = f"{mode} {corner}"
-        lines = report.need("clock_slew")
-        for line in lines:
-            if line.get("missing"):
-                report.faults.append(f"{tag}: clock {line['clock']} is not in the SDC")
-                continue
-            print(f"clock_slew: {tag} {line['clock']}: {line['pins']} tree pins ({line['reached']} of "
-                  f"{line['registers']} register clock pins), worst {line['worst_ps']} ps at {line['worst_pin']}, "
-                  f"limit {line['limit_ps']} ps, {line['over']} over")
-            if line["reached"] != line["registers"]:
-                report.faults.append(f"{tag}: the walk of the {line['clock']} tree reached {line['reached']} of "
-                                     f"{line['registers']} register clock pins")
-            if line["over"] != "0":
-                report.faults.append(f"{tag}: {line['over']} pins of the {line['clock']} tree over "
-                                     f"{line['limit_ps']} ps, worst {line['worst_ps']} ps at {line['worst_pin']}")
-        faults.extend(report.faults)
-    return verdict("clock_slew", faults, "every clock tree pin within the SDC's limit in every session")
-
-
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     limits = commands.add_parser("limits")
     limits.add_argument("--limits", required=True)
     limits.add_argument("--out", required=True)
-    for name in ("timing", "clocks", "clock_slew"):
+    for name in ("timing", "clocks"):
         command = commands.add_parser(name)
         command.add_argument("--reports", required=True)
         command.add_argument("--modes", nargs="+", default=["func", "shift"])
         command.add_argument("--corners", nargs="+", default=["slow", "fast"])
         if name == "timing":
             command.add_argument("--limits", required=True)
-        if name == "clock_slew":
-            command.add_argument("--sdc", nargs="+", required=True)
-    slew = commands.add_parser("slew_limits")
-    slew.add_argument("--sdc", nargs="+", required=True)
     args = parser.parse_args()
 
     # run the command
     if args.command == "limits":
         write_limits(args)
         return 0
-    if args.command == "slew_limits":
-        return slew_limits(args)
-    return {"timing": judge_timing, "clocks": judge_clocks, "clock_slew": judge_clock_slew}[args.command](args)
+    return {"timing": judge_timing, "clocks": judge_clocks}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -1,28 +1,54 @@
 #!/usr/bin/env python3
 """Utilization of the routed partition"""
 import argparse
+import math
+import re
 import sys
 
 from check_common import CheckError, read_def, read_lef_sizes, verdict
 
-# The specification's partition utilization: the core is sized so that the routed
-# partition holds 53%, and a routed partition above it is the fault that sizing avoids
-UTILIZATION_LIMIT_PCT = 53.0
+# The specification's partition utilization: the core is sized so that the routed partition holds
+# 53%. Both sides are faults: above it the partition is crowded, and below it the outline is larger
+# than the design needs, so the tolerance is half a point either way.
+UTILIZATION_TARGET_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 0.5
 
 # Fill is no cell of the design; taps count, as sign-off counts them
 FILL = ("FILLER", "DECAP")
+
+
+def placement_band(settings):
+    """The band allowed at placement, from the level's settings"""
+    try:
+        text = open(settings).read()
+    except OSError as error:
+        raise CheckError(f"cannot read settings {settings}: {error}")
+    match = re.search(r"^\s*set\s+utilization_band\s+\{\s*([0-9.]+)\s+([0-9.]+)\s*\}", text, re.M)
+    if not match:
+        raise CheckError(f"{settings}: no utilization_band")
+    return float(match.group(1)), float(match.group(2))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--stage", default="routed")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="routed")
+    parser.add_argument("--settings", help="level settings with the band allowed at placement")
+    parser.add_argument("--target", type=float, default=UTILIZATION_TARGET_PCT)
+    parser.add_argument("--derive", action="store_true", help="print the core width for the target")
     args = parser.parse_args()
     name = f"utilization ({args.stage})"
 
     # read the layout
     try:
+        if args.stage == "placed":
+            if not args.settings:
+                raise CheckError("the placed stage needs --settings for its band")
+            low, high = placement_band(args.settings)
+        else:
+            low = args.target - UTILIZATION_TOLERANCE_PCT
+            high = args.target + UTILIZATION_TOLERANCE_PCT
         macros, sites = read_lef_sizes(args.lef)
         layout = read_def(args.def_path)
         if not layout["rows"]:
@@ -40,6 +66,7 @@ def main():
             x1 = max(x1, row["x"] + (row["count_x"] - 1) * row["step_x"] + width)
             y1 = max(y1, row["y"] + (row["count_y"] - 1) * row["step_y"] + height)
         core = (x1 - x0) * (y1 - y0)
+        site_width = sites[layout["rows"][0]["site"]][0]
 
         # add up standard cells, taps and SRAMs, fill aside
         area = {"standard": 0.0, "tap": 0.0, "macro": 0.0, "fill": 0.0}
@@ -64,14 +91,31 @@ def main():
     # report and judge
     used = area["standard"] + area["tap"] + area["macro"]
     utilization = 100.0 * used / core
+    die_width = layout["die"][2] - layout["die"][0]
+    die_height = layout["die"][3] - layout["die"][1]
     print(f"{name}: {args.def_path}: core {x1 - x0:.3f} x {y1 - y0:.3f} um = {core:.1f} um2 "
-          f"(die {layout['die'][2] - layout['die'][0]:.3f} x {layout['die'][3] - layout['die'][1]:.3f} um)")
+          f"(die {die_width:.3f} x {die_height:.3f} um)")
     print(f"{name}: {counts['standard']} standard cells {area['standard']:.1f} um2, {counts['tap']} taps "
           f"{area['tap']:.1f} um2, {counts['macro']} SRAMs {area['macro']:.1f} um2; {counts['fill']} fill cells "
           f"({area['fill']:.1f} um2) not counted")
-    print(f"{name}: {used:.1f} um2 over the core, {utilization:.2f}%, limit {UTILIZATION_LIMIT_PCT}%")
-    faults = [f"{utilization:.2f}% over {UTILIZATION_LIMIT_PCT}%"] if utilization > UTILIZATION_LIMIT_PCT else []
-    return verdict(name, faults, f"{utilization:.2f}%, {UTILIZATION_LIMIT_PCT - utilization:.2f} points below the limit")
+    print(f"{name}: {used:.1f} um2 over the core, {utilization:.2f}%, allowed {low:.1f} to {high:.1f}%")
+
+    # derive the core width that holds the same area at the target, at the same height and margins
+    if args.derive:
+        sites_wide = round(used / (args.target / 100.0) / (y1 - y0) / site_width)
+        core_width = sites_wide * site_width
+        new_die = core_width + die_width - (x1 - x0)
+        print(f"{name}: derived for {args.target:.1f}%: core {sites_wide} sites = {core_width:.3f} um wide, "
+              f"{100.0 * used / (core_width * (y1 - y0)):.2f}%; die {new_die:.3f} x {die_height:.3f} um = "
+              f"{new_die * die_height:.1f} um2, ratio {new_die / die_height:.2f}")
+
+    faults = []
+    if utilization > high:
+        faults.append(f"{utilization:.2f}% over {high:.1f}%, the core is too small for its cells")
+    if utilization < low:
+        faults.append(f"{utilization:.2f}% under {low:.1f}%, the outline is larger than the cells need")
+    return verdict(name, faults, f"{utilization:.2f}%, within {low:.1f} to {high:.1f}%")
+
 
 if __name__ == "__main__":
     sys.exit(main())
