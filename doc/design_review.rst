@@ -121,9 +121,9 @@ Plan
        modelled as pad-sized sources on the M9 straps.
      - Sign-off check ir at both levels, with the bump positions of
        *Falkenberg-RIP integration*: 0.276% in the partition (run P6). At
-       the top the check stops on a locked SRAM entry (a tool row in
-       ``signoff/pending``); the own drop estimate of the routed top from the
-       same bumps reads 2.08% (run Q3, ``make own_checks``, step top_ir).
+       the top the check now runs and gives 1.79% on VDD and 3.15% on VSS
+       (run Q3's layout, ``build/signoff/q_ir``), so the top is still open
+       and listed in ``signoff/pending``.
 
 Second check of the plan
 ------------------------
@@ -179,3 +179,72 @@ which the specification now settles.
        the escape VC open to other ports.
      - ``test=escape``, which measures the stream of two-flit packets on
        the escape VC.
+
+Late change and escape claims
+-----------------------------
+
+Two changes were read by a reviewer with no part in them, given only the
+requirements and the changed sections of the specification. The stall timer
+revision is in *Falkenberg-RIP specification*, section Revision: stall timer
+(ECO). The escape claim rule is not yet in the specification or the RTL, so
+its findings stand against the draft, and every row below is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Escape claims (draft). Port 0 streams escape packets on output o,
+       port 2 waits for that escape VC with its claim set, and port 3
+       streams adaptive packets to o. Each adaptive grant moves the output's
+       port priority, so port 0 wins every time the VC goes idle and port 2
+       is never granted.
+     - serious
+     - Open. A port priority per output for escape heads that moves only on
+       escape grants, with the first escape head and the first adaptive
+       head of an output judged in the same cycle.
+     - Not yet run: a directed case in ``test=escape`` with an adaptive
+       stream on the contended output.
+   * - Escape claims (draft). The stated bound assumes that the claimant
+       presents its head in one exact cycle, but the port's request slot
+       rotates among its input VCs, so a port that also streams on other
+       VCs waits longer than the bound.
+     - minor
+     - Open. Give a waiting escape head the request slot ahead of the round
+       robin, or state the assumption with the bound.
+     - Not yet run.
+   * - Stall timer revision. The revision stops counting while a request of
+       the head is in flight, which the late change does not ask for. With
+       a limit of 8 and a denied request, the escape request comes 2 cycles
+       later than the change's rule gives.
+     - moderate
+     - Open. Count the cycles of a request in flight from the route queue's
+       front entry, or record the difference as part of the change.
+     - Not yet run: directed tests of the revision.
+   * - Stall timer revision. An adaptive head whose candidates show a credit
+       but whose VCs are all held by other ports no longer counts, so its
+       wait is bounded only by the packets that hold those VCs, while the
+       allocator section still says that the claim bounds it.
+     - moderate
+     - Open. State the bound on an adaptive wait under the revision, and
+       amend the allocator section.
+     - Not yet run.
+   * - Stall timer revision. The counting condition names the registered
+       view that the selection scores with, which reads only available VCs,
+       while it also says every adaptive VC. The two readings differ at the
+       pins.
+     - minor
+     - Open. Count from the credit levels of every adaptive VC in the
+       previous cycle, whatever their availability.
+     - Not yet run.
+   * - Stall timer revision. The expiry cycle depends on the escape VC's
+       availability in a cycle that the text does not name, and a limit
+       raised above an expired timer, and the escape input VC's own timer,
+       are not defined.
+     - minor
+     - Open. Name the cycles, latch an escape flag at expiry, and hold the
+       escape VC's timer at 0.
+     - Not yet run.

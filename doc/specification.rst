@@ -149,6 +149,85 @@ that arrives on the escape VC always requests the escape class on its escape
 output, so it stays on escape VCs in the following switches. Escape routes
 are dimension-ordered, which keeps the escape VCs free of deadlock.
 
+Revision: stall timer (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This revision of the stall timer is taken after sign-off as an ECO on the
+partition. The frozen design keeps the rule of section Stall timer and
+escape. The revised RTL is the frozen RTL with the patch in ``eco/`` applied
+to a copy of the sources (``make eco_source``). The reference model does
+not follow the revision yet.
+The change needs no new pin, because the credit levels (``credit_level``)
+and the grants (``grant_valid``) are partition inputs already. Only the
+condition under which the timer counts changes. Everything else in section
+Stall timer and escape stays as it is, the limit, the saturation at 255 and
+the escape request after expiry included.
+
+*Count.* The timer of an adaptive input VC counts a cycle when all of the
+following hold:
+
+* The VC's front flit is a head with its route entry present and not yet
+  granted, as in the frozen rule.
+* No request of the VC is in flight (section Requests). A request that is
+  marked to be ignored after a denial is not in flight.
+* Every allowed candidate output of the head lacks a credit. The credit
+  level of every adaptive VC of that output is 0 on ``credit_level`` in the
+  previous cycle, which is the registered view that the selection scores
+  with. The availability bits (``vc_avail``) and the levels of the escape
+  VCs play no part.
+
+The only candidate of a local route is the head's terminal output. A head
+whose route entry has no allowed candidate is in the escape class from the
+start, so its timer has no effect. A cycle that is not counted neither
+clears the timer nor restarts the count, so the timer adds up the counted
+cycles of its head. While a request of the VC is in flight, the selection
+holds the route entry and the misroute mask of the flit after the head, not
+those of the head, so the timer holds in those cycles.
+
+Note that a head whose candidate outputs keep a credit no longer moves to
+the escape VC however long it waits, for example while other packets hold
+every adaptive VC of those outputs or while its requests are denied. It
+leaves on an adaptive VC once one is available to it.
+
+*Clear.* The timer clears at the end of the cycle in which ``grant_valid``
+grants a head of the VC, in the adaptive or the escape class. The late
+change names only the adaptive grant. Read literally, a head that leaves on
+the escape VC would leave its timer at or above ``STALL_LIMIT``, and every
+later head of the VC would go straight to the escape VC. The escape grant
+therefore clears the timer too, and every head starts from 0. A denial does
+not clear it, and neither does the grant of a body flit.
+
+*Expiry.* Let ``L`` be ``STALL_LIMIT``, greater than 0, and let cycle ``t``
+be the ``L``\ th cycle that the timer counts for its head. The head then
+requests only the escape class, and its next request stands on
+``req_valid``, ``req_head`` and ``req_escape`` (= 1) in cycle ``t + 2`` at
+the earliest. It stands there exactly then when the escape VC of its escape
+output is available with a credit, the grant queue has room, and the round
+robin picks its VC. In the plain case the head waits at the front with its
+route entry and no request in flight, and the levels of all adaptive VCs of
+its candidate outputs are 0 on ``credit_level`` from cycle ``d`` on. The
+timer counts cycles ``d + 1`` to ``d + L``, and the escape request is on the
+pins in cycle ``d + L + 2``. With ``L`` = 8 and the levels at 0 from cycle
+60, the escape request stands in cycle 70. A limit of 0 sends every adaptive
+head to the escape class at once, as before.
+
+*Request in flight.* A request of the head holds the timer in the cycle in
+which it stands in the request flip-flops and in the cycle in which
+``grant_valid`` answers it. The request is judged as sent. When an adaptive
+request is granted, the timer clears and the packet leaves on the adaptive
+output VC that ``grant_vc`` names, even if the levels fell to 0 meanwhile.
+After a denial, the count goes on from the cycle after the answer. Take an
+adaptive head request on the pins in cycle ``r``, denied in cycle ``r + 1``,
+with every level of the candidates' adaptive VCs at 0 from cycle ``r - 1``
+on. The timer counts cycles ``r + 2`` to ``r + L + 1``, and the escape
+request stands in cycle ``r + L + 3``, 11 cycles after the adaptive request
+with ``L`` = 8. The frozen rule counted the cycles of a request in flight as
+well.
+
+The partition's RTL asserts both parts of the rule. The timer rises only
+after a cycle in which its head lacked a credit with no request of its VC in
+flight, and it is 0 in the cycle after a grant of its head.
+
 Adaptive selection
 ~~~~~~~~~~~~~~~~~~
 
