@@ -964,6 +964,57 @@ The top's own logic, synthesized on its own outside the flow once the
 allocator and the counters were written, has 30,825 cells (allocator 17,431,
 credit counters 10,530) and 5,577 flip-flops, against 17,000 cells planned.
 
+Cell count by level
+~~~~~~~~~~~~~~~~~~~
+
+The plan counted 21,000 cells per partition and 17,000 of the top's own, about
+101,000 placed in all, at 4 adaptive VCs. The design is built at
+``ADAPTIVE_VCS`` = 3, the lowest value that the specification accepts, and
+it is larger than planned at every step. The tables below give the counts of
+the routed runs P6 and Q3, without taps, end caps and fill, and what each
+step of the flow adds. They are the output of ``scripts/size_table.py`` on
+those runs' netlists.
+
+*Partition* ``rip_port``, run P6:
+
+===================================  ======  ======  =======  =============================================================================
+Stage                                Cells   Added   Removed  Added by kind
+===================================  ======  ======  =======  =============================================================================
+synthesis                            24,566  24,566  0        logic 24,566
+scan swap and floorplan              24,566  0       0        none
+scan stitch and global placement     24,785  219     0        scan 219
+placement and its repair             27,331  2,674   128      timing and slew repair 1,161, port buffers 997, SRAM pin buffers 511, logic 5
+clock tree and its repair            30,002  2,928   257      hold delay and buffers 2,538, clock tree 288, timing and slew repair 102
+global route and its repair          30,600  598     0        hold delay and buffers 598
+detailed route, ECO repair and fill  31,081  481     0        hold delay and buffers 481
+===================================  ======  ======  =======  =============================================================================
+
+*Top* ``rip_quad``, its own cells, run Q3:
+
+===================================  ======  ======  =======  ================================================================================
+Stage                                Cells   Added   Removed  Added by kind
+===================================  ======  ======  =======  ================================================================================
+synthesis                            26,051  26,051  0        logic 26,051
+scan swap and floorplan              26,051  0       0        none
+scan stitch and global placement     26,210  159     0        scan 159
+placement and its repair             39,434  13,269  45       timing and slew repair 10,735, port buffers 2,400, SRAM pin buffers 127, logic 7
+clock tree and its repair            39,563  3,772   3,643    hold delay and buffers 3,277, clock tree 267, timing and slew repair 228
+global route and its repair          42,134  2,571   0        hold delay and buffers 2,571
+detailed route, ECO repair and fill  42,611  477     0        timing and slew repair 251, hold delay and buffers 226
+===================================  ======  ======  =======  ================================================================================
+
+Routed quad: 4 x 31,081 + 42,611 = 166,935 cells, without taps, fill and decap.
+
+Synthesis gives about 3,600 more partition cells than planned, mostly the
+route queues, the pending-head queue and the egress grant queue that the
+review added, and the top's allocator and credit counters alone take 28,000
+cells. Scan adds no cell at the swap, only the chains' enable buffers at
+stitching. The port buffers (997 in the partition, 2,400 at the top), the
+buffers at the SRAM pins, the hold buffers of the clock tree stage and the
+top's repair of long wires to the centre band add the rest. The routed quad
+holds about 167,000 cells, and this figure replaces the planned 101,000 as
+the design's size. No logic was added or removed to reach a count.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

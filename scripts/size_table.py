@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Cell counts of each level from synthesis to the routed layout"""
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+STAGES = [("1_synth", "synthesis"), ("2_floorplan", "scan swap and floorplan"),
+          ("4_1_global", "scan stitch and global placement"), ("4_place", "placement and its repair"),
+          ("5_cts", "clock tree and its repair"), ("6_groute", "global route and its repair"),
+          ("final", "detailed route, ECO repair and fill")]
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+KINDS = [("port buffers", re.compile(r"^(input|output)\d+$")),
+         ("scan", re.compile(r"^scan")),
+         ("SRAM pin buffers", re.compile(r".*\.u_macro_\d+$")),
+         ("clock tree", re.compile(r"^(clkbuf|clknet|clkload|tree|partition_clock|sram_clock|cts)")),
+         ("hold delay and buffers", re.compile(r"^hold\d+")),
+         ("timing and slew repair", re.compile(r"^(rebuffer|split|max_|load_slew|load\d|gate_clone|clone|wire\d)"))]
+
+
+def read_cells(path):
+    """Instances of a netlist, without taps, fill and decap"""
+    cells = {}
+    try:
+        netlist = open(path)
+    except OSError:
+        sys.exit(f"size_table: FAIL, missing netlist {path}")
+    with netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                if not match.group(1).startswith(PHYSICAL):
+                    cells[match.group(2).lstrip("\\")] = match.group(1)
+    if not cells:
+        sys.exit(f"size_table: FAIL, no cells in {path}")
+    return cells
+
+
+def kind(name):
+    for label, pattern in KINDS:
+        if pattern.match(name):
+            return label
+    return "logic"
+
+
+def level_rows(build, level):
+    rows = []
+    before = {}
+    for stem, label in STAGES:
+        cells = read_cells(f"{build}/{level}/{stem}.v")
+        added = [name for name in cells if name not in before]
+        removed = len([name for name in before if name not in cells])
+        kinds = {}
+        for name in added:
+            kinds[kind(name)] = kinds.get(kind(name), 0) + 1
+        rows.append((label, len(cells), len(added), removed, kinds))
+        print(f"size_table: {level} {stem}: {len(cells)} cells, {len(added)} added, {removed} removed", file=sys.stderr)
+        before = cells
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--partition", default="rip_port")
+    parser.add_argument("--top", default="rip_quad")
+    parser.add_argument("--instances", type=int, default=4)
+    args = parser.parse_args()
+
+    out = []
+    totals = {}
+    for level in (args.partition, args.top):
+        rows = level_rows(args.build, level)
+        totals[level] = rows[-1][1]
+        out.append(f"{level}\n{'~' * len(level)}\n")
+        header = ("Stage", "Cells", "Added", "Removed", "Added by kind")
+        table = [header] + [(label, f"{cells:,}", f"{added:,}", f"{removed:,}",
+                             ", ".join(f"{k} {n:,}" for k, n in sorted(kinds.items(), key=lambda item: -item[1])) or "none")
+                            for label, cells, added, removed, kinds in rows]
+        widths = [max(len(row[i]) for row in table) for i in range(len(header))]
+        rule = "  ".join("=" * w for w in widths)
+        out.append(rule)
+        out.append("  ".join(cell.ljust(w) for cell, w in zip(table[0], widths)).rstrip())
+        out.append(rule)
+        for row in table[1:]:
+            out.append("  ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip())
+        out.append(rule + "\n")
+    quad = args.instances * totals[args.partition] + totals[args.top]
+    out.append(f"Routed quad: {args.instances} x {totals[args.partition]:,} + {totals[args.top]:,} = {quad:,} cells, "
+               "without taps, fill and decap.")
+    print("\n".join(out))
+
+
+if __name__ == "__main__":
+    main()
