@@ -1,6 +1,7 @@
 # Testbench runs in Verilator and in poppy
 
-SIM_DESIGN ?= designs/rip_quad.json
+SIM_ROOT ?= .
+SIM_DESIGN ?= $(SIM_ROOT)/designs/rip_quad.json
 SIM_DIR ?= build/tb
 SIM_THREADS ?= 4
 SIM_TIMESCALE := 1ns/1ps
@@ -8,10 +9,10 @@ SIM_PERIOD_NS := 1.111
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Read the sources and the runs from the design description
-SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
-SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
+SIM_RTL := $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))'))
+SIM_BENCH := $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))'))
 SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["bench"]["top"])')
-SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv
+SIM_MODELS := $(SIM_ROOT)/sim/fakeregfile_128x64.sv $(SIM_ROOT)/sim/fakeregfile_64x64.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",").replace("+", "") for r in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 
@@ -49,7 +50,7 @@ $(SIM_VERILATOR_BIN): $(wildcard $(SIM_SOURCES)) $(SIM_DESIGN) tools/sim.mk
 	  -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-INITIALDLY -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique --top-module $(SIM_TOP) \
 	  --Mdir $(SIM_VERILATOR_DIR)/obj -o bench -j $(SIM_THREADS) \
-	  -CFLAGS -O1 -Irtl $(SIM_SOURCES) -v $(SIM_KIT_CELLS) \
+	  -CFLAGS -O1 -I$(SIM_ROOT)/rtl $(SIM_SOURCES) -v $(SIM_KIT_CELLS) \
 	  > $(SIM_VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_VERILATOR_DIR)/build.log; exit 1; }
 
 sim-build: $(SIM_VERILATOR_BIN)
@@ -78,7 +79,7 @@ sim-poppy:
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_POPPY_DIR)/run.$$run.log; \
 	  echo "Running $$run in poppy"; \
-	  poppy sim --timescale $(SIM_TIMESCALE) -DFUNCTIONAL -Irtl -f $(SIM_POPPY_DIR)/files.f -v $(SIM_KIT_CELLS) \
+	  poppy sim --timescale $(SIM_TIMESCALE) -DFUNCTIONAL -I$(SIM_ROOT)/rtl -f $(SIM_POPPY_DIR)/files.f -v $(SIM_KIT_CELLS) \
 	    --top $(SIM_TOP) --seed 1 $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  ( $(call sim_judge,$$log,$$run) ) || { failed=$$((failed + 1)); echo "  see $$log"; }; \
 	done; \
