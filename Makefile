@@ -11,7 +11,10 @@ LEVEL ?= rip_port
 THREADS ?= 8
 CHECK_THREADS ?= 4
 BUILD_ROOT ?= build
-BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
+# A late change (ECO=1) builds each level in a folder of its own, from the frozen level's final database
+ECO ?= 0
+ECO_SUFFIX := $(if $(filter 1,$(ECO)),_eco)
+BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)$(ECO_SUFFIX)
 LOG_DIR := $(BUILD_DIR)/logs
 
 # Tools of the flow, testbench runs, netlist checks and the Murphi models
@@ -21,6 +24,7 @@ include tools/flow.mk
 include mk/model.mk
 -include mk/ci.mk
 -include mk/signoff.mk
+include mk/eco.mk
 
 .PHONY: FORCE
 FORCE:
@@ -77,7 +81,7 @@ RTL_FILES := rtl/rip_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcar
 LEVEL_SDC := constraints/rip_quad.sdc
 EQUIV_CLOCKS := clk ring_clk
 SCAN_OUTPUTS := scan_out
-PARTITION_DIR := $(BUILD_ROOT)/rip_port
+PARTITION_DIR := $(BUILD_ROOT)/rip_port$(ECO_SUFFIX)
 PARTITION_ABSTRACT := $(PARTITION_DIR)/abstract
 partition_libs = $(NLDM)/fakeregfile_128x64.lib $(PARTITION_ABSTRACT)/rip_port_$(1).lib
 MACRO_LIB_FILES := $(call partition_libs,slow)
@@ -96,6 +100,11 @@ CTS_TCL := flow/quad_cts.tcl
 PICTURE_TCL := flow/quad_picture.tcl
 IR_TCL := flow/quad_ir.tcl
 LEVEL_EXTRA_TCL := flow/quad_domains.tcl flow/quad_scan_stitch.tcl
+endif
+
+# The late change reads the patched copy of the sources
+ifeq ($(ECO),1)
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 endif
 
 # Macro views by corner: the SRAMs have one view for every corner
@@ -132,15 +141,16 @@ define content_sum
 endef
 
 .PHONY: doc_picture picture_routed views
-.PHONY: help synth floorplan power global_place place cts groute route eco final gds backend abstract abstract_early picture \
+.PHONY: help synth floorplan power power_sources global_place place cts groute route eco final gds backend abstract abstract_early picture \
   picture_routed views equivalence \
   check_floorplan check_stage ir_estimate ir early ci adaptive_vcs clean_level model
 
 help:
-	@echo "make synth | floorplan | power | global_place | place | abstract | picture | equivalence"
+	@echo "make synth | floorplan | power | power_sources | global_place | place | abstract | picture | equivalence"
 	@echo "make cts | groute | route | eco | final | gds | backend | picture_routed | views   (after placement)"
 	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
 	@echo "make model   (Murphi models, outside CI)"
+	@echo "make eco_source | eco_sim   (late change: patched copy in $(BUILD_ROOT)/eco/src and its bench)"
 	@echo "make signoff | own_checks   (every level to GDS with the sign-off command and the own checks; the own checks alone)"
 
 # Murphi models: the recipe is in mk/model.mk
@@ -159,6 +169,9 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
 	@cp $(SYNTH_DIR)/netlist.v $@
 	@python3 scripts/count_cells.py $@ --out $(SYNTH_DIR)/count.txt
 synth: $(BUILD_DIR)/1_synth.v
+
+# The stages after synthesis build the frozen level; the late change has its own stage (mk/eco_layout.mk)
+ifneq ($(ECO),1)
 
 # 2 floorplan and scan flops
 $(BUILD_DIR)/2_floorplan.sum: $(BUILD_DIR)/1_synth.v FORCE
@@ -179,6 +192,11 @@ $(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/3_power.sum
 	  $(call ROUTE,$(POWER_TCL),$(LOG_DIR)/3_power.log)
 power: $(BUILD_DIR)/3_power.odb $(BUILD_DIR)/abstract/$(DESIGN_TOP)_floorplan.lef
 
+# Bump sources of the top's sign-off configuration, from the bump pins of its power grid stage
+SOURCES_CONFIG ?= signoff/$(DESIGN_TOP).toml
+power_sources: $(BUILD_DIR)/3_power.odb
+	python3 scripts/power_sources.py $(BUILD_DIR)/3_power.def --config $(SOURCES_CONFIG)
+
 # 4.1 first global placement and scan stitching
 $(BUILD_DIR)/4_1_global.sum: $(BUILD_DIR)/3_power.odb FORCE
 	$(call content_sum,$@,$< $(LEVEL_SDC) $(GLOBAL_PLACE_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
@@ -198,6 +216,8 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
 	@cat $(BUILD_DIR)/4_place.summary
 place: $(BUILD_DIR)/4_place.odb
 
+endif
+
 # Stages after placement (partition): the clock tree with repair behind it, global and detailed
 # routing, fill and the final views. Each restarts from the stage before it when that changed.
 CTS_TCL ?= flow/cts.tcl
@@ -208,6 +228,7 @@ FINAL_TCL ?= flow/final.tcl
 BACKEND_COMMON = flow/backend.tcl $(FLOW_COMMON) $(LIB_FAST) $(filter-out $(MACRO_LIB_FILES),$(MACRO_LIB_FAST)) \
   $(LEVEL_BACKEND_INPUTS)
 BACKEND_SETTINGS = $(FLOW_SETTINGS) $(LIB_FAST)
+ifneq ($(ECO),1)
 
 # 5 clock tree, setup repair behind it, hold repair at both corners
 $(BUILD_DIR)/5_cts.sum: $(BUILD_DIR)/4_place.odb FORCE
@@ -260,6 +281,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
 	@cat $(BUILD_DIR)/final.summary
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
 final: $(BUILD_DIR)/final.odb
+endif
 
 # GDS: the final DEF with the kit's cells streamed in; the SRAMs have no layout and stay empty. A level
 # with partitions streams them as empty cells first, then merges their own GDS into those cells.
@@ -473,3 +495,7 @@ adaptive_vcs: $(foreach v,$(ADAPTIVE_VALUES),$(ADAPTIVE_DIR)/$(v)/count.txt)
 
 clean_level:
 	rm -rf $(BUILD_DIR)
+
+# Late change on the routed levels, and the hand-off of the frozen and the changed design
+include mk/eco_layout.mk
+include mk/handoff.mk

@@ -1,0 +1,320 @@
+# Late change on the frozen routed partition
+
+source flow/backend.tcl
+open_corners
+read_tree_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Time the frozen layout on its own parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_FROZEN_SPEF)
+}
+puts [format "eco: frozen setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" [worst_slack -max -corner slow] \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# Note every frozen cell with its master and place
+array set frozen_master {}
+array set frozen_place {}
+foreach inst [$block getInsts] {
+  set frozen_master([$inst getName]) [[$inst getMaster] getName]
+  set frozen_place([$inst getName]) [$inst getLocation]
+}
+
+# Root of a clock pin: the port or clock gate behind its buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port:[[lindex $bterms 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return "inst:[$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "none"
+}
+
+# Note the cells of a round, so that its new and resized cells can be told apart
+proc snapshot {} {
+  array unset ::round_master
+  array unset ::round_place
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::round_master([$inst getName]) [[$inst getMaster] getName]
+    set ::round_place([$inst getName]) [$inst getLocation]
+  }
+}
+
+# Whether a cell is new or resized in this round
+proc changed_in_round {inst} {
+  set name [$inst getName]
+  return [expr {![info exists ::round_master($name)] || $::round_master($name) ne [[$inst getMaster] getName]}]
+}
+
+# Read the patch: new cells, nets and connections, rewired cone ends, cells left without loads
+source $::env(ECO_PATCH)
+puts "eco: patch of [llength $eco_cells] cells, [llength $eco_rewires] rewired pins, [llength $eco_removed] removed cells"
+
+# Take the fill out and open an incremental routing session
+remove_fillers
+global_route -start_incremental
+
+# Collect the nets whose pins change, for the router
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+# Remove the frozen cone cells that the change leaves without loads
+snapshot
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Make the new cone's cells and nets, and connect them
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  lappend new_cells [odb::dbInst_create $block $master $name]
+}
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+foreach entry $eco_connections {
+  lassign $entry inst_name pin net_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  [[$block findInst $inst_name] findITerm $pin] connect $net
+  touch $net
+}
+
+# Rewire the changed cone ends to their new logic
+foreach entry $eco_rewires {
+  lassign $entry inst_name pin old_name new_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[[$iterm getNet] getName] ne [[$block findNet $old_name] getName]} {
+    error "eco: $inst_name/$pin is not on $old_name"
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [$block findNet $new_name]
+  touch [$block findNet $new_name]
+}
+
+# Drop nets that lost every pin
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+
+# Place each new cell at the centre of the placed cells that it connects to, wide nets aside;
+# cells that connect only to new cells wait for a later pass
+proc neighbour_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : ""}]
+}
+set waiting $new_cells
+for {set pass 0} {$pass < 10 && [llength $waiting]} {incr pass} {
+  set later {}
+  foreach inst $waiting {
+    set centre [neighbour_centre $inst]
+    if {$centre eq ""} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $later
+}
+if {[llength $waiting]} {
+  error "eco: [llength $waiting] new cells connect to nothing placed"
+}
+
+# Hang each new register on the clock net of the nearest frozen scan flop with the same clock
+# root, take its scan enable, and splice it into the chain just ahead of that flop
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [info exists frozen_master([$inst getName])]} {
+    lappend scan_flops [list $inst [clock_root [$inst findITerm CLK]]]
+  }
+}
+foreach entry $eco_registers {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 1e18
+  foreach flop $scan_flops {
+    lassign $flop other other_root
+    if {$other_root ne $root} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no scan flop on $root for $name"
+  }
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] connect [[$nearest findITerm $pin] getNet]
+    touch [[$nearest findITerm $pin] getNet]
+  }
+  set scan_in [[$nearest findITerm SI] getNet]
+  [$nearest findITerm SI] disconnect
+  [$inst findITerm SI] connect $scan_in
+  [$nearest findITerm SI] connect [[$inst findITerm QN] getNet]
+  touch $scan_in
+  puts "eco: register $name on the clock net [[[$nearest findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
+}
+
+# Legalize the new and resized cells alone: every other cell stays where it is
+proc place_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![changed_in_round $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  connect_supplies
+}
+place_changed
+
+# Remove the wires of every touched net, and of every net on a new or resized cell, then route them
+proc route_touched {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[changed_in_round $inst] || $::round_place($name) ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $::touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer -verbose 1
+  incr ::routed_nets [dict size $::touched]
+  set ::touched [dict create]
+}
+set routed_nets 0
+route_touched
+
+# Time the patched layout on its extracted wires
+extract_corners
+puts [format "eco: patched setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" [worst_slack -max -corner slow] \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# Repair slew, setup and hold on the extracted wires, place what changed and route it again
+global_route -start_incremental
+snapshot
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Repair hold only where the change left it under the margin, since the repair pads every endpoint
+# near it, and so hundreds of frozen paths that already pass
+set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+if {$hold_slack < $hold_margin} {
+  repair_hold
+} else {
+  puts [format "eco: hold %.1f ps at or above the margin, no hold repair" $hold_slack]
+}
+place_changed
+route_touched
+
+# Fill every row gap, join the fill to the supplies, and save before extraction
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose
+save_stage
+
+# Count what the change added, removed, resized and moved
+set added 0
+set resized 0
+set moved 0
+array set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set present($name) 1
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![info exists frozen_master($name)]} {
+    incr added
+  } elseif {$frozen_master($name) ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$frozen_place($name) ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [array names frozen_master] {
+  if {![info exists present($name)] && ![string match FILLER* $frozen_master($name)]} {
+    incr removed
+  }
+}
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, nets routed again $routed_nets"
+
+# Time and report on extracted wires at both corners
+extract_corners
+report_backend_stage eco
