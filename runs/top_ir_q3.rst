@@ -1,0 +1,40 @@
+Static drop of the top at sign-off
+==================================
+
+With the new locked limits, the sign-off command's power and ir checks run at
+the top. They were run on run Q3's routed top (``signoff run
+signoff/rip_quad.toml --only power,ir``, folders ``build/signoff/q_pwr`` and
+``build/signoff/q_ir``).
+
+The first run stopped on the bump table: ``power.sources: ['M9', 32.54,
+347.5] lies on no wire of VSS``. The table in the sign-off configuration had
+been written for an earlier top outline, and the generator placed a point 6
+um beyond the end of a bump's strap piece at the die's north edge.
+``scripts/power_sources.py`` now clamps every point to its piece and can
+check the table against the power grid stage (``--check``), which failed on
+the stale table::
+
+    power_sources: FAIL, the table in /tmp/rq.toml does not match the bumps of build/rip_quad/3_power.def; run make power_sources
+
+The second run gives these figures:
+
+=====================  ==========  ================================
+Figure                 Limit       Run Q3's layout
+=====================  ==========  ================================
+power                  none        294.1 mW (each partition 67.64 mW)
+drop on VDD            2.2%        1.79% (12.5 mV, at u_port2's centre)
+drop on VSS            2.2%        3.15% (22.0 mV, at u_port3's centre)
+=====================  ==========  ================================
+
+The command draws each partition's current at one node at the partition's
+centre, so the worst drop of each rail lies there, and the route table
+macros follow with 21.3 mV on VSS. VSS is about 1.75 times VDD at every
+partition and macro. The M6 to M7 and M8 to M9 via counts over ``u_port3``
+differ by less than a fifth between the rails, so the via count alone does
+not explain it; the bump positions against the partitions and the M8 and M9
+mesh widths are the open candidates. Four further runs with other bump
+models and bump positions (folders ``build/signoff/ir/*``) gave 1.74 to
+3.23% on VDD and 2.44 to 3.10% on VSS, and none passed both rails.
+
+Not run: a grid change that meets 2.2% on both rails, and the drc check of
+such a grid. The top's drop stays listed in ``signoff/pending``.
