@@ -72,12 +72,13 @@ Plan
      - serious
      - The core is sized from the routed area. The first estimate of 190 x
        63 um was corrected to 207.468 x 69.66 um after the first placement
-       of the whole partition, and to about 200 x 66.6 um for three
-       adaptive VCs.
+       of the whole partition, to 201.312 x 67.5 um for three adaptive VCs,
+       and to 197.262 x 67.5 um from the routed area of run P6.
      - Floorplan check (``make check_floorplan``), which holds the placed
-       partition to 40 to 49.5%, and the run record *Partition outline*.
-       Utilization of the routed partition, measured by the own check
-       ``make own_checks`` (step utilization): 51.9% in run P6.
+       partition to 40 to 50.8%, and the run record *Partition outline*.
+       The own check ``make own_checks`` (step utilization) holds the routed
+       partition to 53% within half a point: 53.01% in run F4. It failed on
+       run P6's larger outline (51.9%).
    * - A body request carries no tail bit, so the allocator never frees an
        output VC, and the fifth packet to an output waits forever.
      - moderate

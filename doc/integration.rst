@@ -55,7 +55,7 @@ own_checks`` (``build/own_checks/flat/``).
 Floorplan and pins
 ------------------
 
-The top is 211.356 um wide and 350.19 um tall (run quad-21), with the four partitions
+The top is 207.306 um wide and 350.19 um tall (run QF2), with the four partitions
 stacked from north to south in port order. ``u_port0`` and ``u_port1`` are
 placed R0, and ``u_port2`` and ``u_port3`` are mirrored (MX). The bands are
 listed in *Falkenberg-RIP specification*, section Floorplan.
@@ -139,8 +139,9 @@ the nearest bump of the other rail is 35 um away. The M9 straps (1.6 um wide,
 VDD at x = 7.54 + 10k um and VSS at x = 2.54 + 10k um) and the M8 straps at
 the same pitch in y put two straps of each rail under every bump. The IR
 analysis models each bump as six sources, on its two M9 straps at the bump
-centre and 6 um either side along the strap. The grid below belongs to the
-top's floorplan of 211.356 by 350.19 um (run quad-21), and
+centre and 6 um either side along the strap, each kept on the strap's piece
+under the pad. The bumps below are the same on the top's floorplans of
+211.356 and 207.306 by 350.19 um (runs quad-21 and QF2), and
 ``scripts/power_sources.py`` writes it into the top's sign-off configuration
 from the power grid stage. Coordinates are from the lower left corner of the
 top:

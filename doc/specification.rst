@@ -607,7 +607,7 @@ release skew between the link partners.
 Floorplan
 ---------
 
-The die is 211.356 um wide and 350.19 um tall. Flits enter on the west
+The die is 207.306 um wide and 350.19 um tall. Flits enter on the west
 edge and leave on the east edge, in port order from north to south. Ring and
 scan pins sit on the north edge, and ``clk`` and ``rst_n`` on the west edge
 beside the centre band. From north to south:
@@ -642,7 +642,7 @@ itself. The channels of the top carry no logic but repeaters. The partition
 routes on M1 to M6 and the top on M1 to M7. The top reaches ``u_port0`` and
 ``u_port3`` over ``u_port1`` and ``u_port2`` on M7. M8 and M9 carry power.
 
-Each partition is 201.312 um by 67.5 um, with its core 0.54 um inside
+Each partition is 197.262 um by 67.5 um, with its core 0.54 um inside
 the outline on every side. Its flit pins sit on M4 on its west and east ends,
 in the same order as the top's edge pins, from north to south with bit 0
 nearest the north edge. Its control pins sit on M5 on one long edge, spread
@@ -762,8 +762,8 @@ grid, so that the pins of the SRAMs flush with it land on tracks. The nearest
 such core is 206.39 by 68.58 um (3,822 sites by 254 rows), and the outline
 with a margin of two rows is 207.468 by 69.66 um. Runs R1 to R3 place at
 49.1 to 49.5% in it, and the tree, the hold buffers and repair bring that to
-about 53% routed. The placed utilization must therefore stay within 40 to
-49.5%, which the floorplan check holds.
+about 53% routed. The placed utilization then had to stay within 40 to
+49.5%.
 
 These runs had four adaptive VCs. ``ADAPTIVE_VCS`` was then set to 3. Run
 R4 placed 4,390 um2 of cells, which gives
@@ -773,9 +773,20 @@ R4 placed 4,390 um2 of cells, which gives
     core = (1.12 x 4,390 + 2,060 + 72) / 0.53 = 13,300 um2
 
 The core rows must number 6 + 8k to keep the core's top edge on the M4 grid,
-and 246 rows come nearest 3:1. The outline is 201.312 by 67.5 um, with a
-core of 200.232 by 66.42 um. Run R5 places at 49.0% in it, and the routed
-run B5 lands at 52%.
+and 246 rows come nearest 3:1. The outline was 201.312 by 67.5 um, with a
+core of 200.232 by 66.42 um. Run R5 placed at 49.0% in it, and the routed
+runs B5 and P6 landed at 52% and 51.9%, so that outline was larger than the
+cells need. It is derived again from P6's routed area of 6,906.2 um2 (cells,
+taps and SRAMs):
+
+::
+
+    core = 6,906.2 / 0.53 = 13,030 um2 = 196.182 x 66.42 um (3,633 sites by 246 rows)
+
+The outline is 197.262 by 67.5 um (13,315 um2, ratio 2.92), and run F4
+routes at 53.01% in it. The placed utilization must stay within 40 to
+50.8%. ``scripts/check_utilization.py --derive`` gives the width again from
+any routed DEF.
 
 The SRAM pairs are 22.72 um wide (two macros and the 6 um channel), so the
 row of four pairs with 2 um between them is 96.9 um long, about half of the
@@ -793,7 +804,8 @@ the partition:
     height = 15.138 + 4 x 67.5 + 2 x 10.02 + 40.008 + 5.004 = 350.19 um
 
 The width is the partition length plus side gaps of about 5 um for the port
-buffers of the edge pins, 211.356 um (run quad-21). The plain channels are
+buffers of the edge pins, 207.306 um (run QF2), which gives a die of
+72,596 um2. The plain channels are
 10.02 um wide, below the specification's limit of 12 um.
 
 Each partition has 505 control pins, spread from 20 to 90% of its width,
