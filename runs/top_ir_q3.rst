@@ -26,15 +26,18 @@ drop on VDD            2.2%        1.79% (12.5 mV, at u_port2's centre)
 drop on VSS            2.2%        3.15% (22.0 mV, at u_port3's centre)
 =====================  ==========  ================================
 
-The command draws each partition's current at one node at the partition's
-centre, so the worst drop of each rail lies there, and the route table
-macros follow with 21.3 mV on VSS. VSS is about 1.75 times VDD at every
+The worst drop of each rail lies at a partition's middle, and the route
+table macros follow with 21.3 mV on VSS. VSS is about 1.75 times VDD at every
 partition and macro. The M6 to M7 and M8 to M9 via counts over ``u_port3``
-differ by less than a fifth between the rails, so the via count alone does
-not explain it; the bump positions against the partitions and the M8 and M9
-mesh widths are the open candidates. Four further runs with other bump
-models and bump positions (folders ``build/signoff/ir/*``) gave 1.74 to
-3.23% on VDD and 2.44 to 3.10% on VSS, and none passed both rails.
+differ by less than a fifth between the rails, so the via count does not
+explain it. A later reading of the command's current files
+(``build/signoff/ir/*``, not committed) shows each partition's current
+entering at three points of each M6 supply pin, its middle and its two ends,
+where the VDD stacks on M7 and the VDD bump columns stand closer than those
+of VSS. A grid with M7 stack pairs at those points, VSS bumps in the VDD
+columns and 2.0 um M8 and M9 straps gave 1.53% on VDD and 1.55% on VSS on
+Q3's floorplan (``build/signoff/ir/c6``), but that grid is not in the
+committed flow.
 
 Not run: a grid change that meets 2.2% on both rails, and the drc check of
 such a grid. The top's drop stays listed in ``signoff/pending``.
