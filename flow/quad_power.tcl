@@ -15,10 +15,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Spread VDD and VSS evenly on the M7 stacks and on the M8 and M9 mesh
-set stack_spacing [expr {$stack_pitch / 2.0 - $stack_width}]
+# Centre a pair of stacks on the partitions' middle, with a pair just inside each end
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set outline [[$block findInst [lindex $partitions 0 0]] getBBox]
+set middle [expr {([$outline xMin] + [$outline xMax]) / 2.0 / $dbu}]
+set half_width [expr {([$outline xMax] - [$outline xMin]) / 2.0 / $dbu}]
+set track [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+set end_pair [expr {$half_width - $stack_inset - $stack_width - $stack_spacing / 2.0}]
+set pairs [expr {ceil($end_pair / $stack_pitch)}]
+set stack_pitch [expr {floor($end_pair / $pairs / $track) * $track}]
+set stack_offset [expr {fmod($middle - ($stack_width + $stack_spacing) / 2.0 - $core_left, $stack_pitch)}]
+puts [format "power: stack pairs at x = %.3f, pitch %.3f um" $middle $stack_pitch]
+
+# Lay the stacks, and spread VDD and VSS evenly on the M8 and M9 mesh. The drop analysis feeds
+# a partition's current into its M6 pins at the middle and the ends of each pin shape; a stack of
+# one rail alone there left the other rail 4 to 10 um of 0.288 um M6 (1.3 ohm/um) to cross.
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
-add_pdn_stripe -grid core -layer M7 -width $stack_width -spacing $stack_spacing -pitch $stack_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $stack_width -spacing $stack_spacing -pitch $stack_pitch -offset $stack_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 
@@ -42,7 +57,6 @@ add_pdn_connect -grid tables -layers {M4 M5}
 pdngen
 
 # Make each bump a supply pin: the pieces of its rail's M9 straps under the pad
-set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set die [$block getDieArea]
 set half [ord::microns_to_dbu [expr {$bump_size / 2.0}]]

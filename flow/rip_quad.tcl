@@ -76,20 +76,29 @@ set scan_enable_fanout 32
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
 
-# Power grid: M1 and M2 rails, M5 and M6 straps as in the partition, M7 stacks, M8 and M9 mesh
+# Power grid: M1 and M2 rails, M5 and M6 straps as in the partition, M7 stacks, M8 and M9 mesh.
+# The stacks stand in VSS and VDD pairs, 0.768 um apart; the pitch of the pairs is at most stack_pitch,
+# and the outer pairs stand stack_inset inside the partitions' ends, clear of the side gaps.
 set strap_pitch 5.4
 set stack_pitch 10.8
 set stack_width 0.544
+set stack_spacing 0.224
+set stack_inset 0.1
+# M8 and M9 straps at the kit's widest, 2.0 um: with 1.6 um the top dropped 1.70% against its 2.2%
 set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_width 2.0
 set stack_cut_pitch {0.078 0.078}
 set mesh_cut_pitch {0.114 0.114}
 
-# Bumps: each rail on a 50 um grid, the two rails offset by half a pitch both ways; pads 16 um
+# Bumps: each rail on a 50 um grid, the rails in rows 25 um apart and 5 um apart in x, so that
+# each pad covers two straps of its rail; pads 16 um. With the rails a half pitch apart in x as
+# well, one rail's bumps stood 7 um from the partitions' middle and west ends and the other's 18
+# and 32 um, and that rail dropped 1.75 times as much. The VSS rows run through the route tables
+# and the south partition, which makes up for their columns standing 5 um further east.
 set bump_pitch 50.0
 set bump_size 16.0
-set bump_origin(VDD) {12.5 16.5}
-set bump_origin(VSS) {37.5 41.5}
+set bump_origin(VDD) {12.5 41.5}
+set bump_origin(VSS) {17.5 16.5}
 
 # Power of each partition for the top's drop estimate: the partition's own sign-off figure (run P6), and a route table as the specification counts it
 set partition_power_mw 67.6

@@ -25,8 +25,8 @@ def read_pins(path, nets):
     return shapes
 
 
-def sources_block(def_file, nets, spacing):
-    """The [power.sources] table: each pad piece's centre, and one point either side along its strap"""
+def sources_block(def_file, nets, step):
+    """The [power.sources] table: points along each pad piece, one a step, so that they cover it"""
     shapes = read_pins(def_file, nets)
     lines = ["[power.sources]"]
     for net in nets:
@@ -34,10 +34,10 @@ def sources_block(def_file, nets, spacing):
             sys.exit(f"power_sources: FAIL, no pin shapes of {net} in {def_file}")
         points = []
         for layer, x, y0, y1 in sorted(shapes[net], key=lambda shape: (shape[1], shape[2])):
-            # Keep every point on the piece, which is cut short where the strap ends at the die's edge
-            centre = (y0 + y1) / 2
-            ys = sorted({round(min(max(y, y0 + 0.1), y1 - 0.1), 1) for y in (centre - spacing, centre, centre + spacing)})
-            points += [f'["{layer}", {x:.3f}, {y:.1f}]' for y in ys]
+            # Spread the points evenly over the piece, which is cut short where the strap ends at the die's edge
+            count = max(1, round((y1 - y0) / step))
+            pitch = (y1 - y0) / count
+            points += [f'["{layer}", {x:.3f}, {y0 + pitch * (index + 0.5):.3f}]' for index in range(count)]
         lines.append(f"{net} = [")
         for start in range(0, len(points), 4):
             lines.append("  " + ", ".join(points[start:start + 4]) + ",")
@@ -50,12 +50,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--spacing", type=float, default=6.0, help="points either side of a pad centre, um")
+    parser.add_argument("--step", type=float, default=1.6, help="distance between points along a pad piece, um")
     parser.add_argument("--config", help="sign-off configuration whose [power.sources] table is written or checked")
     parser.add_argument("--check", action="store_true", help="fail if the configuration's table differs")
     args = parser.parse_args()
 
-    block = sources_block(args.def_file, args.nets, args.spacing)
+    block = sources_block(args.def_file, args.nets, args.step)
     if not args.config:
         print(block, end="")
         return
