@@ -3,6 +3,9 @@
 .PHONY: signoff own_checks own_flat_sessions own_flat_timing own_flat_clocks own_clock_slew own_slvt_share \
   own_utilization own_channels own_flat_session
 
+# Cores of each sign-off run; up to three steps of make signoff run at once
+SIGNOFF_CORES ?= 6
+
 # Folders: sign-off reports of each level, and the own checks' sessions and logs
 SIGNOFF_PORT_OUT ?= $(BUILD_ROOT)/signoff/signoff_rip_port
 SIGNOFF_QUAD_OUT ?= $(BUILD_ROOT)/signoff/signoff_rip_quad
@@ -125,12 +128,16 @@ own_clock_slew:
 own_slvt_share:
 	@python3 scripts/check_slvt.py --level rip_port $(OWN_PORT_NETLIST) rip_port --level rip_quad $(OWN_QUAD_NETLIST) rip_quad
 
-# Utilization of the partition, placed and routed
+# Utilization of the partition, placed and routed. A changed partition names its sign-off
+# configuration, whose own goal replaces the routed window, and the frozen DEF that it starts from.
+OWN_UTILIZATION_GOALS ?=
+OWN_UTILIZATION_START ?=
 own_utilization:
 	@status=0; \
 	python3 scripts/check_utilization.py --stage placed --settings flow/rip_port.tcl --def $(OWN_PORT_PLACED_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) || status=1; \
 	python3 scripts/check_utilization.py --stage routed --def $(OWN_PORT_DEF) \
+	  $(if $(OWN_UTILIZATION_GOALS),--goals $(OWN_UTILIZATION_GOALS) --start $(OWN_UTILIZATION_START)) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) || status=1; \
 	exit $$status
 
@@ -140,28 +147,12 @@ own_channels:
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(OWN_MACRO_LEF_FILES) $(OWN_PORT_LEF)
 
 # Run steps into their logs, each once the steps it needs have passed, and fail if any failed:
-# $(1) folder, $(2) steps as name:needs,needs, $(3) name of the run, $(4) target prefix of a step
+# $(1) folder, $(2) steps as name:needs,needs, $(3) name of the run, $(4) target prefix of a step,
+# $(5) steps at once. The own checks run one at a time, since the flat sessions take much memory
+SIGNOFF_STEP_JOBS ?= 3
+OWN_STEP_JOBS ?= 1
 define run_steps
-	@mkdir -p $(1)
-	@passed=" "; failed=""; start=$$(date +%s); \
-	for entry in $(2); do \
-	  step=$${entry%%:*}; needs=$${entry#*:}; needs=$${needs//,/ }; \
-	  missing=""; \
-	  for need in $$needs; do case "$$passed" in *" $$need "*) ;; *) missing="$$missing $$need";; esac; done; \
-	  if [ -n "$$missing" ]; then \
-	    echo "$(3): $$step NOT RUN, it needs$$missing"; failed="$$failed $$step"; continue; \
-	  fi; \
-	  step_start=$$(date +%s); status=0; \
-	  $(MAKE) --no-print-directory $(4)$$step > $(1)/$$step.log 2>&1 || status=$$?; \
-	  seconds=$$(( $$(date +%s) - step_start )); \
-	  if [ $$status -eq 0 ]; then echo "$(3): $$step PASS in $$seconds s"; passed="$$passed$$step "; \
-	    { grep -E 'PASS|NOT RUN|SIGNOFF' $(1)/$$step.log || true; } | tail -n 3 | sed 's/^/    /'; \
-	  else echo "$(3): $$step FAIL in $$seconds s, see $(1)/$$step.log"; \
-	    { grep -E 'FAIL|SIGNOFF|Error' $(1)/$$step.log || true; } | tail -n 8 | sed 's/^/    /'; failed="$$failed $$step"; fi; \
-	done; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if [ -n "$$failed" ]; then echo "$(3): FAIL in $$seconds s:$$failed"; exit 1; fi; \
-	echo "$(3): PASS in $$seconds s"
+	@MAKE="$(MAKE)" scripts/run_steps.sh $(1) $(3) $(4) $(5) $(2)
 endef
 
 # The own checks on the existing outputs; the flat sessions feed the two flat checks
@@ -169,18 +160,19 @@ OWN_STEPS := flat_sessions: flat_timing:flat_sessions flat_clocks:flat_sessions 
   slvt_share: utilization: channels:
 
 own_checks:
-	$(call run_steps,$(OWN_DIR)/logs,$(OWN_STEPS),own_checks,own_)
+	$(call run_steps,$(OWN_DIR)/logs,$(OWN_STEPS),own_checks,own_,$(OWN_STEP_JOBS))
 
 # Whole sign-off: every level to GDS from its sources, the command at each level, the scan shift
 # through every chain of the routed netlists, the four-state run and the own checks
 SIGNOFF_LOG_DIR ?= $(BUILD_ROOT)/signoff/make_signoff
+# The top's levels check reads the partition's run, and the two scan steps share their cell models
 SIGNOFF_STEPS := port_gds: port_views:port_gds quad_gds:port_views \
-  signoff_port:port_gds signoff_quad:quad_gds,port_views \
-  scan_port:port_gds scan_quad:port_gds,quad_gds xprop: own_checks:port_gds,quad_gds
+  signoff_port:port_views signoff_quad:quad_gds,signoff_port \
+  scan_port:port_gds scan_quad:quad_gds,scan_port xprop: own_checks:port_views,quad_gds
 
 # Run the command on one level; only SIGNOFF PASS passes, since OPEN leaves a pending miss: $(1) configuration, $(2) folder
 define signoff_level
-	@status=0; signoff run $(1) --out $(2) || status=$$?; \
+	@status=0; signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) || status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json \
 	  2>/dev/null || echo none); \
 	echo "$(notdir $(2)): signoff exit $$status, verdict $$verdict"; \
@@ -208,4 +200,4 @@ signoff-step-own_checks:
 	$(MAKE) --no-print-directory own_checks
 
 signoff:
-	$(call run_steps,$(SIGNOFF_LOG_DIR),$(SIGNOFF_STEPS),signoff,signoff-step-)
+	$(call run_steps,$(SIGNOFF_LOG_DIR),$(SIGNOFF_STEPS),signoff,signoff-step-,$(SIGNOFF_STEP_JOBS))
