@@ -165,10 +165,11 @@ own_checks:
 # Whole sign-off: every level to GDS from its sources, the command at each level, the scan shift
 # through every chain of the routed netlists, the four-state run and the own checks
 SIGNOFF_LOG_DIR ?= $(BUILD_ROOT)/signoff/make_signoff
-# The top's levels check reads the partition's run, and the two scan steps share their cell models
+# The top's levels check reads the partition's run, the two scan steps share their cell models, and
+# the own checks read the parasitics of both runs, whatever their verdicts
 SIGNOFF_STEPS := port_gds: port_views:port_gds quad_gds:port_views \
-  signoff_port:port_views signoff_quad:quad_gds,signoff_port \
-  scan_port:port_gds scan_quad:quad_gds,scan_port xprop: own_checks:port_views,quad_gds
+  signoff_port:port_views signoff_quad:quad_gds,~signoff_port \
+  scan_port:port_gds scan_quad:quad_gds,scan_port xprop: own_checks:~signoff_port,~signoff_quad
 
 # Run the command on one level; only SIGNOFF PASS passes, since OPEN leaves a pending miss: $(1) configuration, $(2) folder
 define signoff_level

@@ -3,8 +3,9 @@
 #
 # Usage: run_steps.sh LOG_DIR LABEL PREFIX JOBS STEP:NEED,NEED ...
 # Each step runs as "make PREFIXSTEP" once every step that it needs has passed. A step whose
-# need failed, was not run or is not in the list is NOT RUN, and counts as failed. At most JOBS
-# steps run at once. The script fails if any step fails or is not run.
+# need failed, was not run or is not in the list is NOT RUN, and counts as failed. A need written
+# ~STEP only waits for that step to end, whether it passed or not. At most JOBS steps run at once.
+# The script fails if any step fails or is not run.
 set -u
 
 if [ $# -lt 5 ]; then
@@ -50,6 +51,14 @@ launch() {
       ready=1
       missing=""
       for need in ${needs[$step]}; do
+        if [ "${need#\~}" != "$need" ]; then
+          case ${state[${need#\~}]:-absent} in
+            passed|failed|not_run) ;;
+            waiting|running) ready=0 ;;
+            *) missing="$missing $need" ;;
+          esac
+          continue
+        fi
         case ${state[$need]:-absent} in
           passed) ;;
           waiting|running) ready=0 ;;
