@@ -187,8 +187,9 @@ Late change and escape claims
 Two changes were read by a reviewer with no part in them, given only the
 requirements and the changed sections of the specification. The stall timer
 revision is in *Falkenberg-RIP specification*, section Revision: stall timer
-(ECO). The escape claim rule is not yet in the specification or the RTL, so
-its findings stand against the draft, and every row below is open.
+(ECO). The escape claim rule was read twice: as a draft, and again after the
+fixes of the first reading, given the changed sections of the specification
+only.
 
 .. list-table::
    :header-rows: 1
@@ -204,48 +205,117 @@ its findings stand against the draft, and every row below is open.
        port priority, so port 0 wins every time the VC goes idle and port 2
        is never granted.
      - serious
-     - Open. A port priority per output for escape heads that moves only on
-       escape grants, with the first escape head and the first adaptive
-       head of an output judged in the same cycle.
-     - Not yet run: a directed case in ``test=escape`` with an adaptive
-       stream on the contended output.
+     - Fixed in the RTL, the text and both models. Each output judges its
+       first escape head by an escape priority that moves only on escape
+       grants, and its first adaptive head by the port priority, in the same
+       cycle (section VC allocator). The RTL asserts that an idle, claimed
+       escape VC never goes back to its last owner while another port's
+       escape head presents.
+     - ``test=escape``, the reviewer's case with port 3's adaptive stream
+       (claimant within 3L + 24 cycles); the reference model's test of the
+       same case; the Murphi pipeline model's first form ``escape`` finds
+       the counterexample, the fixed form passes.
    * - Escape claims (draft). The stated bound assumes that the claimant
        presents its head in one exact cycle, but the port's request slot
        rotates among its input VCs, so a port that also streams on other
        VCs waits longer than the bound.
      - minor
-     - Open. Give a waiting escape head the request slot ahead of the round
-       robin, or state the assumption with the bound.
-     - Not yet run.
+     - Fixed in the RTL and the text. An input VC whose claim went out is
+       marked and takes the port's request slot ahead of the round robin
+       (section Requests).
+     - ``test=escape``, the claimant whose port also streams on its
+       adaptive VCs.
+   * - Escape claims, second reading. Marked input VCs of one port had no
+       order of their own, so a stream of marked escape heads on one VC,
+       with the port's pointer reset by another VC's grants, could keep a
+       second marked VC waiting forever.
+     - moderate
+     - Fixed in the RTL and the text. Marked VCs take the slot by a pointer
+       of their own, which moves past a marked VC only when its marked
+       request is granted. The RTL asserts that an eligible marked VC is
+       never passed over by an unmarked one.
+     - The reference model's test of the case (the old order starves the
+       VC, the new one serves it at its port's first turn). No bench case.
+   * - Escape claims, second reading. The bound leaves out that the
+       claimant's port needs room in its grant queue and its route entry at
+       the cycle it presents, and that the head's first lookup turn is
+       served; configuration changes could take a head out of the escape
+       class; which ``vc_avail`` a claim reads and several reset values were
+       not stated.
+     - minor
+     - Fixed in the text. The assumptions stand with the bound (section
+       Claims of escape VCs), configuration is written only while the ports
+       are idle (*Falkenberg-RIP interface*, configuration registers), and
+       the claim reads the ``vc_avail`` pins; the reset values are in the
+       allocator's and the requests' sections.
+     - Text only; no run.
+   * - Escape claims, second reading, against the stall timer revision. An
+       adaptive head whose candidates keep their credits can lose every
+       idle adaptive VC of its output to other ports, whose views are
+       fresher, while its revised timer never counts, so it waits without
+       bound.
+     - serious
+     - Open, for the late change only. The frozen timer counts every
+       waiting cycle, so the frozen design moves such a head to the escape
+       VC. The revision counts as the late change asks, and the top, where
+       a fix in the allocator would sit, stays frozen in the change.
+       Possible fixes (an adaptive reservation per output in the allocator,
+       or a count that reads only VCs available to the port) change more
+       than the late change allows.
+     - Not run: no bench case shows the unbounded wait.
    * - Stall timer revision. The revision stops counting while a request of
        the head is in flight, which the late change does not ask for. With
        a limit of 8 and a denied request, the escape request comes 2 cycles
        later than the change's rule gives.
      - moderate
-     - Open. Count the cycles of a request in flight from the route queue's
-       front entry, or record the difference as part of the change.
-     - Not yet run: directed tests of the revision.
+     - Fixed in the RTL and the text. The timer counts the cycles of a
+       request in flight by the same rule, on the head's candidates that the
+       selection keeps from the cycle of the request. With a limit of 8, the
+       escape request after a denied adaptive request stands in cycle
+       ``r + 9`` (section Revision: stall timer). One case keeps a bound: a
+       denied single-flit head whose VC's next head was requested right
+       behind it is judged in its answer cycle on that next head's
+       candidates, at most one cycle for each such denial.
+     - ``test=escape``, phase ``stall_count``, case 4 on the patched RTL
+       (``make eco_sim``): a head denied on a stale level leaves on the
+       escape VC 16 cycles after its arrival with a limit of 8. The
+       single-flit corner is not tested.
    * - Stall timer revision. An adaptive head whose candidates show a credit
        but whose VCs are all held by other ports no longer counts, so its
        wait is bounded only by the packets that hold those VCs, while the
        allocator section still says that the claim bounds it.
      - moderate
-     - Open. State the bound on an adaptive wait under the revision, and
-       amend the allocator section.
-     - Not yet run.
+     - Fixed in the text. The revision states that the stall limit bounds
+       only waits without credit, bounds a wait with credit by the packets
+       that hold the output's adaptive VCs, and amends the claim section's
+       sentence.
+     - ``test=escape``, phase ``stall_count``, case 1 on the patched RTL
+       (``make eco_sim``): with a limit of 8, a head whose output's
+       adaptive VCs are held by other ports with credits leaves on an
+       adaptive VC after 153 cycles.
    * - Stall timer revision. The counting condition names the registered
        view that the selection scores with, which reads only available VCs,
        while it also says every adaptive VC. The two readings differ at the
        pins.
      - minor
-     - Open. Count from the credit levels of every adaptive VC in the
-       previous cycle, whatever their availability.
-     - Not yet run.
+     - Fixed in the text. The count reads the level of every adaptive VC in
+       the previous cycle, whatever its availability, as the RTL does.
+     - The same case 1, in which the held VCs are not available to the
+       head's port but keep their levels.
    * - Stall timer revision. The expiry cycle depends on the escape VC's
        availability in a cycle that the text does not name, and a limit
        raised above an expired timer, and the escape input VC's own timer,
        are not defined.
      - minor
-     - Open. Name the cycles, latch an escape flag at expiry, and hold the
-       escape VC's timer at 0.
-     - Not yet run.
+     - The cycles are named (escape VC availability in the counted cycle
+       ``t``, room and round robin in ``t + 1``). No escape flag is latched,
+       because the change keeps everything but the count, so a raised limit
+       returns the head to the adaptive class as in the frozen rule. The
+       escape input VC's timer has no effect, which the revision states.
+       The escape grant clears the timer, so the next head starts from 0.
+     - ``test=escape``, phase ``stall_count``, cases 2 and 3 on the patched
+       RTL (``make eco_sim``): heads without credit leave exactly the limit
+       plus the empty-queue latency after arrival (8 and 40), also after an
+       escape grant of the VC, and a head behind an adaptive grant counts
+       from 0. A raised limit and the escape input VC's timer are not
+       tested.

@@ -189,7 +189,12 @@ Address  Name             Bits   Reset    Meaning
 =======  ===============  =====  =======  ======================================
 
 Reads of other addresses return 0, and writes to them and to ``QUAD_ID``
-are ignored. The route entry format is in *Falkenberg-RIP specification*,
+are ignored. Write ``STALL_LIMIT`` and ``NONMIN_BIAS`` only while the ports
+are idle, with no packet stored in the quad. The stall timer is compared
+with the limit in every cycle and no escape class is kept, so a limit
+raised above the timer of a waiting escape head would return that head to
+the adaptive class, which the deadlock freedom of the escape VCs does not
+cover. The route entry format is in *Falkenberg-RIP specification*,
 section Route entry.
 
 Partition pins
@@ -205,10 +210,10 @@ from the table SRAM. The budgets of these pins are derived in
 *Falkenberg-RIP specification*, section Port budgets.
 
 While the partition is in reset it ignores ``west_valid`` and holds
-``east_valid``, ``west_credit_valid``, ``lookup_valid``, ``req_valid`` and
-``tail_valid`` at 0. Every control output is reset. ``east_flit`` is not,
-because ``east_valid`` qualifies it. While the top is in reset it holds
-``lookup_turn`` at 0.
+``east_valid``, ``west_credit_valid``, ``lookup_valid``, ``req_valid``,
+``req_claim`` and ``tail_valid`` at 0. Every control output is reset.
+``east_flit`` is not, because ``east_valid`` qualifies it. While the top is in
+reset it holds ``lookup_turn`` at 0.
 
 West and east ends
 ~~~~~~~~~~~~~~~~~~
@@ -228,6 +233,8 @@ Pin                        Width  Dir  Meaning
 
 Control edge
 ~~~~~~~~~~~~
+
+The control edge holds 511 pins.
 
 =====================  =====  ===  ============================================
 Pin                    Width  Dir  Meaning and timing
@@ -254,6 +261,10 @@ Pin                    Width  Dir  Meaning and timing
 ``req_port``           5      out  output of a head, the terminal for a local
                                    route, 0 for a body
 ``req_escape``         1      out  escape class of a head, 0 for a body
+``req_claim``          1      out  claim of an escape VC that a waiting head
+                                   of this port cannot request
+``req_claim_port``     5      out  output of that escape VC, 0 without a
+                                   claim
 ``grant_valid``        1      in   in cycle ``t + 1``, the outcome of the
                                    request presented in cycle ``t``. 0 means
                                    denied.
@@ -308,11 +319,13 @@ resource in one cycle.
      - Outcome
    * - Heads of two or more ports on one output, so on one output VC or its
        last credit
-     - The allocator considers only the first of them with the expected
-       sequence number in that output's port priority, which moves to the
-       next port after each head grant on the output (*Falkenberg-RIP
-       specification*, section VC allocator). The others are denied and
-       present the same flit again with the same sequence number.
+     - The allocator considers the first escape-class head with the expected
+       sequence number in that output's escape priority and the first such
+       adaptive head in its adaptive priority, in the same cycle. Each
+       priority moves to the next port after a head grant of its class on
+       the output (*Falkenberg-RIP specification*, section VC allocator).
+       The other heads are denied and present the same flit again with the
+       same sequence number.
    * - A body and a head on one output VC
      - They cannot meet. An open output VC is available to no head, and a
        packet's bodies come from the port that owns it.
@@ -335,10 +348,32 @@ resource in one cycle.
    * - A ring table read and a port lookup on one table copy
      - The ring read takes the read port. ``lookup_turn`` stays low for the
        port, which is served at its next turn two cycles later.
+   * - Heads of several input VCs of one port wait for a lookup
+     - Round-robin order from the VC after the one loaded last, so each
+       waiting head is on ``lookup_dest`` by its port's ``NUM_VCS``\ th turn
+       (*Falkenberg-RIP specification*, section Lookup order).
    * - SRAM write and read of one entry
      - The macro returns the old word. The port reads a flit store slot no
        earlier than the cycle after its write, so this happens only in the
        route tables.
+   * - A claim and a head of the owner on one escape VC in one cycle
+     - The head is judged without the claim and can be granted. The claim
+       takes effect at the end of the cycle, and no later head of the owner
+       gets the VC until it has been idle (*Falkenberg-RIP specification*,
+       section Claims of escape VCs).
+   * - Heads of several ports wait for one escape VC
+     - The order is the output's escape priority, one packet for each port,
+       starting after the last owner. Adaptive heads on the same output do
+       not change it. A waiting head is granted within the bound and under
+       the assumptions of *Falkenberg-RIP specification*, section Claims of
+       escape VCs.
+   * - Heads of several input VCs of one port wait for one escape VC
+     - Each has sent its claim and is marked. In a cycle in which several
+       marked VCs are eligible, the first from the port's marked pointer
+       takes the request slot. The pointer moves past a marked VC only when
+       its request is granted, so the ``k``-th waiting input VC is granted
+       by its port's ``k``-th pass (*Falkenberg-RIP specification*,
+       sections Requests and Claims of escape VCs).
    * - Two requests of one port on one input VC, the first denied
      - The second is denied, because its sequence number is not the expected
        one, and the port ignores that denial. Other input VCs of the port are

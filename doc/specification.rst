@@ -122,16 +122,58 @@ store reads ahead, so that one VC alone streams at one flit per cycle. When a
 flit of a VC is requested, the VC's following flit is read in the same cycle,
 and the head register takes it when the grant arrives.
 
-The adaptive bank has one read port, and a fill of an empty head register has
-priority over a read-ahead. A read-ahead that loses the port to a fill is
-made up while its request is still in flight, and the head register takes
-that flit two cycles later. A denial of the VC drops it.
+The adaptive bank has one read port. A fill of an empty head register goes
+first, then a late read-ahead, then the read-ahead of the request issued in
+the cycle. A read-ahead that loses the port is made up as a late read-ahead
+while a request of the VC is in flight, up to and including the cycle in
+which that request's grant arrives, and the head register takes the flit
+two cycles later. No late read starts while two requests of the VC stay in
+flight after the cycle, or in a cycle in which the VC is denied or issues a
+request, and a denial of the VC drops a late read on its way. A late read
+may start while an earlier one of the same VC returns. This happens when a
+request of the VC loses its read-ahead between them, and the grant of that
+request empties the head register before the later flit lands. The RTL
+asserts that a late read never lands on a head register that holds an
+ungranted flit and that a head register is loaded from one source at a
+time. The head stage size of the pipeline model checks both, with two late
+reads of one VC outstanding (section Model checking of the allocation
+protocol).
 
 Each VC has a route queue of three entries in packet order. A lookup is
 issued for the oldest pending head of a VC only while the VC's route queue
 has room for it and for every lookup in flight, so every head is looked up
 exactly once. The route queue's front belongs to the packet at the front of
 the VC and is released when that packet's head is granted.
+
+Lookup order
+~~~~~~~~~~~~
+
+A port has one lookup request register (``lookup_valid``, ``lookup_dest``).
+A VC waits for a lookup while it has a head that is not looked up yet and
+its route queue has room for it and for every lookup in flight. In every
+cycle in which the register is empty or its lookup is taken
+(``lookup_turn`` high), the register is loaded with the oldest such head of
+the first waiting VC in round-robin order, starting from the VC after the
+one loaded last. After reset the order starts at VC 0. A VC that waits keeps
+waiting until it is loaded, and at most ``NUM_VCS - 1`` other VCs are loaded
+before it, one at each turn. Its head is therefore loaded no later than the
+``NUM_VCS``\ th cycle with ``lookup_turn`` high after the first cycle in
+which it waits.
+
+The order is round robin because a fixed priority lets one VC take every
+turn. A VC that sends single-flit packets back to back always has a head
+waiting, and the heads of every higher VC would wait for as long as that
+stream lasts. The escape VC has the highest number, and an escape head that
+waits without bound breaks the progress that the escape VCs guarantee
+(section Stall timer and escape).
+
+The two ports of one table copy take turns in alternate cycles, so without
+ring table reads a port has a turn in every second cycle, and a waiting head
+is loaded within ``2 * NUM_VCS`` = 8 cycles of the first cycle in which it
+waits. A ring read of the same copy delays a turn (*Falkenberg-RIP
+interface*, section Where requests meet). The RTL asserts that a waiting VC
+keeps waiting until it is loaded and that it is loaded by the
+``NUM_VCS``\ th turn.
 
 Stall timer and escape
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -155,78 +197,117 @@ Revision: stall timer (ECO)
 This revision of the stall timer is taken after sign-off as an ECO on the
 partition. The frozen design keeps the rule of section Stall timer and
 escape. The revised RTL is the frozen RTL with the patch in ``eco/`` applied
-to a copy of the sources (``make eco_source``). The reference model does
-not follow the revision yet.
+to a copy of the sources (``make eco_source``), and the reference model
+follows it when its ``STALL_RULE`` is ``"eco"``, which the same patch sets.
 The change needs no new pin, because the credit levels (``credit_level``)
 and the grants (``grant_valid``) are partition inputs already. Only the
 condition under which the timer counts changes. Everything else in section
 Stall timer and escape stays as it is, the limit, the saturation at 255 and
 the escape request after expiry included.
 
-*Count.* The timer of an adaptive input VC counts a cycle when all of the
+*Count.* The timer of an adaptive input VC counts a cycle when both of the
 following hold:
 
 * The VC's front flit is a head with its route entry present and not yet
   granted, as in the frozen rule.
-* No request of the VC is in flight (section Requests). A request that is
-  marked to be ignored after a denial is not in flight.
 * Every allowed candidate output of the head lacks a credit. The credit
   level of every adaptive VC of that output is 0 on ``credit_level`` in the
-  previous cycle, which is the registered view that the selection scores
-  with. The availability bits (``vc_avail``) and the levels of the escape
-  VCs play no part.
+  previous cycle, whether or not ``vc_avail`` shows that VC as available.
+  The levels of the escape VCs play no part.
+
+Whether a request of the head is in flight plays no part. The candidates of
+a head are those of its route entry that its misroute mask allows, and they
+do not change while the head waits. While a request of the head is in
+flight, the selection's route entry and flags already belong to the flit
+after the head, so the selection keeps the head's candidate outputs and
+their allowed bits from the cycle in which it issues the head's request,
+and judges the levels on those until the request is answered.
+
+One case is not exact. The selection keeps the candidates of one head per
+input VC, those of the last head request that it issued. When the request
+of a single-flit head is followed in the next cycle by the request of the
+next packet's head on the same VC, and the first is denied, the cycle of
+that denial is judged on the second head's candidates. The first head's
+timer can then be one cycle ahead of or behind the rule, once for each such
+denial. Keeping the candidates of both heads would take a second set of 24
+registers for each adaptive VC.
 
 The only candidate of a local route is the head's terminal output. A head
 whose route entry has no allowed candidate is in the escape class from the
-start, so its timer has no effect. A cycle that is not counted neither
-clears the timer nor restarts the count, so the timer adds up the counted
-cycles of its head. While a request of the VC is in flight, the selection
-holds the route entry and the misroute mask of the flit after the head, not
-those of the head, so the timer holds in those cycles.
-
-Note that a head whose candidate outputs keep a credit no longer moves to
-the escape VC however long it waits, for example while other packets hold
-every adaptive VC of those outputs or while its requests are denied. It
-leaves on an adaptive VC once one is available to it.
+start, so its timer has no effect, and neither has the timer of the escape
+input VC, whose heads always request the escape class. A cycle that is not
+counted neither clears the timer nor restarts the count, so the timer adds
+up the counted cycles of its head.
 
 *Clear.* The timer clears at the end of the cycle in which ``grant_valid``
 grants a head of the VC, in the adaptive or the escape class. The late
 change names only the adaptive grant. Read literally, a head that leaves on
 the escape VC would leave its timer at or above ``STALL_LIMIT``, and every
 later head of the VC would go straight to the escape VC. The escape grant
-therefore clears the timer too, and every head starts from 0. A denial does
+therefore clears the timer too, so the timer holds 0 once its head has left
+on the escape VC, and the next head of the VC starts from 0. A denial does
 not clear it, and neither does the grant of a body flit.
 
 *Expiry.* Let ``L`` be ``STALL_LIMIT``, greater than 0, and let cycle ``t``
 be the ``L``\ th cycle that the timer counts for its head. The head then
 requests only the escape class, and its next request stands on
 ``req_valid``, ``req_head`` and ``req_escape`` (= 1) in cycle ``t + 2`` at
-the earliest. It stands there exactly then when the escape VC of its escape
-output is available with a credit, the grant queue has room, and the round
-robin picks its VC. In the plain case the head waits at the front with its
-route entry and no request in flight, and the levels of all adaptive VCs of
-its candidate outputs are 0 on ``credit_level`` from cycle ``d`` on. The
-timer counts cycles ``d + 1`` to ``d + L``, and the escape request is on the
-pins in cycle ``d + L + 2``. With ``L`` = 8 and the levels at 0 from cycle
-60, the escape request stands in cycle 70. A limit of 0 sends every adaptive
-head to the escape class at once, as before.
+the earliest. It stands there in cycle ``t + 2`` exactly when, in cycle
+``t``, ``vc_avail`` shows the escape VC of its escape output as available
+with a level above 0 on ``credit_level`` (or the exception of section
+Adaptive selection makes it available), and, in cycle ``t + 1``, no request
+of the head is in flight, the grant queue has room and the round robin
+picks its VC. In the plain case the head waits at the front with its
+route entry, and the levels of all adaptive VCs of its candidate outputs
+are 0 on ``credit_level`` from cycle ``d`` on. The timer counts cycles
+``d + 1`` to ``d + L``, and the escape request is on the pins in cycle
+``d + L + 2``. With ``L`` = 8 and the levels at 0 from cycle 60, the escape
+request stands in cycle 70. A limit of 0 sends every adaptive head to the
+escape class at once. As in the frozen rule, the timer is compared with the
+limit in every cycle and no escape flag is kept, so a limit raised above the
+timer of a waiting head returns that head to the adaptive class.
 
-*Request in flight.* A request of the head holds the timer in the cycle in
-which it stands in the request flip-flops and in the cycle in which
-``grant_valid`` answers it. The request is judged as sent. When an adaptive
-request is granted, the timer clears and the packet leaves on the adaptive
-output VC that ``grant_vc`` names, even if the levels fell to 0 meanwhile.
-After a denial, the count goes on from the cycle after the answer. Take an
-adaptive head request on the pins in cycle ``r``, denied in cycle ``r + 1``,
-with every level of the candidates' adaptive VCs at 0 from cycle ``r - 1``
-on. The timer counts cycles ``r + 2`` to ``r + L + 1``, and the escape
-request stands in cycle ``r + L + 3``, 11 cycles after the adaptive request
-with ``L`` = 8. The frozen rule counted the cycles of a request in flight as
-well.
+*Request in flight.* A request of the head is judged as sent. When an
+adaptive request is granted, the timer clears and the packet leaves on the
+adaptive output VC that ``grant_vc`` names, even if the levels fell to 0
+meanwhile. The cycle in which the request stands in the request flip-flops
+and the cycle in which ``grant_valid`` answers it are counted by the rule
+above, and after a denial the count goes on. Take an adaptive head request
+on the pins in cycle ``r``, denied in cycle ``r + 1``, with every level of
+the candidates' adaptive VCs at 0 from cycle ``r - 1`` on. The timer counts
+cycles ``r`` to ``r + L - 1``, and for ``L`` of 2 or more the escape request
+stands in cycle ``r + L + 1``, 9 cycles after the adaptive request with
+``L`` = 8. This is the cycle that a count of every cycle without credit
+gives.
 
-The partition's RTL asserts both parts of the rule. The timer rises only
-after a cycle in which its head lacked a credit with no request of its VC in
-flight, and it is 0 in the cycle after a grant of its head.
+*Waits with credit.* A head whose candidate outputs keep a credit no longer
+moves to the escape VC however long it waits, for example while other
+packets hold every adaptive VC of those outputs or while its requests are
+denied. The stall limit bounds only waits without credit. A head that waits
+with credit is granted once an adaptive VC of one of its outputs becomes
+available to its port. An owner reuses an adaptive VC for at most five
+packets in a row (section VC allocator), and after each adaptive head grant
+on an output the next port comes first in that output's adaptive priority,
+so the head is considered first on that output after at most three heads of
+other ports. Its wait is therefore bounded by the packets that hold the
+adaptive VCs of its outputs, their length and their east links, and not by
+the stall limit. In section Claims of escape VCs, the adaptive head that
+keeps waiting and reaches the stall limit is, under this revision, a head
+whose outputs lack credits.
+
+The revised RTL asserts that an output whose adaptive VCs all show level 0
+has no adaptive level for the scoring either, and that an adaptive head
+request names one of the candidates that the selection keeps for the head.
+The testbench runs on the revised RTL with ``make eco_sim``.
+
+*Layout.* The change is placed and routed on the frozen partition, whose
+outline, pins and SRAM places stay, so its cells come on top of a core that
+the frozen partition fills to the specification's 53%. That target, within
+half a point, stays the frozen partition's. The changed partition has a
+target of its own. It holds no less than the frozen partition that it starts
+from, and at most 55.0%, which is the frozen window's top of 53.5% and
+200 um2 (1.5 points of the 13,030 um2 core) for the change's patch, its 104
+registers and the hold buffers of its repair.
 
 Adaptive selection
 ~~~~~~~~~~~~~~~~~~
@@ -284,6 +365,44 @@ request of the same input VC that stands in the request flip-flops when the
 denial arrives is marked to be ignored, and its denial is dropped. The
 allocator denies it, because its number is not the expected one. A denial
 holds only its own input VC.
+
+An input VC may claim the escape VC of output ``o`` in a cycle in which its
+front flit is a head in the escape class with its route entry present and no
+request in flight, its escape output is ``o``, and the ``vc_avail`` pin
+(not the selection's registered view) shows the escape VC of ``o`` as not
+available to the port in that cycle. An input VC whose previous packet took
+that escape VC and is still active, that is, has a request in flight or a
+granted tail that has not left on the east link (section Adaptive
+selection), belongs to the owner and does not claim. The allocator ignores
+a claim of the owner anyway, so this exception only keeps the claim slot
+for other input VCs. The port presents one claim per cycle on ``req_claim`` and
+``req_claim_port``, registered beside the request flip-flops, whether or not
+it presents a request. When several input VCs may claim, it takes them in
+round-robin order, moving past the VC that it claimed for, so each of them
+is presented within ``NUM_VCS`` cycles. The allocator keeps a claim until the
+VC is next granted while idle (section Claims of escape VCs), and the port
+claims again while its head still waits.
+
+An input VC whose claim has been presented takes the request slot ahead of
+the round robin in the next cycle in which it is eligible, once for each
+wait. The port marks the input VC when its claim is presented and clears
+the mark when the VC presents a request. An input VC can be taken for a
+claim and for a request in the same cycle, when the ``vc_avail`` pin
+already shows the escape VC as taken while the registered view still shows
+it available. Its claim and its request are then presented together, and
+the VC keeps the mark. When several marked input VCs are eligible in one
+cycle, the port takes the first of them from its marked pointer. This
+pointer is separate from the round-robin pointer and moves only when a
+request that a marked VC presented is granted, to the VC after that one.
+A denied marked request does not move it, so a marked VC that is passed
+over comes first once the VC it waited behind is granted. The other input
+VCs keep their round-robin order. The marks do not move the round-robin
+pointer. After reset the marks are 0, the marked pointer and the claim
+round robin start at input VC 0, and the sequence number of every input VC
+is 0, as the allocator expects. The RTL asserts that an eligible marked VC
+is never passed over by an unmarked one. Without the mark, a port
+that streams on its other input VCs could miss the cycle in which the
+escape VC becomes available (section Claims of escape VCs).
 
 Egress
 ~~~~~~
@@ -367,27 +486,26 @@ request flip-flops, against the current counters, so two ports can never
 spend the same credit. It keeps, for each port and input VC, the output and
 output VC that the packet owns and the sequence number that it expects next.
 For each output VC it keeps whether a packet holds it (open), the owning
-port, the number of tails granted that have not yet left on the east link
-(pending tails, a 3-bit count that reaches at most 5), and a run count.
+port, and the number of tails granted that have not yet left on the east link
+(pending tails). It also keeps a run count for each adaptive VC and a claim
+bit for each escape VC. For each output it keeps two port priorities, one
+for adaptive heads and one for escape heads. The pending count has 3 bits
+and reaches at most 5,
+because the pending tails of one owner are flits in its grant flip-flops, its
+grant queue, its output register and its tail strobe, and the room rule of
+section Requests keeps the first two at 3 or fewer together.
 
-An output VC ``(o, v)`` is available to port ``p`` when it is not open and
-either has no pending tail, or is owned by ``p`` with a run count below 4.
-The second case lets a port send short packets back to back on one output VC
+An output VC is idle when it is neither open nor has a pending tail. An
+output VC ``(o, v)`` is available to port ``p`` when it is idle, or when it
+is not open, is owned by ``p`` and may be reused. An adaptive VC may be
+reused while its run count is below 4, and an escape VC while its claim bit
+is clear. Reuse lets a port send short packets back to back on one output VC
 without waiting for its own tail strobe. Flits of one port leave its egress
 in grant order, so they cannot interleave. The run count is incremented on
 each head granted while the pending count at the start of the cycle is not
-0, and cleared when the VC has neither an open packet nor a pending tail. A
-VC becomes available to other ports only after the strobe of its last
-pending tail, so two packets never interleave on one downstream VC.
-
-The run limit lets another port take an output VC from a port that sends
-short packets without pause, so a port sends at most five packets in a row
-on one output VC while its tails are pending. On an escape VC, the only VC of
-its class on its output, a stream of two-flit packets from one input VC
-moves 10 flits in 14 cycles (164.6 Gb/s). This case falls short of the
-specification's 230 Gb/s for packets of two or more flits. Adaptive heads
-are not affected, because the sixth head takes another adaptive VC of the
-output.
+0, and cleared when the VC is idle. A VC becomes available to other ports
+only after the strobe of its last pending tail, so two packets never
+interleave on one downstream VC.
 
 In one cycle the allocator does the following:
 
@@ -398,28 +516,138 @@ In one cycle the allocator does the following:
    available to the port and its counter is not 0.
 4. It grants an adaptive head the lowest-numbered adaptive VC of its output
    that is available to the port and whose counter is not 0.
-5. It considers at most one head per output, the first requesting head with
-   the expected sequence number in that output's port priority, even if it
-   cannot be granted, and denies the other heads to that output. After a
-   head grant on output ``o`` to port ``p``, port ``p + 1`` (modulo 4) comes
-   first for ``o``. The priority of ``o`` does not change in cycles without a
-   head grant on ``o``, and port 0 is first after reset.
+5. It considers at most two heads per output in the same cycle. One is the
+   first requesting escape-class head with the expected sequence number in
+   the output's escape priority, and the other is the first such adaptive
+   head in the output's adaptive priority. Each is considered even if it
+   cannot be granted, and the other heads to that output are denied. A port
+   presents one request per cycle, so no port is considered in both. After
+   an escape head grant on output ``o`` to port ``p``, port ``p + 1``
+   (modulo 4) comes first in the escape priority of ``o``, and after an
+   adaptive head grant, in its adaptive priority. A priority does not
+   change in cycles without a head grant of its class on ``o``. The two
+   heads take different output VCs and counters, so a head of one class
+   never holds off a head of the other.
 6. On each grant it decrements the counter and advances the expected sequence
    number. A head opens the VC and records the owner. A tail closes it and
    adds a pending tail. A single-flit packet records the owner and adds a
    pending tail without opening the VC.
 7. On each tail strobe it removes a pending tail. A strobe comes only from
    the port that owns the output VC.
+8. It sets and clears the claim bits of the escape VCs (section Claims of
+   escape VCs).
 
 Every decision uses the state at the start of the cycle (registered
-counters, ownership and pending tails). Every update takes effect at the end
-of the cycle, grants, tail strobes and registered credit returns alike. The
+counters, ownership, pending tails, run counts and claim bits). Every
+update takes effect at the end of the cycle, grants, tail strobes and
+registered credit returns alike. The
 grant flip-flops (``grant_valid``, ``grant_vc``) give the outcome one cycle
 after the request, and a request with ``grant_valid`` = 0 is denied. The
 allocator also sends each partition a registered availability bit for every
 output VC, computed for that port (``vc_avail``, 128 bits). The levels and
 ``vc_avail`` are registered from the next-state values, so in cycle ``t``
 they describe the allocator's state at the start of cycle ``t``.
+
+The allocator's registers take these values while ``rst_n`` is low, so
+every output VC is idle and available to every port after reset:
+
+=====================================  ==========================================
+Register                               Value after reset
+=====================================  ==========================================
+open, pending tails, run count         0 for every output VC
+owner                                  port 0 for every output VC
+claim bit                              0 for every escape VC
+adaptive and escape priority           port 0 first on every output
+expected sequence number               0 for every port and input VC
+owned output and output VC             0 for every port and input VC
+credit counters, ``credit_level``      0 for every output VC
+``vc_avail``                           all ones
+``grant_valid``, ``grant_vc``          0
+=====================================  ==========================================
+
+The owner after reset has no effect, because an idle output VC is available
+to every port and only an owner with pending tails may reuse its VC.
+
+Claims of escape VCs
+~~~~~~~~~~~~~~~~~~~~
+
+A head that waits for an escape VC does not request it, because the VC is
+not available to its port, so the allocator learns of the wait from a
+claim. Port ``p`` claims the escape VC of output ``o`` in a cycle in which
+it presents ``req_claim`` with ``req_claim_port`` = ``o`` (section
+Requests), or in which its escape-class head to ``o`` with the expected
+sequence number is denied. A claim by a port other than the VC's owner at
+the end of the cycle sets the VC's claim bit.
+
+While the claim bit is set, the owner keeps the packet that it holds and its
+pending tails, but none of its heads gets the VC again until the VC has been
+idle. The idle VC is available to every port, and the output's escape
+priority puts the former owner last, because its head was the last escape
+head granted on the output. Adaptive head grants on the output do not move
+the escape priority. The claim bit clears when a head is granted the VC
+while it is idle,
+unless another port claims it in the same cycle. Under contention each port
+therefore sends one packet at a time on the VC. Without a claim, the owner's
+reuse of an escape VC has no limit, so one port alone streams short packets
+on the escape VC of an output at one flit per cycle. The testbench's escape
+run measures 230.42 Gb/s for a stream of two-flit packets
+(``escape_short_gbps``), against 147.6 Gb/s when a run limit of 4 also
+applied to escape VCs.
+
+Adaptive VCs keep the run limit and have no claim bit. A port that sends
+short packets without pause on one adaptive VC gives it up after five
+packets in a row, so a waiting adaptive head of another port gets an
+adaptive VC of that output without leaving its class. The limit costs a lone
+stream no rate, because its sixth head takes another adaptive VC of the
+output. A claim would have to name one adaptive VC, while an adaptive head
+takes any adaptive VC of its output. An adaptive head that keeps waiting
+reaches the stall limit and moves to the escape VC, where its claim bounds
+the wait.
+
+The wait of a claimant is bounded as follows. Let port ``c`` claim the escape
+VC of ``o`` with ``req_claim`` in cycle ``t``. The owner may be granted a
+head in cycle ``t``, and none after it until the VC has been idle. The VC
+then passes from packet to packet in the output's escape priority, and port
+``c`` is granted at the third pass at the latest, after the owner's packet in
+flight and one packet of each of the other two ports. Each winner sends one
+packet only, because the waiting heads that are denied at its grant count as
+claims and keep the claim bit set. Adaptive heads on ``o`` are judged by
+their own arbiter and do not move the escape priority, so they neither
+delay nor reorder the passes. A pass takes 6 cycles from a tail on the east
+link to the next head on the east link. The tail leaves in cycle ``e``, its
+strobe stands in cycle ``e + 1``, the VC is available to every port in cycle
+``e + 2``, the selection's registered view shows it in ``e + 3``, the waiting
+heads request in ``e + 4``, and the winner's head is on the east link in
+``e + 6``. A waiting head has sent its claim before ``e + 4``, so it takes
+its port's request slot ahead of the round robin in that cycle (section
+Requests).
+
+When every port sends packets of ``L`` flits at one flit per cycle, port
+``c`` is granted no later than cycle ``t + 3L + 15``, and its head is on the
+east link by ``t + 3L + 17`` (21 and 23 cycles after the claim for two-flit
+packets). A head that arrives on the escape VC into empty queues presents
+its claim 6 or 7 cycles after it is on the west pins, so it leaves on the
+east link within ``3L + 24`` cycles of its arrival (30 cycles for two-flit
+packets). Both bounds assume the following:
+
+* Every port that wins the VC sends its packet at one flit per cycle, with
+  its east link ready and a credit on the escape VC of ``o`` in every cycle.
+* The claimant's port can load a request in cycle ``e + 4``, so its grant
+  queue has room (its east link was ready) and the head's route entry is
+  present. If the claimant misses ``e + 4`` and no other port requests in
+  that cycle, the idle grant clears the claim bit, and the last winner can
+  take the VC once more before the claimant's next claim lands.
+* The head's lookup is taken at its first turn. Otherwise add the lookup
+  wait of section Lookup order (up to ``NUM_VCS`` turns of its port, each
+  delayed two cycles by a ring table read) to the arrival bound.
+* No other input VC of the claimant's port waits for the same escape VC.
+  Marked input VCs take the request slot in the order of the marked
+  pointer (section Requests), and each pass serves one packet of a port,
+  so the ``k``-th waiting input VC of one port is granted at pass
+  ``4k - 1`` at the latest, no later than cycle ``t + (4k - 1)(L + 5)``.
+* ``STALL_LIMIT`` and ``NONMIN_BIAS`` are written only while the ports are
+  idle (*Falkenberg-RIP interface*, section Configuration registers), so a
+  head in the escape class stays in it until it is granted.
 
 Credit round trip and allotment
 -------------------------------
@@ -459,27 +687,61 @@ ownership (one port per output VC, no interleaving on a downstream VC), data
 downstream VC, sequence numbers in step) and progress. You run them with
 ``make -f mk/model.mk model``.
 
-=============  =========================================================  =======  ======
-Model          Size                                                       States   Time
-=============  =========================================================  =======  ======
-messages       2 ports with one input VC each, one output with two        544,527  10 s
-               adaptive VCs of 1 credit, 2 requests in flight, egress of
-               4 flits
-pipeline       2 ports (port 0 with an adaptive and an escape input VC),  430,640  159 s
-               one output with an adaptive VC of 2 credits and an escape
-               VC of 1 credit
-pipeline_deep  1 port with an adaptive and an escape input VC, 2          536,262  38 s
-               adaptive and 5 escape credits
-=============  =========================================================  =======  ======
+==============  ========================================================  =========  ======
+Model           Size                                                      States     Time
+==============  ========================================================  =========  ======
+messages        2 ports with one adaptive input VC each, one output with  3,590,466  114 s
+                an adaptive VC and the escape VC of 1 credit each, 2
+                requests in flight, egress of 4 flits
+pipeline        2 ports (port 0 with an adaptive and an escape input      514,037    300 s
+                VC), one output with an adaptive VC of 2 credits and an
+                escape VC of 1 credit
+pipeline_deep   1 port with an adaptive and an escape input VC, 2         135,904    11 s
+                adaptive and 5 escape credits
+pipeline_split  2 ports (port 0 on its escape input VC alone), one        113,479    24 s
+                output with an adaptive VC of 2 credits and an escape VC
+                of 3 credits
+pipeline_head   head stage of 1 port alone, with 3 adaptive input VCs of  25,345     4 s
+                up to 4 stored flits, their head registers, the one
+                read port and 2 requests in flight
+==============  ========================================================  =========  ======
 
-The message model proves progress with Murphi's liveness check. For the
-pipeline model that check was too slow, so a progress invariant stands in.
-From every reachable state, with ready held high, credits returned as soon
-as allowed and stall timers expiring after 4 waiting cycles, every input VC
-with traffic delivers a whole packet within 40 cycles.
+The times are with 8 threads, for the rules with the escape priority. The
+machine was loaded with 10 to 15 runnable jobs on 15 cores. The pipeline run
+took 300 s there, at the limit of five minutes for ``make model``, and 260 s
+in an earlier run at a load of about 9. It has not been timed on an idle
+machine.
 
-The models found three faults in the first form of the rules, and each fix is
-now part of this specification:
+The message model proves progress with Murphi's liveness check, which
+shows only that every packet can still complete. For the pipeline model that
+check was too slow, so a progress invariant stands in. From every reachable
+state, with ready held high, credits returned as soon as allowed and stall
+timers expiring after 4 waiting cycles, every input VC with traffic delivers
+a whole packet within 40 cycles. This is the bounded wait of a claimant.
+The split size is the smallest at which one port reuses the escape VC with
+tails pending while a timed-out head of the other port waits for it, so
+there the invariant holds only because of the claim. Both models stop with an
+error when an owner is granted a claimed escape VC before it has been idle.
+The pipeline model also stops when an idle escape VC goes back to the port
+that held it last while another port's escape head presents.
+
+Both models keep an escape priority beside the output's adaptive priority.
+The pipeline model judges the first escape head and the first adaptive head
+of the output in the same cycle, as the allocator does. The message model
+has no cycles, so there the escape priority orders the judgement instead.
+When the oldest requests of both ports are escape heads with the expected
+number, the one that is first in the escape priority is judged first.
+
+The claim rule was decided in the models. A denied escape head counts as a
+claim, so a port that loses the VC at a grant from idle keeps the claim
+bit set and the winner sends one packet only. A claim of the owner is
+ignored. The pipeline model clears a claim bit when its VC becomes idle,
+which merges only states that behave alike, because the next grant from
+idle sets the bit only from that cycle's claims.
+
+The models found four faults in the first form of the rules, and reproduce a
+fifth that a review of the claim rule found. Each fix is now part of this
+specification:
 
 .. list-table::
    :header-rows: 1
@@ -509,18 +771,54 @@ now part of this specification:
      - Two and four ports sending escape-class packets to one output whose
        credits return with a period that is a multiple of 4, checking that
        each port gets at least one of every two grants.
+   * - Without a run limit or a claim on the escape VC, a port that streams
+       single-flit packets on it keeps it for ever, and a timed-out head of
+       the other port is never granted (split size).
+     - Claims of escape VCs (section Claims of escape VCs).
+     - A port streaming short escape packets to one output while other
+       ports' escape heads wait for it, checking the bound of section Claims
+       of escape VCs.
+   * - With one port priority per output for heads of both classes, an
+       adaptive grant to port 1 puts port 0 first again, and port 0 takes
+       back the idle escape VC that it held last while port 1's escape head
+       waits for it. With a third port that streams adaptive packets to the
+       output, this repeats at every pass and the waiting port is never
+       granted.
+     - An escape priority per output that only escape head grants move,
+       judged in the same cycle as the adaptive priority (section VC
+       allocator).
+     - The reference model's tests run one port streaming escape packets to
+       an output, a second waiting for that escape VC and a third streaming
+       adaptive packets to the same output. The allocator asserts that a
+       claimed idle escape VC never goes back to its last owner while
+       another port's escape head presents. The testbench case is not yet
+       written.
 
-Both pipeline runs include the speculation on the input VC's own output VC.
+The pipeline runs include the speculation on the input VC's own output VC.
 The deep run reached 4 pending tails on one output VC, which the 3-bit count
 holds. Considering only heads that could be granted, in place of the first
 requesting head, was not needed for correctness and is not used.
 
-The models leave out the ingress, the west credits, the flit store and its
-read-ahead, the route lookup and the route queues, since every input VC
+The head stage size replaces the allocator pipeline by the head stage of
+one port. The selection presents any ready flit, the allocator grants or
+denies each request two cycles after it is loaded, and flits arrive at any
+time. It checks that every grant takes the oldest flit from the head
+register, that no load overwrites a flit before its grant and none reads a
+slot that is not written, and that a stored flit is ready within 6 cycles.
+It reaches two late read-aheads of one VC outstanding, which the frozen
+rule never did.
+
+The other sizes leave out the ingress, the west credits, the flit store and
+its read-ahead, the route lookup and the route queues, since every input VC
 always has its next flits ready and routed. They have one output, so no
 scoring, no blocking across outputs and no credit levels above 1. They have
-two ports (the four-port priority case was argued by hand) and one or two
-flits per packet. The stall timer expires at a free choice of the
+two ports (the four-port priority case and the claim bound were argued by
+hand) and one or two flits per packet. With two ports, the first form of the
+escape priority shows the idle escape VC going back to its last holder once,
+but not the repetition that needs a third port, which the reference model's
+tests show instead. A port's claim uses the same view of
+availability as its requests, and the selection's registered view of one
+cycle earlier is not modelled. The stall timer expires at a free choice of the
 environment. Resets and the initial credit return are not modelled, and the
 counters start full.
 
@@ -808,7 +1106,7 @@ buffers of the edge pins, 207.306 um (run QF2), which gives a die of
 72,596 um2. The plain channels are
 10.02 um wide, below the specification's limit of 12 um.
 
-Each partition has 505 control pins, spread from 20 to 90% of its width,
+Each partition has 511 control pins, spread from 20 to 90% of its width,
 140 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
 ``u_port2`` on M7 (pitch 0.064 um), which has 2,187 tracks over that span,
 so these wires take about 23% of them. The rest is left for the power stacks
@@ -822,7 +1120,7 @@ Edge                                  Pins   Length (um)  Pitch (um)
 ====================================  =====  ===========  ==========
 partition west end                    269    66.6         0.25
 partition east end                    271    66.6         0.25
-partition control edge                505    140          0.28
+partition control edge                511    140          0.27
 top west edge, one port               269    66.6         0.25
 top east edge, one port               271    66.6         0.25
 top east edge, downstream credits     128    33.6         0.26
@@ -1034,8 +1332,13 @@ The drops of the two levels add, so the specification's 2.5% per rail is
 split into 0.3% for the partition and 2.2% for the top. The partition's own
 drop from its M6 pins is estimated at 0.15%, and the top's at 1.7% for about
 2.1 W/mm2. For IR, each 128 x 64 SRAM counts 2.5 mW and each 64 x 64 SRAM
-1.5 mW, so the 34 SRAMs count 69 mW. The top's M8 and M9 straps are 1.6 um
-wide at a pitch of 10 um. The top's IR estimate on its placed layout, at the
+1.5 mW, so the 34 SRAMs count 69 mW. The top's M8 and M9 straps are 2.0 um
+wide at a pitch of 10 um, and its M7 stacks stand in VSS and VDD pairs, one
+pair on the partitions' middle and one just inside each end, where the
+sign-off analysis feeds each partition's current into its M6 pins. The sign-off
+command's ir check gives 1.53% on VDD and 1.55% on VSS for the top (run IR-C6,
+on the routed partition P6), as the run record *Top IR drop: rail asymmetry*
+shows. The top's IR estimate on its placed layout, at the
 typical corner with each partition counted at 25 mW and each route table at
 2.5 mW, gives 1.38% on VDD and 1.78% on VSS (est.) against its 2.2%, as the
 run record *Top power grid: M8 and M9 pitch* shows. A pitch of 12.5 um had
@@ -1054,3 +1357,23 @@ the last change that a run called for: the grant queue's output-VC bits moved
 to the free clock, since no port register may sit behind a clock gate. Every
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
+
+The changes after the freeze are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Section
+   * - Late read-ahead also in the grant cycle and while an earlier late
+       read of the VC returns (``rip_head_stage``), with two assertions
+     - Workload goal (229.52 against 230.0), idle cycles of the single
+       adaptive read port
+     - Head stage
+   * - Assertions of the round-robin lookup order and its bound
+       (``rip_lookup``), no change of function
+     - Lookup order settled, since a fixed priority lets an escape head
+       wait without bound
+     - Lookup order

@@ -53,7 +53,7 @@ set south_groups {
   {{lookup_valid lookup_dest* lookup_turn route_entry*} 0.20 0.40}
   {{cfg_stall_limit* cfg_nonmin_bias* scan_en scan_in* scan_out* rst_n} 0.40 0.49}
   {{clk} 0.50 0.50}
-  {{req_valid req_vc* req_head req_tail req_seq* req_port* req_escape grant_valid grant_vc* tail_valid tail_port* tail_vc*} 0.51 0.56}
+  {{req_valid req_vc* req_head req_tail req_seq* req_port* req_escape req_claim* grant_valid grant_vc* tail_valid tail_port* tail_vc*} 0.51 0.56}
   {{credit_level* vc_avail*} 0.56 0.90}
 }
 
@@ -77,6 +77,11 @@ set scan_enable_fanout 32
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Hold repair may take the kit's delay cells, which the dont-use list bars. With plain buffers the
+# partition took about 3,900 hold cells and read 53.50% routed against its 53% +- 0.5; with the delay
+# cells about 3,800, mostly HB1xp67, and 52.83% at the same slack (runs/outline.rst)
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing: share of tracks kept back on each layer. M6 carries the supply straps and pins: keep
 # less of it back, or a few edges overflow there

@@ -3,8 +3,10 @@
 .PHONY: signoff own_checks own_flat_sessions own_flat_timing own_flat_clocks own_clock_slew own_slvt_share \
   own_utilization own_channels own_flat_session
 
-# Cores of each sign-off run; up to three steps of make signoff run at once
+# Cores of each sign-off run; up to three steps of make signoff run at once. SIGNOFF_ARGS=--record
+# writes each run's figures to runs/signoff.csv, to be committed after a change that moves them
 SIGNOFF_CORES ?= 6
+SIGNOFF_ARGS ?=
 
 # Folders: sign-off reports of each level, and the own checks' sessions and logs
 SIGNOFF_PORT_OUT ?= $(BUILD_ROOT)/signoff/signoff_rip_port
@@ -173,7 +175,7 @@ SIGNOFF_STEPS := port_gds: port_views:port_gds quad_gds:port_views \
 
 # Run the command on one level; only SIGNOFF PASS passes, since OPEN leaves a pending miss: $(1) configuration, $(2) folder
 define signoff_level
-	@status=0; signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) || status=$$?; \
+	@status=0; signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(2) || status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json \
 	  2>/dev/null || echo none); \
 	echo "$(notdir $(2)): signoff exit $$status, verdict $$verdict"; \

@@ -22,6 +22,9 @@ STALL_MAX = 255
 STALL_LIMIT = 64
 NONMIN_BIAS = 1
 
+# Stall timer rule: "frozen", or "eco" for the late change, which the ECO patch sets
+STALL_RULE = "frozen"
+
 # Flit fields
 DATA_BITS = 256
 VC_LSB = 256
@@ -227,25 +230,53 @@ def body_eligible(levels, output, vc, head_in_flight=False):
     return levels[output][vc] != 0
 
 
-class StallTimer:
-    """Stall timer of one VC. eco selects the late change: count only the
-    cycles in which every candidate lacks a credit, and clear on an adaptive
-    grant."""
+def lacks_credit(entry, mask, levels, terminal=0):
+    """Every allowed candidate output has level 0 on all its adaptive VCs,
+    whatever their availability. Vacuously true without an allowed candidate."""
+    if entry.local:
+        outputs = [terminal]
+    else:
+        outputs = [candidate.output for candidate in entry.candidates if allowed(candidate, mask)]
+    return all(levels[output][vc] == 0 for output in outputs for vc in range(ADAPTIVE_VCS))
 
-    def __init__(self, eco=False):
-        self.eco = eco
+
+class StallTimer:
+    """Stall timer of one input VC. The frozen rule counts every cycle in
+    which the front head waits. The eco rule counts only those in which the
+    head lacks a credit and has no request in flight. Both clear on every
+    grant of the head, adaptive or escape."""
+
+    def __init__(self, rule=None):
+        self.rule = STALL_RULE if rule is None else rule
+        if self.rule not in ("frozen", "eco"):
+            raise ValueError(f"unknown stall rule {self.rule}")
         self.count = 0
 
     def expired(self, limit=STALL_LIMIT):
         return self.count >= limit
 
-    def tick(self, waiting, no_credit=True):
-        if waiting and (no_credit or not self.eco):
-            self.count = min(self.count + 1, STALL_MAX)
+    def tick(self, waiting, no_credit=True, in_flight=False):
+        if not waiting:
+            return
+        if self.rule == "eco" and (in_flight or not no_credit):
+            return
+        self.count = min(self.count + 1, STALL_MAX)
 
-    def granted(self, adaptive=True):
-        if adaptive or not self.eco:
-            self.count = 0
+    def granted(self):
+        self.count = 0
+
+
+def escape_request_cycle(levels_zero_from, limit=STALL_LIMIT, rule=None):
+    """First cycle in which a head that waits at the front, with no request
+    in flight and a credit level above 0 before levels_zero_from, has its
+    escape request on the request pins. The timer counts cycle t on the
+    levels of cycle t - 1, and the request follows the selection cycle."""
+    timer = StallTimer(rule)
+    cycle = 0
+    while not timer.expired(limit):
+        timer.tick(waiting=True, no_credit=cycle - 1 >= levels_zero_from)
+        cycle += 1
+    return cycle + 1
 
 
 # Port side
@@ -264,25 +295,150 @@ def may_request(queue_count, grant_arriving, request_in_flight, rule="fixed"):
 
 class InputRoundRobin:
     """Round robin over a port's eligible input VCs. rule "fixed" moves past
-    a VC only when its grant arrives; "first" moves on every request."""
+    a VC only when its grant arrives; "first" moves on every request.
 
-    def __init__(self, count=NUM_VCS, rule="fixed"):
+    An input VC whose claim of an escape VC was sent goes ahead of the round
+    robin the next time it is eligible, once per wait: claim_sent(vc) marks
+    it, and its next request clears the mark. Several marked VCs go in the
+    order of their own pointer, which moves past a marked VC when the
+    request that it presented as marked is granted. marked_rule "shared"
+    orders them from the request pointer instead, which can starve one.
+    Call granted(vc) or denied(vc) for each request, in request order.
+    """
+
+    def __init__(self, count=NUM_VCS, rule="fixed", marked_rule="own"):
         self.count = count
         self.rule = rule
+        self.marked_rule = marked_rule
         self.pointer = 0
+        self.marked_pointer = 0
+        self.claimed = [False] * count
+        self.in_flight = []
+
+    def claim_sent(self, vc):
+        self.claimed[vc] = True
 
     def choose(self, eligible):
+        first = [eligible[vc] and self.claimed[vc] for vc in range(self.count)]
+        start = self.marked_pointer if self.marked_rule == "own" else self.pointer
+        for candidates, pointer in ((first, start), (eligible, self.pointer)):
+            for step in range(self.count):
+                vc = (pointer + step) % self.count
+                if candidates[vc]:
+                    if self.rule == "first":
+                        self.pointer = (vc + 1) % self.count
+                    self.in_flight.append((vc, self.claimed[vc]))
+                    self.claimed[vc] = False
+                    return vc
+        return None
+
+    def answer(self, vc):
+        for index, (request_vc, marked) in enumerate(self.in_flight):
+            if request_vc == vc:
+                del self.in_flight[index]
+                return marked
+        return False
+
+    def granted(self, vc):
+        marked = self.answer(vc)
+        if self.rule == "fixed":
+            self.pointer = (vc + 1) % self.count
+        if marked:
+            self.marked_pointer = (vc + 1) % self.count
+
+    def denied(self, vc):
+        self.answer(vc)
+
+
+class LookupOrder:
+    """Route lookup order of one port. In a cycle in which the lookup
+    register is empty or its lookup is taken, it is loaded with the oldest
+    pending head of the first waiting VC from the VC after the last one
+    loaded (VC 0 after reset). A VC waits while it has a pending head and
+    room in its route queue. rule "fixed" always starts at VC 0."""
+
+    def __init__(self, count=NUM_VCS, rule="round_robin"):
+        self.count = count
+        self.rule = rule
+        self.last = count - 1
+
+    def choose(self, waiting):
+        start = 0 if self.rule == "fixed" else (self.last + 1) % self.count
         for step in range(self.count):
-            vc = (self.pointer + step) % self.count
-            if eligible[vc]:
-                if self.rule == "first":
-                    self.pointer = (vc + 1) % self.count
+            vc = (start + step) % self.count
+            if waiting[vc]:
+                self.last = vc
                 return vc
         return None
 
-    def granted(self, vc):
-        if self.rule == "fixed":
-            self.pointer = (vc + 1) % self.count
+
+def lookup_waits(arrivals, turns, cycles, rule="round_robin", count=NUM_VCS):
+    """Lookup loads of one port, cycle by cycle.
+
+    arrivals maps a cycle to the VC of a head that becomes pending in it,
+    and turns is the set of cycles with lookup_turn high. Route queues always
+    have room. Returns (vc, arrival cycle, load cycle) for every head loaded,
+    and the arrival cycles of the heads still pending at the end.
+    """
+    order = LookupOrder(count, rule)
+    pending = [[] for _ in range(count)]
+    register = None
+    loaded = []
+    for cycle in range(cycles):
+        if cycle in arrivals:
+            pending[arrivals[cycle]].append(cycle)
+        if register is None or cycle in turns:
+            register = None
+            vc = order.choose([bool(queue) for queue in pending])
+            if vc is not None:
+                loaded.append((vc, pending[vc].pop(0), cycle))
+                register = vc
+    return loaded, pending
+
+
+def lookup_turns_waited(loaded, turns):
+    """Turns after the first cycle in which a VC waits for a load, up to
+    and including the cycle of the load. A VC starts to wait when its head
+    arrives, or in the cycle after its previous load."""
+    previous = {}
+    waits = []
+    for vc, arrival, cycle in loaded:
+        start = max(arrival, previous.get(vc, -1) + 1)
+        waits.append(sum(1 for turn in turns if start < turn <= cycle))
+        previous[vc] = cycle
+    return waits
+
+
+def late_read_needed(issued, granted, ahead, denied, issuing, available, late_busy=False, rule="grant_cycle"):
+    """A late read-ahead of one adaptive VC is wanted in this cycle.
+
+    issued counts the VC's requests in flight at the start of the cycle,
+    granted and denied are the outcome of its oldest one in this cycle,
+    issuing is a new request of the VC, available counts its stored flits
+    from the oldest one on, and late_busy is an earlier late read that has
+    not landed. rule "frozen" waits for the cycle after the grant and for
+    the earlier late read; "grant_cycle" starts in the grant cycle, also
+    while an earlier late read returns."""
+    if ahead or denied or issuing or available < issued + 1:
+        return False
+    if rule == "frozen":
+        return issued - int(granted) == 1 and not late_busy
+    return issued != 0 and issued - int(granted) != 2
+
+
+def read_port_winner(fills, lates, ahead_wanted, order=("fill", "late", "ahead")):
+    """Read of the adaptive bank in one cycle: (kind, vc) or None. fills
+    lists the VCs that want a fill in the fill round robin's order, lates
+    those that want a late read-ahead, lowest first, and ahead_wanted is
+    the VC whose request is issued now with its next flit stored, or None."""
+    for kind in order:
+        if kind == "fill" and fills:
+            return ("fill", fills[0])
+        if kind == "late" and lates:
+            return ("late", lates[0])
+        if kind == "ahead" and ahead_wanted is not None:
+            return ("ahead", ahead_wanted)
+    return None
 
 
 class Egress:
@@ -328,15 +484,21 @@ class OutputVc:
     owner: int = -1
     pending: int = 0
     run: int = 0
+    claim: bool = False
 
 
 class Allocator:
     """VC allocator, credit counters and levels of one quad.
 
     Decisions in a cycle use the state at its start, and every update takes
-    effect at its end. priority "output" is the fixed rule (per output, to
-    the port after the last head granted there); "cycle" rotates one global
-    order every cycle.
+    effect at its end. priority "output" is the fixed rule: each output
+    considers its first escape head in an escape priority and its first
+    adaptive head in an adaptive priority, and each priority moves to the
+    port after the last head of its class granted there. "shared" is the
+    first form of that rule, one head per output in one priority that every
+    head grant moves, and "cycle" rotates one global order every cycle.
+    Adaptive VCs end the owner's reuse after RUN_LIMIT heads, and an escape
+    VC when another port claims it.
     """
 
     def __init__(self, allotment=16, priority="output"):
@@ -347,6 +509,7 @@ class Allocator:
         self.owned = [[None] * NUM_VCS for _ in range(PORTS)]
         self.expected = [[0] * NUM_VCS for _ in range(PORTS)]
         self.first = [0] * OUTPUTS
+        self.escape_first = [0] * OUTPUTS
         self.rotation = 0
         self.credit_register = []
 
@@ -359,6 +522,8 @@ class Allocator:
             return False
         if state.pending == 0:
             return True
+        if vc == ESCAPE_VC:
+            return state.owner == port and not state.claim
         return state.owner == port and state.run < RUN_LIMIT
 
     def levels(self):
@@ -378,32 +543,46 @@ class Allocator:
                 return vc
         return None
 
-    def priority_order(self, output):
-        start = self.first[output] if self.priority_rule == "output" else self.rotation
+    def priority_order(self, output, escape=False):
+        if self.priority_rule == "output":
+            start = self.escape_first[output] if escape else self.first[output]
+        elif self.priority_rule == "shared":
+            start = self.first[output]
+        else:
+            start = self.rotation
         return [(start + step) % PORTS for step in range(PORTS)]
 
-    def cycle(self, requests, strobes=(), credits=()):
+    def arbiter(self, request):
+        """The arbiter that judges a head: one per output and class under
+        the fixed rule, one per output otherwise."""
+        if self.priority_rule == "output":
+            return (request.output, request.escape)
+        return (request.output, None)
+
+    def cycle(self, requests, strobes=(), credits=(), claims=None):
         """One cycle. requests: {port: Request}; strobes: [(output, vc)];
-        credits: [(output, vc)] from east_credit in this cycle. Returns
-        {port: granted output VC or None}."""
+        credits: [(output, vc)] from east_credit in this cycle; claims:
+        {port: output} from req_claim. Returns {port: granted output VC or
+        None}."""
         grants = {}
         updates = []
 
-        # one head per output, first in priority order
+        # one head per arbiter, first in its priority order
         considered = {}
         heads = {port: request for port, request in requests.items()
                  if request.head and request.seq == self.expected[port][request.vc]}
-        for output in {request.output for request in heads.values()}:
-            for port in self.priority_order(output):
-                if port in heads and heads[port].output == output:
-                    considered[output] = port
+        for key in {self.arbiter(request) for request in heads.values()}:
+            output, escape = key
+            for port in self.priority_order(output, bool(escape)):
+                if port in heads and self.arbiter(heads[port]) == key:
+                    considered[key] = port
                     break
 
         for port, request in requests.items():
             vc = None
             if request.seq == self.expected[port][request.vc]:
                 if request.head:
-                    if considered.get(request.output) == port:
+                    if considered.get(self.arbiter(request)) == port:
                         vc = self.head_vc(port, request.output, request.escape)
                     output = request.output
                 else:
@@ -416,17 +595,31 @@ class Allocator:
             if vc is not None:
                 updates.append((port, request, output, vc))
 
+        # claims of escape VCs: req_claim, and escape heads denied
+        claimants = {}
+        for port, output in (claims or {}).items():
+            claimants.setdefault(output, set()).add(port)
+        for port, request in requests.items():
+            if request.head and request.escape and grants[port] is None and \
+                    request.seq == self.expected[port][request.vc]:
+                claimants.setdefault(request.output, set()).add(port)
+
         # end of cycle
         pending_before = [[state.pending for state in row] for row in self.state]
+        idle_before = [[not state.open and state.pending == 0 for state in row] for row in self.state]
         for port, request, output, vc in updates:
             state = self.state[output][vc]
             self.counter[output][vc] -= 1
             self.expected[port][request.vc] = (self.expected[port][request.vc] + 1) % SEQUENCE_MODULO
             if request.head:
-                if pending_before[output][vc] > 0:
+                if pending_before[output][vc] > 0 and vc != ESCAPE_VC:
                     state.run += 1
+                if vc == ESCAPE_VC and idle_before[output][vc]:
+                    state.claim = False
                 state.owner = port
-                if self.priority_rule == "output":
+                if self.priority_rule == "output" and vc == ESCAPE_VC:
+                    self.escape_first[output] = (port + 1) % PORTS
+                elif self.priority_rule in ("output", "shared"):
                     self.first[output] = (port + 1) % PORTS
                 if not request.tail:
                     state.open = True
@@ -442,6 +635,10 @@ class Allocator:
             if state.pending == 0:
                 raise ValueError("tail strobe without a pending tail")
             state.pending -= 1
+        for output, ports in claimants.items():
+            state = self.state[output][ESCAPE_VC]
+            if any(port != state.owner for port in ports):
+                state.claim = True
         for output, vc in self.credit_register:
             if self.counter[output][vc] == CREDIT_MAX:
                 raise OverflowError("credit counter overflow")
@@ -537,12 +734,13 @@ def derive(allotment=16, delay=4):
     }
 
 
-def owner_stream(packet_flits=2, cycles=100):
+def owner_stream(packet_flits=2, cycles=100, claims=None):
     """Grant cycles of back-to-back packets from one input VC on the escape
     VC of one output, ready high and credits plenty. The port requests every
     cycle (own-VC speculation for heads), replays a denied flit two cycles
     later and ignores the request behind a denial. A tail leaves two cycles
-    after its grant and its strobe follows one cycle later."""
+    after its grant and its strobe follows one cycle later. claims: {cycle:
+    port} of another port's req_claim for that VC."""
     allocator = Allocator(allotment=CREDIT_MAX)
     granted_pointer = 0
     issue = 0
@@ -557,7 +755,8 @@ def owner_stream(packet_flits=2, cycles=100):
             position = index % packet_flits
             requests[0] = Request(vc=ESCAPE_VC, head=position == 0, tail=position == packet_flits - 1,
                                   seq=index % SEQUENCE_MODULO, output=0, escape=True)
-        outcome = allocator.cycle(requests, strobes.pop(cycle, []))[0] if requests else None
+        claim = {(claims or {})[cycle]: 0} if cycle in (claims or {}) else None
+        outcome = allocator.cycle(requests, strobes.pop(cycle, []), claims=claim).get(0)
 
         # outcome of the request judged in the previous cycle
         ignore_current = False

@@ -108,15 +108,61 @@ def test_body_with_head_in_flight_is_eligible():
 
 
 def test_stall_timer():
-    timer = model.StallTimer()
+    timer = model.StallTimer(rule="frozen")
     for _ in range(300):
-        timer.tick(waiting=True)
+        timer.tick(waiting=True, no_credit=False, in_flight=True)
     assert timer.count == model.STALL_MAX and timer.expired()
     timer.granted()
     assert timer.count == 0
-    eco = model.StallTimer(eco=True)
-    eco.tick(waiting=True, no_credit=False)
-    assert eco.count == 0
+
+
+def test_stall_rule_switch():
+    assert model.STALL_RULE in ("frozen", "eco")
+    assert model.StallTimer().rule == model.STALL_RULE
+    with pytest.raises(ValueError):
+        model.StallTimer(rule="literal")
+
+
+def test_eco_timer_counts_only_without_credit():
+    timer = model.StallTimer(rule="eco")
+    timer.tick(waiting=True, no_credit=False)
+    timer.tick(waiting=True, no_credit=True, in_flight=True)
+    timer.tick(waiting=False, no_credit=True)
+    assert timer.count == 0
+    for _ in range(5):
+        timer.tick(waiting=True, no_credit=True)
+    timer.tick(waiting=True, no_credit=False)
+    timer.tick(waiting=True, no_credit=True)
+    assert timer.count == 6 and not timer.expired(7) and timer.expired(6)
+
+
+def test_eco_timer_clears_on_an_escape_grant():
+    timer = model.StallTimer(rule="eco")
+    for _ in range(10):
+        timer.tick(waiting=True)
+    assert timer.expired(8)
+    timer.granted()
+    assert timer.count == 0 and not timer.expired(8)
+
+
+def test_lacks_credit_ignores_availability_and_disallowed_candidates():
+    route = entry(model.Candidate(4, False, 0, True), model.Candidate(5, True, 1, True))
+    levels, available = levels_with({(4, 1): 2, (5, 0): 3, (4, ESCAPE_VC): 3})
+    available[4][1] = False
+    assert not model.lacks_credit(route, 0, levels)
+    levels[4][1] = 0
+    assert not model.lacks_credit(route, 0, levels)
+    assert model.lacks_credit(route, 0b010, levels)
+    local = entry(escape_output=9, local=True)
+    assert model.lacks_credit(local, 0, levels, terminal=13)
+    assert not model.lacks_credit(local, 0, levels, terminal=5)
+
+
+def test_eco_expiry_cycle():
+    # levels 0 from cycle 60 with a limit of 8 give the escape request in cycle 70
+    assert model.escape_request_cycle(60, limit=8, rule="eco") == 70
+    assert model.escape_request_cycle(0, limit=8, rule="eco") == 10
+    assert model.escape_request_cycle(60, limit=8, rule="frozen") == 9
 
 
 # Allocator
@@ -165,18 +211,70 @@ def test_vc_idle_only_after_tail_strobe():
     assert allocator.available(3, ESCAPE_VC, 1)
 
 
-def test_owner_reuse_up_to_a_run_of_four():
+def test_adaptive_reuse_up_to_a_run_of_four():
     allocator = model.Allocator()
     for number in range(5):
-        request = Request(vc=4, head=True, tail=True, seq=number % 4, output=3, escape=True)
-        assert allocator.cycle({0: request})[0] == ESCAPE_VC
-    assert allocator.state[3][ESCAPE_VC].run == 4
-    assert allocator.state[3][ESCAPE_VC].pending == 5
-    assert not allocator.available(3, ESCAPE_VC, 0)
+        request = Request(vc=0, head=True, tail=True, seq=number % 4, output=3)
+        assert allocator.cycle({0: request})[0] == 0
+    assert allocator.state[3][0].run == 4
+    assert allocator.state[3][0].pending == 5
+    assert not allocator.available(3, 0, 0)
+    request = Request(vc=0, head=True, tail=True, seq=1, output=3)
+    assert allocator.cycle({0: request})[0] == 1
     for _ in range(5):
-        allocator.cycle({}, strobes=[(3, ESCAPE_VC)])
+        allocator.cycle({}, strobes=[(3, 0)])
+    assert allocator.state[3][0].run == 0
+    assert allocator.available(3, 0, 1)
+
+
+def single_escape(seq, output=3):
+    return Request(vc=ESCAPE_VC, head=True, tail=True, seq=seq % 4, output=output, escape=True)
+
+
+def test_escape_reuse_without_claim_has_no_run_limit():
+    allocator = model.Allocator()
+    for number in range(12):
+        strobes = [(3, ESCAPE_VC)] if number >= 3 else []
+        assert allocator.cycle({0: single_escape(number)}, strobes=strobes)[0] == ESCAPE_VC
     assert allocator.state[3][ESCAPE_VC].run == 0
+    assert allocator.state[3][ESCAPE_VC].pending == 3
+    assert allocator.available(3, ESCAPE_VC, 0)
+    assert not allocator.available(3, ESCAPE_VC, 1)
+
+
+def test_claim_ends_reuse_until_idle():
+    allocator = model.Allocator()
+    assert allocator.cycle({0: single_escape(0)})[0] == ESCAPE_VC
+    # the owner's head in the claim's cycle is judged without the claim
+    assert allocator.cycle({0: single_escape(1)}, claims={1: 3})[0] == ESCAPE_VC
+    assert allocator.state[3][ESCAPE_VC].claim
+    assert not allocator.available(3, ESCAPE_VC, 0)
+    assert allocator.cycle({0: single_escape(2)}, strobes=[(3, ESCAPE_VC)])[0] is None
+    allocator.cycle({}, strobes=[(3, ESCAPE_VC)])
+    assert allocator.available(3, ESCAPE_VC, 0) and allocator.available(3, ESCAPE_VC, 1)
+    # the former owner comes last in the output's priority
+    grants = allocator.cycle({0: single_escape(2), 1: single_escape(0)})
+    assert grants == {0: None, 1: ESCAPE_VC}
+    # port 0's escape head was denied, so the claim stays for it
+    assert allocator.state[3][ESCAPE_VC].claim
+    assert not allocator.available(3, ESCAPE_VC, 1)
+
+
+def test_claim_clears_at_a_grant_from_idle_without_contender():
+    allocator = model.Allocator()
+    allocator.cycle({0: single_escape(0)}, claims={1: 3})
+    assert allocator.state[3][ESCAPE_VC].claim
+    allocator.cycle({}, strobes=[(3, ESCAPE_VC)])
+    assert allocator.cycle({1: single_escape(0)})[1] == ESCAPE_VC
+    assert not allocator.state[3][ESCAPE_VC].claim
     assert allocator.available(3, ESCAPE_VC, 1)
+
+
+def test_owner_claim_is_ignored():
+    allocator = model.Allocator()
+    allocator.cycle({0: single_escape(0)}, claims={0: 3})
+    assert not allocator.state[3][ESCAPE_VC].claim
+    assert allocator.available(3, ESCAPE_VC, 0)
 
 
 def test_credit_return_counts_in_the_next_cycle():
@@ -279,6 +377,139 @@ def test_counterexample_priority_per_output_alternates():
     assert escape_contention("output") == [0, 1, 0, 1, 0, 1]
 
 
+# Escape priority, and its first form with one priority for both classes
+
+def claim_starvation(priority, rounds=4):
+    """Port 0 sends single-flit escape packets to output 3, port 2 waits for
+    that escape VC, and port 3 sends two-flit adaptive packets to output 3.
+    Each round of 7 cycles: ports 0 and 2 present escape heads; port 0's
+    tail leaves and its strobe stands 3 cycles after its grant; port 2
+    presents again on its stale view 2 cycles after its denial; port 3
+    presents its adaptive head from that cycle on until it is granted, then
+    its tail. Returns the ports granted the escape VC."""
+    allocator = model.Allocator(priority=priority)
+    escape_winners = []
+    adaptive_head = None
+    strobe_at = {}
+    for cycle in range(7 * rounds):
+        offset = cycle % 7
+        requests = {}
+        if offset == 0:
+            for port in (0, 2):
+                requests[port] = single_escape(allocator.expected[port][ESCAPE_VC])
+        if offset == 2:
+            requests[2] = single_escape(allocator.expected[2][ESCAPE_VC])
+        if offset >= 2 and adaptive_head is None:
+            requests[3] = Request(vc=0, head=True, tail=False, seq=allocator.expected[3][0], output=3)
+        elif adaptive_head is not None and adaptive_head == cycle - 1:
+            requests[3] = Request(vc=0, head=False, tail=True, seq=allocator.expected[3][0])
+        grants = allocator.cycle(requests, strobe_at.pop(cycle, []))
+        for port, vc in grants.items():
+            if vc == ESCAPE_VC:
+                escape_winners.append(port)
+                strobe_at.setdefault(cycle + 3, []).append((3, ESCAPE_VC))
+            elif vc is not None and port == 3:
+                if requests[3].head:
+                    adaptive_head = cycle
+                else:
+                    adaptive_head = None
+                    strobe_at.setdefault(cycle + 3, []).append((3, vc))
+        if offset == 6:
+            adaptive_head = None
+    return escape_winners
+
+
+def test_counterexample_one_priority_for_both_classes_starves_the_claimant():
+    # every adaptive grant puts port 0 first again, so port 2 never wins
+    assert claim_starvation("shared") == [0] * 4
+
+
+def test_escape_priority_serves_the_claimant():
+    assert claim_starvation("output")[:2] == [0, 2]
+
+
+def test_adaptive_grant_leaves_the_escape_priority():
+    allocator = model.Allocator()
+    allocator.cycle({1: single_escape(0)})
+    assert allocator.escape_first[3] == 2
+    allocator.cycle({0: Request(vc=0, head=True, tail=True, seq=0, output=3)})
+    assert allocator.first[3] == 1
+    assert allocator.escape_first[3] == 2
+
+
+def test_escape_and_adaptive_heads_of_one_output_in_one_cycle():
+    allocator = model.Allocator()
+    grants = allocator.cycle({
+        0: Request(vc=0, head=True, tail=False, seq=0, output=3),
+        1: single_escape(0),
+        2: Request(vc=1, head=True, tail=False, seq=0, output=3),
+    })
+    assert grants == {0: 0, 1: ESCAPE_VC, 2: None}
+
+
+def test_claimed_vc_goes_ahead_of_the_round_robin_once():
+    selection = model.InputRoundRobin()
+    eligible = [True, False, True, False, False]
+    selection.claim_sent(2)
+    assert selection.choose(eligible) == 2
+    assert selection.choose(eligible) == 0
+
+
+def marked_order_turns(marked_rule, turns=8):
+    """Input VC 1 holds a timed-out head and the escape input VC receives a
+    stream of escape heads, both waiting for one escape VC and both marked
+    by their claims. Input VC 2 streams adaptive packets between the passes,
+    which leaves the request pointer on VC 3. The port wins every fourth
+    pass. Returns the turn of the port at which VC 1 is granted, or None."""
+    selection = model.InputRoundRobin(marked_rule=marked_rule)
+    waiting, stream = 1, 2
+    for n in range(4 * turns):
+        selection.claim_sent(ESCAPE_VC)
+        selection.claim_sent(waiting)
+        heads = [vc in (waiting, stream, ESCAPE_VC) for vc in range(selection.count)]
+
+        # e + 4: the VC shows available; e + 5: stale view, denied
+        first = selection.choose(heads)
+        second = selection.choose(heads)
+        if n % 4 == 3:
+            selection.granted(first)
+            if first == waiting:
+                return n // 4
+        else:
+            selection.denied(first)
+        selection.denied(second)
+
+        # adaptive stream granted while the escape VC is taken
+        only_stream = [vc == stream for vc in range(selection.count)]
+        selection.granted(selection.choose(only_stream))
+    return None
+
+
+def test_counterexample_marked_order_from_the_request_pointer_starves():
+    assert marked_order_turns("shared") is None
+
+
+def test_marked_order_serves_the_waiting_vc_at_the_next_turn():
+    # the k-th waiting input VC of a port is served at its port's k-th turn
+    assert marked_order_turns("own") == 0
+
+
+def test_marked_pointer_moves_only_on_a_marked_grant():
+    selection = model.InputRoundRobin()
+    eligible = [True, True, False, False, True]
+    selection.claim_sent(1)
+    selection.claim_sent(ESCAPE_VC)
+    assert selection.choose(eligible) == 1
+    selection.denied(1)
+    selection.claim_sent(1)
+    assert selection.choose(eligible) == 1
+    selection.granted(1)
+    selection.claim_sent(1)
+    assert selection.choose(eligible) == ESCAPE_VC
+    selection.granted(ESCAPE_VC)
+    assert selection.choose(eligible) == 1
+
+
 # Derivation
 
 def test_round_trip_and_rate():
@@ -289,10 +520,111 @@ def test_round_trip_and_rate():
     assert model.stream_rate(4, 4) < 0.5
 
 
-# Run limit on a stream of short packets from one input VC
+# A stream of short packets from one input VC on an escape VC
 
-def test_owner_stream_pauses_after_a_run_of_four():
-    granted = model.owner_stream(packet_flits=2, cycles=60)
-    assert granted[:10] == list(range(1, 11))
-    assert granted[10] == 15
-    assert len([cycle for cycle in granted if 15 <= cycle < 29]) == 10
+def test_owner_stream_on_the_escape_vc_never_pauses():
+    granted = model.owner_stream(packet_flits=2, cycles=80)
+    assert granted == list(range(1, 79))
+
+
+def test_owner_stream_stops_at_a_claim_until_idle():
+    # claim while the tail granted in cycle 20 is in flight: the head of
+    # cycle 21 waits until that tail's strobe has made the VC idle
+    granted = model.owner_stream(packet_flits=2, cycles=60, claims={20: 1})
+    assert granted[:20] == list(range(1, 21))
+    assert granted[20] == 25
+    assert granted[20:] == list(range(25, 59))
+
+
+# Route lookup order
+
+def single_flit_stream(cycles=120):
+    """VC 0 sends single-flit packets back to back, one head a cycle, and
+    VC 1's head arrives in cycle 2, when VC 0 has a head pending."""
+    arrivals = {cycle: 0 for cycle in range(cycles)}
+    arrivals[2] = 1
+    turns = {cycle for cycle in range(cycles) if cycle % 2 == 1}
+    return arrivals, turns
+
+
+def test_counterexample_fixed_lookup_order_starves():
+    arrivals, turns = single_flit_stream()
+    loaded, pending = model.lookup_waits(arrivals, turns, 120, rule="fixed")
+    assert pending[1] == [2]
+    assert all(vc == 0 for vc, _, _ in loaded)
+
+
+def test_lookup_round_robin_serves_the_waiting_vc():
+    arrivals, turns = single_flit_stream()
+    loaded, pending = model.lookup_waits(arrivals, turns, 120)
+    assert pending[1] == []
+    vc, arrival, cycle = next(item for item in loaded if item[0] == 1)
+    assert (arrival, cycle) == (2, 3)
+    heads = [vc for vc, _, _ in loaded]
+    assert heads[:4] == [0, 0, 1, 0]
+
+
+def test_lookup_first_waiting_vc_after_the_last_loaded():
+    order = model.LookupOrder(count=4)
+    assert order.choose([True, True, True, True]) == 0
+    assert order.choose([True, True, False, True]) == 1
+    assert order.choose([True, False, False, True]) == 3
+    assert order.choose([True, True, True, True]) == 0
+    assert order.choose([False, False, False, False]) is None
+    assert order.choose([False, False, True, False]) == 2
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_lookup_bound_in_turns(seed):
+    import random
+    generator = random.Random(seed)
+    cycles = 400
+    # heads on random VCs at up to one a cycle, turns every other cycle with some lost to ring reads
+    arrivals = {cycle: generator.randrange(model.NUM_VCS) for cycle in range(cycles) if generator.random() < 0.7}
+    turns = {cycle for cycle in range(cycles) if cycle % 2 == 1 and generator.random() < 0.8}
+    loaded, _ = model.lookup_waits(arrivals, turns, cycles)
+    waits = model.lookup_turns_waited(loaded, turns)
+    assert max(waits) <= model.NUM_VCS
+    # at most NUM_VCS - 1 loads of other VCs while a VC waits
+    previous = {}
+    for index, (vc, arrival, cycle) in enumerate(loaded):
+        start = max(arrival, previous.get(vc, -1) + 1)
+        others = [item for item in loaded[:index] if item[2] >= start and item[0] != vc]
+        assert len(others) <= model.NUM_VCS - 1
+        previous[vc] = cycle
+    fixed_loaded, _ = model.lookup_waits(arrivals, turns, cycles, rule="fixed")
+    assert max(model.lookup_turns_waited(fixed_loaded, turns)) >= max(waits)
+
+
+# Head stage read port
+
+def test_late_read_starts_in_the_grant_cycle():
+    # one request in flight and granted now, its next flit stored, no read-ahead
+    assert model.late_read_needed(issued=1, granted=True, ahead=False, denied=False, issuing=False, available=2)
+    assert not model.late_read_needed(issued=1, granted=True, ahead=False, denied=False, issuing=False, available=2,
+                                      rule="frozen")
+
+
+def test_second_late_read_while_the_first_returns():
+    # the first late read has not landed, a new request lost its read-ahead
+    assert model.late_read_needed(issued=1, granted=False, ahead=False, denied=False, issuing=False, available=2,
+                                  late_busy=True)
+    assert not model.late_read_needed(issued=1, granted=False, ahead=False, denied=False, issuing=False, available=2,
+                                      late_busy=True, rule="frozen")
+
+
+@pytest.mark.parametrize("rule", ["frozen", "grant_cycle"])
+def test_no_late_read_that_could_land_on_an_ungranted_flit(rule):
+    # two requests in flight after this cycle, a denial, a request now, or no stored flit
+    assert not model.late_read_needed(2, False, False, False, False, 4, rule=rule)
+    assert not model.late_read_needed(1, False, False, True, False, 4, rule=rule)
+    assert not model.late_read_needed(1, False, False, False, True, 4, rule=rule)
+    assert not model.late_read_needed(1, False, False, False, False, 1, rule=rule)
+    assert not model.late_read_needed(0, False, False, False, False, 4, rule=rule)
+
+
+def test_read_port_order():
+    assert model.read_port_winner([2], [0], 1) == ("fill", 2)
+    assert model.read_port_winner([], [1, 2], 0) == ("late", 1)
+    assert model.read_port_winner([], [], 0) == ("ahead", 0)
+    assert model.read_port_winner([], [], None) is None

@@ -161,3 +161,54 @@ before the claim outputs (``req_claim``, ``req_claim_port``) were in
 ``rip_port``. Each run's routed area moved by
 up to 0.4 points with the clock tree alone, so the next derivation should be
 taken from a routed run of the RTL that carries the claim mechanism.
+
+Delay cells for hold in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T1 to T3 ran the RTL with the claim mechanism, the late read-ahead rule and
+the round-robin lookup assertions, uncommitted, in the flow of commit
+fb2d7e9 (scratch builds, each from synthesis to GDS at
+``THREADS=8``; T1 at 6 gave the same layout).
+
+====  =====================================  ========  =========  ==========  =============  ======
+Run   RTL and flow                           Cells     Routed     Setup (ps)  Hold (ps) FF   Router
+====  =====================================  ========  =========  ==========  =============  ======
+T1    with the lookup from the west pins     33,233    54.39%     +30.3       +7.3           0
+T2    without it                             31,905    53.50%     +41.8       --             0
+T3    T2, hold repair with delay cells       31,867    52.83%     +41.4       +7.2           0
+====  =====================================  ========  =========  ==========  =============  ======
+
+Routed figures are the own check's (``make own_utilization``): T1 and T2
+fail it (over 53.50%), T3 passes. Slacks are the flow's final reports. In
+T1 the registers fed from the partition's pins rose from 1,096 to 3,411, the
+clock arrival spread from 34 to 60 ps, and the tree's hold cells from 2,925
+to 4,049; the lookup change was therefore dropped (run record *Workload
+attempts*). T2 and T3 differ only in the cells that hold repair may take:
+T2 used 2,684 BUFx2 and 1,220 BUFx4, T3 3,279 HB1xp67, 423 HB2xp67, 36
+HB3xp67 and 120 buffers, as the top has done since run Q2. The flow keeps
+T3's setting. The outline stays as derived from F1 to F4.
+
+SRAM clock buffers and the partition's drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the new outline, the sign-off command's ir check of the frozen partition
+of commit 1ab338d gave 0.3153% on VSS against the partition's 0.3%, at
+``sram_clock_buffer_13`` (134.352, 32.4): the four BUFx16f buffers of slice
+3's two SRAMs stood side by side on two rows, within 3 um. T4 is T3 with
+the buffers of neighbouring clock pins standing 0, 1.08, 2.16 and 3.24 um
+lower in turn (``sram_clock_buffer_stagger`` in ``flow/rip_port.tcl``).
+``signoff run signoff/rip_port.toml --only power,ir`` on T4 passed::
+
+    PASS  ir           2 of 2 items passed, 994 s
+          drop/VDD: 0.27614 % (at most 0.3), 1.93 mV at u_flit_store.g_slice[0].u_escape.u_macro (68.548, 52.848)
+          drop/VSS: 0.267 % (at most 0.3), 1.87 mV at u_flit_store.g_slice[0].u_escape.u_macro (68.548, 52.848)
+
+T4's power was 67.31 mW. The worst point of both rails is now the escape
+SRAM of slice 0, as in P6. T4's clock slew and timing were not read.
+
+The flow does not keep the stagger. The whole sign-off run of the same RTL
+with T3's flow (hold repair with delay cells, buffers side by side) gave
+the same figures, 0.27614% and 0.267% at the same SRAM
+(``build/signoff/signoff_rip_port``, 19:45 UTC): with the delay cells in
+place of BUFx2 and BUFx4 hold cells, the buffers' rows no longer set the
+worst point.

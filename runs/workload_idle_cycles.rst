@@ -56,3 +56,7 @@ It was not taken into the RTL: it does not reach the goal, it lets two late
 reads of one VC be outstanding (a case that the Murphi models leave out), and
 it would reopen the partition's mutant draw and both sign-off runs for 0.34
 Gb/s. The goal stays open in ``signoff/pending`` with these causes.
+
+The change was later taken as the first of three attempts, with the head
+stage size of the Murphi pipeline model covering two late reads of one VC
+outstanding (run record Workload attempts).

@@ -13,6 +13,22 @@ module rip_quad_tb;
   // cycles from a tail on the east pins to a waiting head of another port on its output VC:
   // strobe, allocator, availability, selection, request, grant, output register
   localparam int HANDOVER_CYCLES = 6;
+  // escape claim: the owner's two-flit packets, those delivered before the claimants' heads are sent, the
+  // west-to-east bound of a claimant head that arrives into empty queues (3L + 24 for packets of L flits), and
+  // the packets of a claimant's port on its adaptive VCs
+  localparam int CLAIM_LENGTH = 2;
+  localparam int CLAIM_STREAM = 40;
+  localparam int CLAIM_OWNER_AHEAD = 7;
+  localparam int CLAIM_BOUND = 3 * CLAIM_LENGTH + 24;
+  localparam int CLAIM_BUSY_LENGTH = 200;
+  // lookup order: single-flit packets of the stream and its pending heads before the others arrive
+  localparam int LOOKUP_STREAM = 120;
+  localparam int LOOKUP_BACKLOG = 12;
+  localparam int LOOKUP_ROUNDS = 48;
+  // a head waits for its lookup from the cycle after the west pins, is loaded within 2 * NUM_VCS cycles, its
+  // lookup is taken at the next turn 2 cycles later and it is on the east pins 5 cycles after that; the
+  // stream's request may go once ahead of it
+  localparam int LOOKUP_WAIT_LIMIT = 1 + 2 * NUM_VCS + 2 + 5 + 1;
 
   // packet states
   localparam int QUEUED = 0;
@@ -207,12 +223,35 @@ module rip_quad_tb;
   int ready_pct [PORTS];
   int tail_hold_cycles;
   int tail_hold_count [PORTS];
-  // packets of one port back to back on one output VC: the run limit allows five
+  // packets of one port back to back on one adaptive output VC: the run limit allows five
   localparam int RUN_PACKETS = 5;
+  localparam int RUN_SWEEP = 13;
   int run_out [PORTS];
   int run_vc [PORTS];
   longint run_tail [PORTS];
   int run_length [PORTS];
+  // escape VCs follow the claim rule instead: a waiting escape head of another port stops the owner's reuse.
+  // A head that arrives into empty queues claims 6 or 7 cycles after the west pins; the slack covers the
+  // lookup turns of the port's other VCs and the round robin of its claims.
+  localparam int CLAIM_ARRIVAL = 7;
+  localparam int CLAIM_SLACK = 14;
+  // a head this many cycles after its port's previous tail on the same output VC was granted before that
+  // tail's strobe made the VC idle
+  localparam int REUSE_CYCLES = 3;
+  // flits that the egress holds: output register and three queue entries
+  localparam int EGRESS_FLITS = 4;
+  int escape_order [PORTS][$];
+  int escape_before [PORTS];
+  int escape_turns [PORTS][PORTS];
+  int escape_last_port [OUTPUTS];
+  longint escape_last_tail [OUTPUTS];
+  longint escape_possession [OUTPUTS];
+  longint east_history [PORTS][EGRESS_FLITS];
+  int east_history_count [PORTS];
+  // last head of a port's adaptive input VCs that left on an escape VC
+  longint escape_other_until [PORTS];
+  longint east_stall_last [PORTS];
+  longint east_empty_last [PORTS];
   logic [PORTS-1:0] east_stalled;
   logic [FLIT_W-1:0] east_stalled_flit [PORTS];
   logic [PORT_W-1:0] east_stalled_port [PORTS];
@@ -393,6 +432,9 @@ module rip_quad_tb;
     packet.exact = 1'b0;
     packets.push_back(packet);
     packets_open++;
+    if (vc == ESCAPE_VC) begin
+      escape_order[port].push_back(packets.size() - 1);
+    end
     link_push(port, vc, packets.size() - 1);
     return packets.size() - 1;
   endfunction
@@ -596,6 +638,136 @@ module rip_quad_tb;
     return problem;
   endfunction
 
+  // escape output of a packet that arrived on the escape VC, or -1 while table writes leave it open
+  function automatic int claim_output(int index);
+    int dest;
+    int found;
+    dest = packets[index].dest;
+    found = -1;
+    if (route_uncertain[dest] || garbage_written[dest]) begin
+      return -1;
+    end
+    for (int k = 0; k < route_history_size[dest]; k++) begin
+      longint finish;
+      int out;
+      finish = (k + 1 < route_history_size[dest]) ? route_history_start[dest][k + 1] + LAND_MARGIN : NEVER;
+      if (route_history_start[dest][k] <= cycle && finish >= packets[index].head_west) begin
+        out = local_entry(route_history[dest][k]) ? packets[index].terminal : escape_output(route_history[dest][k]);
+        if (found >= 0 && found != out) begin
+          return -1;
+        end
+        found = out;
+      end
+    end
+    return found;
+  endfunction
+
+  // the claimant of a port has had its turn
+  function automatic void escape_turns_clear(int port);
+    for (int q = 0; q < PORTS; q++) begin
+      escape_turns[port][q] = 0;
+    end
+  endfunction
+
+  // oldest packet of a port's escape VC whose head has not left, once that head is in the port
+  function automatic int escape_front(int port);
+    while (escape_order[port].size() > 0 && (packets[escape_order[port][0]].state == LOST ||
+                                             packets[escape_order[port][0]].head_east != NEVER)) begin
+      escape_before[port] = (packets[escape_order[port][0]].state == LOST) ? -1 : escape_order[port][0];
+      void'(escape_order[port].pop_front());
+      escape_turns_clear(port);
+    end
+    if (escape_order[port].size() == 0 || packets[escape_order[port][0]].head_west == NEVER) begin
+      return -1;
+    end
+    return escape_order[port][0];
+  endfunction
+
+  // latest cycle by which a waiting escape head has claimed its escape VC, NEVER while a packet is ahead of it
+  function automatic longint claim_deadline(int port, int index);
+    longint ready;
+    ready = packets[index].head_west + CLAIM_ARRIVAL;
+    if (escape_before[port] >= 0) begin
+      if (packets[escape_before[port]].tail_east == NEVER) begin
+        return NEVER;
+      end
+      if (packets[escape_before[port]].tail_east > ready) begin
+        ready = packets[escape_before[port]].tail_east;
+      end
+    end
+    return ready + CLAIM_SLACK;
+  endfunction
+
+  // a head on the escape VC of an output: an owner whose VC another port has claimed does not reuse it, and
+  // each other port takes it at most once before the claimant (Claims of escape VCs)
+  function automatic void escape_claim_check(int port, int index, int out, longint earliest);
+    bit reuse;
+    bit fresh;
+    reuse = (escape_last_port[out] == port && cycle <= escape_last_tail[out] + REUSE_CYCLES);
+    fresh = (escape_last_port[out] != port || earliest >= escape_last_tail[out] + 2);
+    if (!reuse) begin
+      escape_possession[out] = cycle;
+    end
+    for (int c = 0; c < PORTS; c++) begin
+      int claimant;
+      longint deadline;
+      if (c == port) begin
+        continue;
+      end
+      claimant = escape_front(c);
+      if (claimant < 0 || claim_output(claimant) != out) begin
+        continue;
+      end
+      deadline = claim_deadline(c, claimant);
+      if (deadline == NEVER || earliest <= deadline) begin
+        continue;
+      end
+      // the slack after the start of the possession covers a claim sent again after a grant from idle
+      if (reuse && earliest > escape_possession[out] + CLAIM_SLACK) begin
+        fail_now($sformatf("east%0d: packet %0d reused the escape VC of output %0d, granted after cycle %0d, while packet %0d of west%0d has claimed it since cycle %0d at the latest",
+                           port, index, out, earliest, claimant, c, deadline));
+      end
+      // the order of passes assumes that the claimant's port requests in every pass and has no other
+      // escape-class head, which takes the request slot ahead of it (Claims of escape VCs)
+      if (fresh && east_stall_last[c] < deadline - CLAIM_SLACK && escape_other_until[c] < deadline - CLAIM_SLACK) begin
+        escape_turns[c][port]++;
+        if (escape_turns[c][port] > 1 && !adaptive_waiting(c)) begin
+          fail_now($sformatf("east%0d: packet %0d took the escape VC of output %0d again while packet %0d of west%0d waited for it since cycle %0d",
+                             port, index, out, claimant, c, deadline));
+        end
+      end
+    end
+    // the port's own claimant, if any, has its turn
+    escape_turns_clear(port);
+    if (packets[index].vc != ESCAPE_VC && cycle > escape_other_until[port]) begin
+      escape_other_until[port] = cycle;
+    end
+  endfunction
+
+  // whether an adaptive input VC of a port holds a head that has not left, which may be in the escape class
+  function automatic bit adaptive_waiting(int port);
+    for (int i = packets.size() - 1; i >= 0; i--) begin
+      if (packets[i].port == port && packets[i].vc != ESCAPE_VC && packets[i].head_west != NEVER &&
+          packets[i].head_east == NEVER && packets[i].state != LOST) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // earliest grant of the flit now on a port's east pins: the egress holds at most four flits, and it was
+  // empty in the last cycle without a flit on the pins (one cycle more allowed for the queue's hand-over)
+  function automatic longint grant_earliest(int port);
+    longint earliest;
+    earliest = (east_history_count[port] < EGRESS_FLITS) ? -1 : east_history[port][east_history_count[port] % EGRESS_FLITS] - 1;
+    if (east_empty_last[port] - 2 > earliest) begin
+      earliest = east_empty_last[port] - 2;
+    end
+    east_history[port][east_history_count[port] % EGRESS_FLITS] = cycle;
+    east_history_count[port]++;
+    return earliest;
+  endfunction
+
   // flit accepted from an east link
   function automatic void east_arrival(int port, logic [FLIT_W-1:0] flit, int out);
     logic [31:0] id;
@@ -604,12 +776,14 @@ module rip_quad_tb;
     int vc;
     logic [DIMS-1:0] mask_out;
     logic [FLIT_W-1:0] expected;
+    longint earliest;
     id = flit[ID_LSB +: 32];
     index = int'(id - id_base);
     flit_index = int'(flit[INDEX_LSB +: 16]);
     vc = int'(flit[VC_LSB +: VC_W]);
     mask_out = flit[MASK_LSB +: DIMS];
     east_transfers[port]++;
+    earliest = grant_earliest(port);
     if (id - id_base >= 32'(packets.size())) begin
       fail_now($sformatf("east%0d: flit of no packet sent (id %h)", port, id));
       return;
@@ -650,8 +824,12 @@ module rip_quad_tb;
       packets[index].out_vc = vc;
       packets[index].out_mask = mask_out;
       packets[index].head_east = cycle;
-      // a head right behind the previous tail on the same output VC was granted while that tail was pending
-      if (out == run_out[port] && vc == run_vc[port] && cycle == run_tail[port] + 1) begin
+      if (vc == ESCAPE_VC && out < OUTPUTS) begin
+        escape_claim_check(port, index, out, earliest);
+      end
+      // adaptive VCs: a head right behind the previous tail on the same output VC was granted while that
+      // tail was pending, and the run limit allows five such packets in a row
+      if (out == run_out[port] && vc == run_vc[port] && vc < ESCAPE_VC && cycle == run_tail[port] + 1) begin
         run_length[port]++;
         if (run_length[port] > RUN_PACKETS) begin
           fail_now($sformatf("east%0d: %0d packets in a row on output %0d VC %0d, the run limit allows %0d", port,
@@ -711,6 +889,10 @@ module rip_quad_tb;
     packets[index].next_east++;
     if (flit[TAIL_BIT]) begin
       run_tail[port] = cycle;
+      if (vc == ESCAPE_VC && out < OUTPUTS) begin
+        escape_last_port[out] = port;
+        escape_last_tail[out] = cycle;
+      end
     end
     if (packets[index].next_east == packets[index].length) begin
       packets[index].state = DONE;
@@ -736,7 +918,15 @@ module rip_quad_tb;
       end
     end
     down_release_edge = NEVER;
+    for (int p = 0; p < PORTS; p++) begin
+      escape_before[p] = -1;
+      escape_turns_clear(p);
+      east_history_count[p] = 0;
+    end
     for (int o = 0; o < OUTPUTS; o++) begin
+      escape_last_port[o] = -1;
+      escape_last_tail[o] = -1;
+      escape_possession[o] = -1;
       for (int v = 0; v < NUM_VCS; v++) begin
         down_count[o][v] = 0;
         down_owed[o][v] = 0;
@@ -867,10 +1057,16 @@ module rip_quad_tb;
           fail_now($sformatf("east%0d: valid, flit or port changed while ready was low", p));
         end
         east_stalled[p] = (east_valid[p] === 1'b1 && east_ready[p] === 1'b0);
+        if (east_stalled[p]) begin
+          east_stall_last[p] = cycle;
+        end
         east_stalled_flit[p] = east_flit[p];
         east_stalled_port[p] = east_port[p];
         if (east_valid[p] === 1'b1 && east_ready[p] === 1'b1) begin
           east_arrival(p, east_flit[p], int'(east_port[p]));
+        end
+        if (east_valid[p] !== 1'b1) begin
+          east_empty_last[p] = cycle;
         end
       end else begin
         east_stalled[p] = 1'b0;
@@ -2201,7 +2397,43 @@ module rip_quad_tb;
         run = 1;
       end
     end
+    run_sweep();
     check_credits_home("after the backlog");
+  endtask
+
+  // one port alone on each output sends two-flit packets back to back, and each head takes the lowest adaptive
+  // VC available at its grant: VC 0 for five packets, VC 1 for the sixth and seventh while the fifth tail's
+  // strobe is on its way, VC 0 again from idle for five more, then VC 1
+  task automatic run_sweep();
+    int sweep [OUTPUTS][$];
+    int expected [RUN_SWEEP];
+    $display("[%0d] runs of five two-flit packets on the adaptive VCs of every output", cycle);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      route_table[TRAFFIC_DESTS + o] = single_route(o);
+      table_write(TRAFFIC_DESTS + o, route_table[TRAFFIC_DESTS + o]);
+    end
+    ring_wait_idle(1000, "sweep routes");
+    for (int group = 0; group < OUTPUTS / PORTS; group++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int input_vc;
+        input_vc = random_below(ADAPTIVE_VCS);
+        for (int n = 0; n < RUN_SWEEP; n++) begin
+          sweep[PORTS * group + p].push_back(add_packet(p, input_vc, TRAFFIC_DESTS + PORTS * group + p, 2, 3'b000, 0));
+        end
+      end
+      wait_quiet(1000, "run sweep");
+    end
+    expected = '{0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 1};
+    for (int o = 0; o < OUTPUTS; o++) begin
+      foreach (sweep[o][n]) begin
+        if (packets[sweep[o][n]].out_vc != expected[n]) begin
+          fail($sformatf("west%0d alone on output %0d: packet %0d of %0d took VC %0d, expected VC %0d (runs of at most %0d, lowest available VC)",
+                         packets[sweep[o][n]].port, o, n + 1, sweep[o].size(), packets[sweep[o][n]].out_vc, expected[n],
+                         RUN_PACKETS));
+          break;
+        end
+      end
+    end
   endtask
 
   // run 5: contention for one output
@@ -2272,7 +2504,148 @@ module rip_quad_tb;
     ring_wait_idle(400, "route entry");
     escape_priority(2, 104, 20);
     escape_priority(PORTS, 104, 20);
+    lookup_order();
     check_credits_home("after contention");
+  endtask
+
+  // port 0: heads of three VCs wait for their lookups while a lower VC sends single-flit packets
+  task automatic lookup_order();
+    int stream [$];
+    int waiter [NUM_VCS - 1];
+    int expected_vc;
+    int backlog;
+    int latency;
+    int later;
+    longint last_waiter;
+    longint first_waiter;
+    longint deadline;
+    bit pending;
+    for (int k = 0; k < NUM_VCS; k++) begin
+      route_table[105 + k] = single_route(14 + k);
+      table_write(105 + k, route_table[105 + k]);
+    end
+    ring_wait_idle(400, "route entries");
+    // each stream twice, with the three heads arriving in even and in odd cycles against the port's lookup turns
+    for (int round = 0; round < 2 * ESCAPE_VC; round++) begin
+      int streamed;
+      streamed = round / 2;
+      $display("[%0d] west0 VC %0d sends single-flit packets back to back, then heads of the other VCs arrive", cycle,
+               streamed);
+      stream.delete();
+      for (int n = 0; n < LOOKUP_STREAM; n++) begin
+        stream.push_back(add_packet(0, streamed, 105 + streamed, 1, 3'b000, 0));
+      end
+      // one lookup every other cycle against one head a cycle, so the stream's heads pile up
+      do begin
+        @(posedge clk);
+        backlog = 0;
+        foreach (stream[n]) begin
+          backlog += (packets[stream[n]].next_west > 0 && packets[stream[n]].state != DONE) ? 1 : 0;
+        end
+      end while (backlog < LOOKUP_BACKLOG);
+      if (cycle % 2 != round % 2) begin
+        @(posedge clk);
+      end
+      // the link sends the three heads in the cycles after a stream flit, in VC order from the stream's VC
+      for (int k = 0; k < NUM_VCS - 1; k++) begin
+        waiter[k] = add_packet(0, (streamed + 1 + k) % NUM_VCS, 105 + (streamed + 1 + k) % NUM_VCS, 1, 3'b000, 0);
+      end
+      deadline = cycle + 2000;
+      do begin
+        @(posedge clk);
+        pending = 1'b0;
+        for (int k = 0; k < NUM_VCS - 1; k++) begin
+          pending |= (packets[waiter[k]].state != DONE);
+        end
+      end while (pending && cycle < deadline);
+      last_waiter = 0;
+      first_waiter = NEVER;
+      for (int k = 0; k < NUM_VCS - 1; k++) begin
+        if (packets[waiter[k]].state != DONE) begin
+          fail($sformatf("lookup order: west0 VC %0d head not delivered", packets[waiter[k]].vc));
+        end else begin
+          latency = int'(packets[waiter[k]].head_east - packets[waiter[k]].head_west);
+          $display("[%0d] west0 VC %0d head: west pins at %0d, east pins at %0d, %0d cycles", cycle, packets[waiter[k]].vc,
+                   packets[waiter[k]].head_west, packets[waiter[k]].head_east, latency);
+          if (latency > LOOKUP_WAIT_LIMIT) begin
+            fail($sformatf("lookup order: west0 VC %0d head took %0d cycles from the west pins to the east pins beside a stream on VC %0d, the bound is %0d",
+                           packets[waiter[k]].vc, latency, streamed, LOOKUP_WAIT_LIMIT));
+          end
+          if (packets[waiter[k]].head_east > last_waiter) begin
+            last_waiter = packets[waiter[k]].head_east;
+          end
+          if (packets[waiter[k]].head_east < first_waiter) begin
+            first_waiter = packets[waiter[k]].head_east;
+          end
+        end
+      end
+      // the heads leave in round-robin order from the VC after the stream's
+      for (int k = 0; k < NUM_VCS - 1; k++) begin
+        later = 0;
+        for (int m = 0; m < NUM_VCS - 1; m++) begin
+          if (m != k && packets[waiter[m]].head_east < packets[waiter[k]].head_east) begin
+            later++;
+          end
+        end
+        expected_vc = (streamed + 1 + k) % NUM_VCS;
+        if (later != k) begin
+          fail($sformatf("lookup order: west0 VC %0d head left in place %0d of three, expected place %0d (order from VC %0d after a lookup of VC %0d)",
+                         expected_vc, later + 1, k + 1, (streamed + 1) % NUM_VCS, streamed));
+        end
+      end
+      // the three heads are loaded at three turns in a row, so no head of the stream leaves between them
+      foreach (stream[n]) begin
+        if (packets[stream[n]].head_east > first_waiter && packets[stream[n]].head_east < last_waiter) begin
+          fail($sformatf("lookup order: a head of the stream on west0 VC %0d left at cycle %0d, between the waiting heads (cycles %0d to %0d)",
+                         streamed, packets[stream[n]].head_east, first_waiter, last_waiter));
+          break;
+        end
+      end
+      if (packets[stream[LOOKUP_STREAM - 1]].head_east != NEVER && packets[stream[LOOKUP_STREAM - 1]].head_east < last_waiter) begin
+        fail($sformatf("lookup order: the stream on west0 VC %0d ended before the waiting heads left, so the case was not exercised",
+                       streamed));
+      end
+      wait_quiet(2000, "lookup order");
+    end
+
+    // every VC of west0 keeps heads waiting for lookups, so the lookups and the heads on the east pins go round
+    // the VCs in order, one VC after the other
+    $display("[%0d] west0 sends single-flit packets on all four VCs, more heads than lookups", cycle);
+    stream.delete();
+    for (int n = 0; n < LOOKUP_ROUNDS; n++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        stream.push_back(add_packet(0, v, 105 + v, 1, 3'b000, 0));
+      end
+    end
+    do begin
+      @(posedge clk);
+      backlog = 0;
+      foreach (stream[n]) begin
+        backlog += (packets[stream[n]].next_west > 0 && packets[stream[n]].state != DONE) ? 1 : 0;
+      end
+    end while (backlog < LOOKUP_BACKLOG * NUM_VCS / 2);
+    deadline = cycle;
+    wait_quiet(4000, "lookup order on all VCs");
+    last_waiter = 0;
+    foreach (stream[n]) begin
+      if (packets[stream[n]].head_west > last_waiter) begin
+        last_waiter = packets[stream[n]].head_west;
+      end
+    end
+    stream.sort() with (packets[item].head_east);
+    later = 0;
+    expected_vc = -1;
+    foreach (stream[n]) begin
+      if (packets[stream[n]].head_east > deadline && packets[stream[n]].head_east < last_waiter) begin
+        if (expected_vc >= 0 && packets[stream[n]].vc != expected_vc && later < 4) begin
+          fail($sformatf("lookup order: with every VC waiting, a head of west0 VC %0d left at cycle %0d after one of VC %0d, expected VC %0d",
+                         packets[stream[n]].vc, packets[stream[n]].head_east, packets[stream[n - 1]].vc, expected_vc));
+          later++;
+        end
+        expected_vc = (packets[stream[n]].vc + 1) % NUM_VCS;
+      end
+    end
+    $display("[%0d] west0 heads left in round-robin order of their VCs from cycle %0d to %0d", cycle, deadline, last_waiter);
   endtask
 
   // escape-class packets of several ports on one output whose credits return every 16 cycles
@@ -2544,6 +2917,7 @@ module rip_quad_tb;
     int gaps;
     int limit;
     int first;
+    int length;
     start_run(40, 12);
     // destination 100: minimal outputs 3 and 4, escape output 6
     route_table[100] = '0;
@@ -2620,11 +2994,145 @@ module rip_quad_tb;
       fail($sformatf("the first five two-flit escape packets took %0d cycles, expected 10",
                      packets[first + 4].tail_east - packets[first].head_east + 1));
     end
+    // with no claim the owner's reuse of the escape VC has no limit, so all 60 packets go back to back
+    $display("[%0d] escape VC stream: 60 two-flit packets in %0d cycles from the first head to the last tail", cycle,
+             packets[first + 59].tail_east - packets[first].head_east + 1);
+    if (packets[first + 59].tail_east - packets[first].head_east != 119) begin
+      fail($sformatf("one port alone on the escape VC of output 13: 60 two-flit packets took %0d cycles, expected 120",
+                     packets[first + 59].tail_east - packets[first].head_east + 1));
+    end
+    // packets of 3 to 5 flits follow each other on the escape VC too, each head while its predecessor's tail
+    // is in flight; their heads arrive in even and odd cycles, so one head may take the longer table turn
+    first = packets.size();
+    length = 0;
+    for (int n = 0; n < 30; n++) begin
+      void'(add_packet(3, ESCAPE_VC, 102, 3 + n % 3, 3'b000, 0));
+      length += 3 + n % 3;
+    end
+    wait_quiet(4000, "escape stream of longer packets");
+    $display("[%0d] escape VC stream: 30 packets of 3 to 5 flits, %0d flits in %0d cycles from the first head to the last tail",
+             cycle, length, packets[first + 29].tail_east - packets[first].head_east + 1);
+    if (packets[first + 29].tail_east - packets[first].head_east + 1 > length + 1) begin
+      fail($sformatf("one port alone on the escape VC of output 13: 30 packets of %0d flits in all took %0d cycles",
+                     length, packets[first + 29].tail_east - packets[first].head_east + 1));
+    end
     escape_turn();
     config_write(CFG_STALL_LIMIT, STALL_LIMIT_RESET);
     ring_wait_idle(400, "stall limit");
     timer_at_front();
+    // destination 109 routes the claimant's own adaptive streams to output 14, destination 110 has only a
+    // non-minimal candidate in dimension 0 and the escape output 13
+    route_table[109] = single_route(14);
+    table_write(109, route_table[109]);
+    route_table[110] = '0;
+    route_table[110][0 +: CAND_W] = candidate_field(9, 1'b1, 0);
+    route_table[110][36 +: PORT_W] = 5'd13;
+    table_write(110, route_table[110]);
+    ring_wait_idle(400, "route entries");
+    escape_claim(3, 4'b0001, -1, -1, ESCAPE_VC);
+    escape_claim(0, 4'b1110, -1, -1, ESCAPE_VC);
+    escape_claim(3, 4'b0111, -1, -1, ESCAPE_VC);
+    escape_claim(0, 4'b0100, 3, -1, ESCAPE_VC);
+    escape_claim(3, 4'b0010, -1, 1, ESCAPE_VC);
+    escape_claim(1, 4'b1001, -1, -1, ADAPTIVE_VCS - 1);
     check_credits_home("after escape");
+  endtask
+
+  // escape heads of other ports claim the escape VC of output 13 while one port streams two-flit packets on it;
+  // another port may stream adaptive packets to output 13, and a claimant's port may stream on its adaptive VCs
+  task automatic escape_claim(int owner, logic [PORTS-1:0] claimants, int adaptive_port, int busy_port, int claimant_vc);
+    int stream [$];
+    int beside [$];
+    int claim [PORTS];
+    int latency;
+    longint last_claim;
+    longint deadline;
+    bit pending;
+    bit whole [PORTS];
+    whole = link_whole;
+    $display("[%0d] west%0d streams two-flit packets on the escape VC of output 13, claimants %b on VC %0d wait for it%s%s",
+             cycle, owner, claimants, claimant_vc,
+             (adaptive_port >= 0) ? $sformatf(", west%0d streams adaptive packets to output 13", adaptive_port) : "",
+             (busy_port >= 0) ? $sformatf(", west%0d streams on its adaptive VCs to output 14", busy_port) : "");
+    stream.delete();
+    beside.delete();
+    if (busy_port >= 0) begin
+      link_whole[busy_port] = 1'b0;
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        beside.push_back(add_packet(busy_port, v, 109, CLAIM_BUSY_LENGTH, 3'b000, 0));
+      end
+      while (packets[beside[ADAPTIVE_VCS - 1]].next_east < 8) begin
+        @(posedge clk);
+      end
+    end
+    if (adaptive_port >= 0) begin
+      link_whole[adaptive_port] = 1'b0;
+      for (int n = 0; n < CLAIM_STREAM; n++) begin
+        for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+          beside.push_back(add_packet(adaptive_port, v, 102, CLAIM_LENGTH, 3'b000, 0));
+        end
+      end
+    end
+    for (int n = 0; n < CLAIM_STREAM; n++) begin
+      stream.push_back(add_packet(owner, ESCAPE_VC, 102, CLAIM_LENGTH, 3'b000, 0));
+    end
+    // the owner reuses the VC with its tails pending
+    while (packets[stream[CLAIM_OWNER_AHEAD]].state != DONE) begin
+      @(posedge clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      claim[p] = -1;
+      if (claimants[p]) begin
+        // destination 110 has no candidate for mask 001, so a head of an adaptive VC is in the escape class
+        claim[p] = (claimant_vc == ESCAPE_VC) ? add_packet(p, ESCAPE_VC, 102, CLAIM_LENGTH, 3'b000, 0)
+                                              : add_packet(p, claimant_vc, 110, CLAIM_LENGTH, 3'b001, 0);
+      end
+    end
+    deadline = cycle + 2000;
+    do begin
+      @(posedge clk);
+      pending = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        pending |= (claim[p] >= 0 && packets[claim[p]].state != DONE);
+      end
+    end while (pending && cycle < deadline);
+    last_claim = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (claim[p] >= 0) begin
+        if (packets[claim[p]].state != DONE) begin
+          fail($sformatf("escape claim: west%0d packet not delivered beside the stream of west%0d", p, owner));
+        end else begin
+          latency = int'(packets[claim[p]].head_east - packets[claim[p]].head_west);
+          $display("[%0d] west%0d escape head: west pins at %0d, east pins at %0d on output %0d VC %0d, %0d cycles", cycle, p,
+                   packets[claim[p]].head_west, packets[claim[p]].head_east, packets[claim[p]].out_port,
+                   packets[claim[p]].out_vc, latency);
+          if (latency > CLAIM_BOUND) begin
+            fail($sformatf("escape claim: west%0d head took %0d cycles from the west pins to the east pins while west%0d streamed on its escape VC, the bound is %0d",
+                           p, latency, owner, CLAIM_BOUND));
+          end
+          if (packets[claim[p]].head_east > last_claim) begin
+            last_claim = packets[claim[p]].head_east;
+          end
+        end
+      end
+    end
+    if (packets[stream[CLAIM_STREAM - 1]].head_east != NEVER && packets[stream[CLAIM_STREAM - 1]].head_east < last_claim) begin
+      fail($sformatf("escape claim: the stream of west%0d ended before the claimants left, so the case was not exercised",
+                     owner));
+    end
+    if (beside.size() > 0) begin
+      pending = 1'b0;
+      foreach (beside[n]) begin
+        pending |= (packets[beside[n]].tail_east > last_claim);
+      end
+      if (!pending) begin
+        fail("escape claim: the adaptive streams ended before the claimants left, so the case was not exercised");
+      end
+    end
+    wait_quiet(4000, "escape claim");
+    for (int p = 0; p < PORTS; p++) begin
+      link_whole[p] = whole[p];
+    end
   endtask
 
   // a head queued behind a stalled packet of its VC starts its stall timer only at the front
@@ -3073,6 +3581,11 @@ module rip_quad_tb;
       run_vc[p] = -1;
       run_tail[p] = -1;
       run_length[p] = 0;
+      escape_before[p] = -1;
+      escape_other_until[p] = -1;
+      east_history_count[p] = 0;
+      east_stall_last[p] = -1;
+      east_empty_last[p] = -1;
       east_transfers[p] = 0;
       ready_mode[p] = READY_ON;
       ready_pct[p] = 100;
@@ -3089,7 +3602,13 @@ module rip_quad_tb;
         link_queue_size[p][v] = 0;
       end
     end
+    for (int p = 0; p < PORTS; p++) begin
+      escape_turns_clear(p);
+    end
     for (int o = 0; o < OUTPUTS; o++) begin
+      escape_last_port[o] = -1;
+      escape_last_tail[o] = -1;
+      escape_possession[o] = -1;
       drain_enable[o] = 1'b1;
       down_pace[o] = 0;
       down_drain_rr[o] = 0;

@@ -1,12 +1,12 @@
 -- Allocation and credit messages
 
--- Two ports with one input VC each, and one output with two adaptive VCs
--- (ESCAPE = OVCS: no escape VC). The pipeline model covers the escape class.
+-- Two ports with one input VC each, and one output with an adaptive VC
+-- and the escape VC. Both ports reach the escape VC by stall timer expiry.
 const
   PORTS: 2;
   IVCS: 1;
   OVCS: 2;
-  ESCAPE: 2;
+  ESCAPE: 1;
   ADAPTIVE_ALLOTMENT: 1;
   ESCAPE_ALLOTMENT: 1;
   MAX_ALLOTMENT: 1;
@@ -74,6 +74,7 @@ type
     egress_count: egress_t;
     strobes: array [egress_slot_t] of ovc_t;
     strobe_count: strobe_t;
+    claim: boolean;
   end;
 
   allocator_t: record
@@ -84,6 +85,8 @@ type
     owner: array [ovc_t] of port_t;
     pending: array [ovc_t] of pending_t;
     run: array [ovc_t] of run_t;
+    claim: boolean;
+    escape_first: port_t;
   end;
 
   packet_t: record
@@ -137,7 +140,20 @@ begin
   if allocator.pending[v] = 0 then
     return true;
   end;
+  if v = ESCAPE then
+    return allocator.owner[v] = p & !allocator.claim;
+  end;
   return allocator.owner[v] = p & allocator.run[v] < RUN_LIMIT;
+end;
+
+-- A claim sets the claim bit when it comes from a port other than the owner
+procedure claim_by(p: port_t);
+begin
+  if isundefined(allocator.owner[ESCAPE]) then
+    allocator.claim := true;
+  elsif allocator.owner[ESCAPE] != p then
+    allocator.claim := true;
+  end;
 end;
 
 -- Selection: a head needs an available VC of its class with a credit, a
@@ -199,6 +215,30 @@ ruleset p: port_t; i: ivc_t do
   end;
 end;
 
+-- Port: an escape-class front head to which the escape VC is not
+-- available sends a claim
+ruleset p: port_t; i: ivc_t do
+  rule "send claim"
+    has_traffic(p, i) & ESCAPE < OVCS & !ports[p].claim &
+    ports[p].inputs[i].issued = 0 & is_head(ports[p].inputs[i].window[0]) &
+    (i = ESCAPE | ports[p].inputs[i].escape) & !available(ESCAPE, p)
+  ==>
+  begin
+    ports[p].claim := true;
+  end;
+end;
+
+-- Allocator: claim
+ruleset p: port_t do
+  rule "allocator receives claim"
+    ports[p].claim
+  ==>
+  begin
+    ports[p].claim := false;
+    claim_by(p);
+  end;
+end;
+
 -- Port: stall timer of an adaptive front head expires
 ruleset p: port_t; i: ivc_t do
   rule "stall timer expires"
@@ -210,10 +250,40 @@ ruleset p: port_t; i: ivc_t do
   end;
 end;
 
+-- The oldest request of port p not yet judged is an escape head with the
+-- expected number
+function escape_head_waits(p: port_t): boolean;
+var
+  request: request_t;
+begin
+  if ports[p].judged >= ports[p].sent_count then
+    return false;
+  end;
+  request := ports[p].sent[ports[p].judged];
+  if !is_head(request.kind) | request.seq != allocator.expected[p][request.ivc] then
+    return false;
+  end;
+  return request.escape;
+end;
+
+-- Escape heads of both ports that stand together are judged in the escape
+-- priority, which only escape head grants move. Adaptive heads do not wait
+-- for it.
+function escape_turn(p: port_t): boolean;
+begin
+  if !escape_head_waits(p) | isundefined(allocator.escape_first) then
+    return true;
+  end;
+  if allocator.escape_first = p then
+    return true;
+  end;
+  return !(exists q: port_t do q != p & escape_head_waits(q) end);
+end;
+
 -- Allocator: judge the oldest request of port p not yet judged
 ruleset p: port_t do
   rule "allocator receives request"
-    ports[p].judged < ports[p].sent_count
+    ports[p].judged < ports[p].sent_count & escape_turn(p)
   ==>
   var
     request: request_t;
@@ -254,16 +324,34 @@ ruleset p: port_t do
     if v = OVCS then
       outcome.grant := false;
       undefine outcome.ovc;
+      if request.seq = allocator.expected[p][request.ivc] & is_head(request.kind) then
+        if request.escape then
+          claim_by(p);
+        end;
+      end;
     else
       outcome.grant := true;
       outcome.ovc := v;
       allocator.counter[v] := allocator.counter[v] - 1;
       allocator.expected[p][request.ivc] := (allocator.expected[p][request.ivc] + 1) % 4;
       if is_head(request.kind) then
-        if allocator.pending[v] > 0 then
+        if allocator.pending[v] > 0 & v != ESCAPE then
           allocator.run[v] := allocator.run[v] + 1;
         end;
+        if v = ESCAPE & allocator.claim & (allocator.open[v] | allocator.pending[v] != 0) then
+          error "owner regains a claimed escape VC before it was idle";
+        end;
+        if v = ESCAPE & !allocator.open[v] & allocator.pending[v] = 0 then
+          allocator.claim := false;
+        end;
         allocator.owner[v] := p;
+        if v = ESCAPE then
+          for q: port_t do
+            if q != p then
+              allocator.escape_first := q;
+            end;
+          end;
+        end;
         if request.kind = HEAD then
           allocator.open[v] := true;
           allocator.owned[p][request.ivc] := v;
@@ -534,7 +622,10 @@ begin
     ports[p].egress_count := 0;
     undefine ports[p].strobes;
     ports[p].strobe_count := 0;
+    ports[p].claim := false;
   end;
+  allocator.claim := false;
+  undefine allocator.escape_first;
   for v: ovc_t do
     allocator.counter[v] := allotment(v);
     allocator.open[v] := false;
@@ -623,8 +714,14 @@ end;
 cover "owner reuses its VC with a tail pending"
   exists v: ovc_t do allocator.run[v] >= 1 end;
 
+cover "claimed escape VC with a tail pending"
+  allocator.claim & allocator.pending[ESCAPE] > 0;
+
 cover "credit returns before the tail strobe"
   exists v: ovc_t do allocator.pending[v] > 0 & !allocator.open[v] & allocator.counter[v] = allotment(v) end;
 
 cover "request behind a denial"
   exists p: port_t do ports[p].sent_count >= 1 & ports[p].sent[0].ignore end;
+
+cover "escape heads of both ports wait for the escape priority"
+  forall p: port_t do escape_head_waits(p) end & !isundefined(allocator.escape_first);

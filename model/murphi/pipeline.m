@@ -17,11 +17,23 @@ const
   STALL_CYCLES: 4;
   PROGRESS_CYCLES: 40;
   DEEP: false;
+  SPLIT: false;
+
+  -- Head stage size: the head registers and the adaptive read port of one
+  -- port, in place of the allocator pipeline. LATE_FIX false gives the
+  -- frozen rule for a late read-ahead.
+  HEAD_STAGE: false;
+  HEAD_VCS: 3;
+  HEAD_STORE: 4;
+  HEAD_WAIT: 6;
+  LATE_FIX: true;
 
   -- Rule variants. False gives the first form of the rule, which fails.
   ROOM_FIX: true;
   TURN_FIX: true;
   PRIORITY_FIX: true;
+  CLAIM_FIX: true;
+  ESCAPE_PRIORITY_FIX: true;
 
 type
   port_t: 0..PORTS - 1;
@@ -79,6 +91,7 @@ type
     count: count_t;
     strobe_valid: boolean;
     strobe_ovc: ovc_t;
+    claim: boolean;
   end;
 
   grant_t: record
@@ -94,8 +107,11 @@ type
     owner: array [ovc_t] of port_t;
     pending: array [ovc_t] of pending_t;
     run: array [ovc_t] of run_t;
+    claim: boolean;
     grant: array [port_t] of grant_t;
     priority: port_t;
+    escape_priority: port_t;
+    last_escape: port_or_none_t;
     credit_valid: boolean;
     credit_ovc: ovc_t;
   end;
@@ -124,8 +140,52 @@ type
     downstream: downstream_t;
   end;
 
+  hvc_t: 0..HEAD_VCS - 1;
+  hvc_or_none_t: 0..HEAD_VCS;
+  hcount_t: 0..HEAD_STORE + 1;
+  hslot_t: -1..HEAD_STORE;
+
+  -- One adaptive input VC of the head stage. Slots count from the VC's
+  -- oldest ungranted flit.
+  head_vc_t: record
+    stored: 0..HEAD_STORE;
+    issued: 0..3;
+    ahead: boolean;
+    valid: boolean;
+    slot: hslot_t;
+    fill_address: boolean;
+    fill_data: boolean;
+    late_address: boolean;
+    late_data: boolean;
+    late_second: boolean;
+    waited: 0..HEAD_WAIT;
+  end;
+
+  hread_t: record
+    valid: boolean;
+    vc: hvc_t;
+    slot: hslot_t;
+  end;
+
+  hrequest_t: record
+    valid: boolean;
+    vc: hvc_t;
+    slot: hslot_t;
+    ahead: boolean;
+    ignore: boolean;
+  end;
+
+  head_stage_t: record
+    vcs: array [hvc_t] of head_vc_t;
+    address: hread_t;
+    data: hread_t;
+    request: hrequest_t;
+    answer: hrequest_t;
+  end;
+
 var
   system: system_t;
+  head: head_stage_t;
 
 -- Credits of an output VC
 function allotment(v: ovc_t): credit_t;
@@ -138,9 +198,13 @@ end;
 
 -- Traffic. Port 0 sends on both input VCs, the other ports only on the
 -- adaptive ones. The escape input VC sends single-flit packets, the
--- adaptive ones packets of one or two flits.
+-- adaptive ones packets of one or two flits. The split size has port 0 on
+-- the escape input VC alone.
 function has_traffic(p: port_t; i: ivc_t): boolean;
 begin
+  if SPLIT & p = 0 then
+    return i = ESCAPE;
+  end;
   return p = 0 | i != ESCAPE;
 end;
 
@@ -173,6 +237,12 @@ begin
   end;
   if state.pending[v] = 0 then
     return true;
+  end;
+  if v = ESCAPE & CLAIM_FIX then
+    return state.owner[v] = p & !state.claim;
+  end;
+  if v = ESCAPE then
+    return state.owner[v] = p;
   end;
   return state.owner[v] = p & state.run[v] < RUN_LIMIT;
 end;
@@ -217,6 +287,18 @@ begin
   return OVCS;
 end;
 
+-- Claim of the escape VC: an escape-class front head without a request in
+-- flight, to which the VC is not available, and which does not own it
+function claims(input: input_t; i: ivc_t; state: allocator_t; p: port_t): boolean;
+begin
+  if input.issued != 0 | !is_head(input.window[0]) | !head_class(input, i) then
+    return false;
+  end;
+  if own_vc(input) = ESCAPE then
+    return false;
+  end;
+  return !available(state, ESCAPE, p);
+end;
 -- Selection: may input VC i present a request
 function eligible(input: input_t; i: ivc_t; state: allocator_t; p: port_t): boolean;
 var
@@ -327,17 +409,37 @@ var
   count: count_t;
   in_flight: boolean;
   later: boolean;
+  claimed: array [port_t] of boolean;
+  escape_first: port_or_none_t;
+  contender: boolean;
 begin
   before := state.allocator;
 
-  -- one head considered on the output, first in port order
+  -- first adaptive head in the output's port order, and first escape head
+  -- in the escape order. The first form considers one head of either class.
   first := PORTS;
+  escape_first := PORTS;
   for k: port_t do
     p := (before.priority + k) % PORTS;
     request := state.ports[p].request;
     if first = PORTS & request.valid then
       if request.seq = before.expected[p][request.ivc] & is_head(request.kind) then
-        first := p;
+        if !ESCAPE_PRIORITY_FIX | !request.escape then
+          first := p;
+        end;
+      end;
+    end;
+  end;
+  if ESCAPE_PRIORITY_FIX then
+    for k: port_t do
+      p := (before.escape_priority + k) % PORTS;
+      request := state.ports[p].request;
+      if escape_first = PORTS & request.valid then
+        if request.seq = before.expected[p][request.ivc] & is_head(request.kind) then
+          if request.escape then
+            escape_first := p;
+          end;
+        end;
       end;
     end;
   end;
@@ -351,7 +453,7 @@ begin
     if request.valid then
       if request.seq = before.expected[q][request.ivc] then
         if is_head(request.kind) then
-          if q = first then
+          if q = first | q = escape_first then
             v := head_vc(before, request.escape, q);
           end;
         else
@@ -369,6 +471,14 @@ begin
       end;
     end;
 
+    -- a claim presented, or an escape head denied
+    claimed[q] := state.ports[q].claim;
+    if request.valid & v = OVCS then
+      if request.seq = before.expected[q][request.ivc] & is_head(request.kind) & request.escape then
+        claimed[q] := true;
+      end;
+    end;
+
     -- apply a grant
     if v != OVCS then
       state.allocator.grant[q].valid := true;
@@ -376,11 +486,38 @@ begin
       state.allocator.counter[v] := state.allocator.counter[v] - 1;
       state.allocator.expected[q][request.ivc] := (before.expected[q][request.ivc] + 1) % 4;
       if is_head(request.kind) then
-        if before.pending[v] > 0 then
+        if before.pending[v] > 0 & v != ESCAPE then
           state.allocator.run[v] := state.allocator.run[v] + 1;
         end;
+        if v = ESCAPE & before.claim & (before.open[v] | before.pending[v] != 0) then
+          error "owner regains a claimed escape VC before it was idle";
+        end;
+        if v = ESCAPE & !before.open[v] & before.pending[v] = 0 then
+          state.allocator.claim := false;
+
+          -- the idle VC goes to its last holder only when no other escape head presents
+          contender := false;
+          for r: port_t do
+            if r != q & state.ports[r].request.valid then
+              if state.ports[r].request.seq = before.expected[r][state.ports[r].request.ivc] & is_head(state.ports[r].request.kind) then
+                if state.ports[r].request.escape then
+                  contender := true;
+                end;
+              end;
+            end;
+          end;
+          if PRIORITY_FIX & contender & before.last_escape = q then
+            error "idle escape VC goes back to its last holder";
+          end;
+        end;
         state.allocator.owner[v] := q;
-        if PRIORITY_FIX then
+        if v = ESCAPE then
+          state.allocator.last_escape := q;
+        end;
+        if PRIORITY_FIX & ESCAPE_PRIORITY_FIX & v = ESCAPE then
+          state.allocator.escape_priority := (q + 1) % PORTS;
+        end;
+        if PRIORITY_FIX & (v != ESCAPE | !ESCAPE_PRIORITY_FIX) then
           state.allocator.priority := (q + 1) % PORTS;
         end;
         if request.kind = HEAD then
@@ -395,6 +532,17 @@ begin
         end;
         state.allocator.pending[v] := state.allocator.pending[v] + 1;
         undefine state.allocator.owned[q][request.ivc];
+      end;
+    end;
+  end;
+
+  -- claims by ports other than the owner at the end of the cycle
+  for q: port_t do
+    if CLAIM_FIX & claimed[q] then
+      if isundefined(state.allocator.owner[ESCAPE]) then
+        state.allocator.claim := true;
+      elsif state.allocator.owner[ESCAPE] != q then
+        state.allocator.claim := true;
       end;
     end;
   end;
@@ -419,15 +567,22 @@ begin
     state.allocator.counter[v] := state.allocator.counter[v] + 1;
   end;
 
-  -- idle output VCs
+  -- idle output VCs. A claim bit has no effect while its VC is idle, since
+  -- the next grant from idle sets it only from that cycle's claims.
   for w: ovc_t do
     if !state.allocator.open[w] & state.allocator.pending[w] = 0 then
       state.allocator.run[w] := 0;
       undefine state.allocator.owner[w];
+      if w = ESCAPE then
+        state.allocator.claim := false;
+      end;
     end;
   end;
   if !PRIORITY_FIX then
     state.allocator.priority := (before.priority + 1) % PORTS;
+    if ESCAPE_PRIORITY_FIX then
+      state.allocator.escape_priority := (before.escape_priority + 1) % PORTS;
+    end;
   end;
 
   -- output side returns one credit, at least a cycle after arrival
@@ -589,6 +744,18 @@ begin
 
     port.previous := port.request;
 
+    -- claim of the escape VC, registered beside the request
+    port.claim := false;
+    if CLAIM_FIX then
+      for j: ivc_t do
+        if has_traffic(q, j) then
+          if claims(port.inputs[j], j, before, q) then
+            port.claim := true;
+          end;
+        end;
+      end;
+    end;
+
     -- room in the grant queue for this request and those in flight
     load := count + 1;
     if in_flight then
@@ -731,6 +898,272 @@ begin
   return true;
 end;
 
+-- Head stage of one port, cycle by cycle: the adaptive input VCs, their
+-- head registers and the one read port of the adaptive bank. The selection,
+-- the allocator's answers and the arrivals are the environment. Slots are
+-- counted from each VC's oldest ungranted flit.
+function head_available(h: head_stage_t; v: hvc_t; arrival: hvc_or_none_t): hcount_t;
+begin
+  if arrival = v then
+    return h.vcs[v].stored + 1;
+  end;
+  return h.vcs[v].stored;
+end;
+
+function head_front_ready(x: head_vc_t): boolean;
+begin
+  return x.valid | x.fill_address | x.fill_data | x.late_address | x.late_data;
+end;
+
+function head_flit_ready(x: head_vc_t): boolean;
+begin
+  if x.issued = 0 then
+    return head_front_ready(x);
+  end;
+  return x.ahead;
+end;
+
+-- Age a slot by the grant of its VC in this cycle
+function head_age(slot: hslot_t; granted: boolean): hslot_t;
+begin
+  if granted then
+    if slot = -1 then
+      error "slot older than the oldest ungranted flit";
+    end;
+    return slot - 1;
+  end;
+  return slot;
+end;
+
+procedure head_cycle(var h: head_stage_t; arrival: hvc_or_none_t; pick: hvc_or_none_t; deny: boolean; fill_choice: hvc_t);
+var
+  before: head_stage_t;
+  grant: array [hvc_t] of boolean;
+  denied: array [hvc_t] of boolean;
+  issue: array [hvc_t] of boolean;
+  available: array [hvc_t] of hcount_t;
+  needs_fill: array [hvc_t] of boolean;
+  late_needed: array [hvc_t] of boolean;
+  fill_vc: hvc_or_none_t;
+  late_vc: hvc_or_none_t;
+  ahead_read: boolean;
+  read: hread_t;
+  load: 0..3;
+  answer: hrequest_t;
+  x: head_vc_t;
+begin
+  before := h;
+
+  -- outcome of the request in the grant flip-flops
+  for v: hvc_t do
+    grant[v] := false;
+    denied[v] := false;
+    issue[v] := pick = v;
+    available[v] := head_available(before, v, arrival);
+  end;
+  answer := before.answer;
+  if answer.valid & !answer.ignore then
+    if deny then
+      denied[answer.vc] := true;
+    else
+      grant[answer.vc] := true;
+      if answer.slot != 0 then
+        error "grant of a flit that is not the oldest";
+      end;
+    end;
+  end;
+
+  -- the selection presents only a ready flit, never in the cycle of its denial
+  if pick != HEAD_VCS then
+    if !head_flit_ready(before.vcs[pick]) | denied[pick] then
+      error "request of a VC that is not ready";
+    end;
+    if before.vcs[pick].issued >= available[pick] then
+      error "request of a flit not stored";
+    end;
+  end;
+
+  -- read port: a fill first, then a late read-ahead, then the read-ahead
+  for v: hvc_t do
+    x := before.vcs[v];
+    needs_fill[v] := !head_front_ready(x) & x.issued = 0 & available[v] != 0;
+    if LATE_FIX then
+      late_needed[v] := x.issued != 0 & x.issued - (grant[v] ? 1 : 0) != 2 & !x.ahead & !denied[v] & !issue[v] &
+                        available[v] >= x.issued + 1;
+    else
+      late_needed[v] := x.issued - (grant[v] ? 1 : 0) = 1 & !x.ahead & !denied[v] & !issue[v] &
+                        !x.late_address & !x.late_data & available[v] >= x.issued + 1;
+    end;
+  end;
+  fill_vc := HEAD_VCS;
+  if needs_fill[fill_choice] then
+    fill_vc := fill_choice;
+  else
+    for v: hvc_t do
+      if needs_fill[v] then
+        fill_vc := v;
+      end;
+    end;
+  end;
+  late_vc := HEAD_VCS;
+  if fill_vc = HEAD_VCS then
+    for v: hvc_t do
+      if late_needed[v] & late_vc = HEAD_VCS then
+        late_vc := v;
+      end;
+    end;
+  end;
+  ahead_read := false;
+  read.valid := false;
+  undefine read.vc;
+  undefine read.slot;
+  if fill_vc != HEAD_VCS then
+    read.valid := true;
+    read.vc := fill_vc;
+    read.slot := 0;
+  elsif late_vc != HEAD_VCS then
+    read.valid := true;
+    read.vc := late_vc;
+    read.slot := before.vcs[late_vc].issued;
+  elsif pick != HEAD_VCS then
+    if available[pick] >= before.vcs[pick].issued + 2 then
+      ahead_read := true;
+      read.valid := true;
+      read.vc := pick;
+      read.slot := before.vcs[pick].issued + 1;
+    end;
+  end;
+  if read.valid then
+    if read.slot >= available[read.vc] then
+      error "read of a slot not written";
+    end;
+  end;
+
+  -- head registers
+  for v: hvc_t do
+    x := before.vcs[v];
+    load := (x.fill_data ? 1 : 0) + (x.late_data ? 1 : 0) + ((grant[v] & answer.ahead) ? 1 : 0);
+    if load > 1 then
+      error "two loads of one head register";
+    end;
+    if x.late_data & x.valid & !grant[v] then
+      error "late read lands on an ungranted flit";
+    end;
+    if load = 1 & x.valid & !grant[v] then
+      error "head register overwritten before its grant";
+    end;
+    if grant[v] & !x.valid then
+      error "grant with an empty head register";
+    end;
+    if load = 1 then
+      if !before.data.valid | before.data.vc != v then
+        error "head register loaded without read data";
+      end;
+      h.vcs[v].valid := true;
+      h.vcs[v].slot := head_age(before.data.slot, grant[v]);
+      if h.vcs[v].slot != 0 then
+        error "head register loaded with a flit that is not the oldest";
+      end;
+    elsif grant[v] then
+      h.vcs[v].valid := false;
+      undefine h.vcs[v].slot;
+    end;
+
+    -- pointers
+    h.vcs[v].stored := available[v] - (grant[v] ? 1 : 0);
+    if denied[v] then
+      h.vcs[v].issued := 0;
+    else
+      h.vcs[v].issued := x.issued + (issue[v] ? 1 : 0) - (grant[v] ? 1 : 0);
+    end;
+    if issue[v] then
+      h.vcs[v].ahead := ahead_read;
+    elsif late_vc = v then
+      h.vcs[v].ahead := true;
+    end;
+    h.vcs[v].fill_address := fill_vc = v;
+    h.vcs[v].fill_data := x.fill_address;
+    h.vcs[v].late_address := late_vc = v;
+    h.vcs[v].late_data := x.late_address & !denied[v];
+    h.vcs[v].late_second := (x.late_address | x.late_data) & late_vc = v;
+  end;
+
+  -- read pipeline
+  h.data := before.address;
+  if h.data.valid then
+    h.data.slot := head_age(h.data.slot, grant[h.data.vc]);
+  else
+    undefine h.data;
+    h.data.valid := false;
+  end;
+  h.address := read;
+  if read.valid then
+    h.address.slot := head_age(read.slot, grant[read.vc]);
+  else
+    undefine h.address;
+    h.address.valid := false;
+  end;
+
+  -- request pipeline. A request behind a denial of its VC is ignored.
+  h.answer := before.request;
+  if h.answer.valid then
+    h.answer.slot := head_age(h.answer.slot, grant[h.answer.vc]);
+    if denied[h.answer.vc] then
+      h.answer.ignore := true;
+    end;
+  else
+    undefine h.answer;
+    h.answer.valid := false;
+  end;
+  undefine h.request;
+  h.request.valid := false;
+  if pick != HEAD_VCS then
+    h.request.valid := true;
+    h.request.vc := pick;
+    h.request.slot := h.vcs[pick].issued - 1;
+    h.request.ahead := ahead_read;
+    h.request.ignore := false;
+  end;
+
+  -- bounded wait for a stored flit
+  for v: hvc_t do
+    if h.vcs[v].stored > h.vcs[v].issued & !head_flit_ready(h.vcs[v]) then
+      if h.vcs[v].waited = HEAD_WAIT then
+        error "stored flit not ready within the bound";
+      end;
+      h.vcs[v].waited := h.vcs[v].waited + 1;
+    else
+      h.vcs[v].waited := 0;
+    end;
+  end;
+end;
+
+procedure head_reset(var h: head_stage_t);
+begin
+  for v: hvc_t do
+    h.vcs[v].stored := 0;
+    h.vcs[v].issued := 0;
+    h.vcs[v].ahead := false;
+    h.vcs[v].valid := false;
+    undefine h.vcs[v].slot;
+    h.vcs[v].fill_address := false;
+    h.vcs[v].fill_data := false;
+    h.vcs[v].late_address := false;
+    h.vcs[v].late_data := false;
+    h.vcs[v].late_second := false;
+    h.vcs[v].waited := 0;
+  end;
+  undefine h.address;
+  h.address.valid := false;
+  undefine h.data;
+  h.data.valid := false;
+  undefine h.request;
+  h.request.valid := false;
+  undefine h.answer;
+  h.answer.valid := false;
+end;
+
+
 startstate
 begin
   for p: port_t do
@@ -764,6 +1197,7 @@ begin
     system.ports[p].count := 0;
     system.ports[p].strobe_valid := false;
     undefine system.ports[p].strobe_ovc;
+    system.ports[p].claim := false;
     system.allocator.grant[p].valid := false;
     undefine system.allocator.grant[p].ovc;
   end;
@@ -780,8 +1214,12 @@ begin
     undefine system.downstream.current[v].tag;
   end;
   system.allocator.priority := 0;
+  system.allocator.escape_priority := 0;
+  system.allocator.last_escape := PORTS;
+  system.allocator.claim := false;
   system.allocator.credit_valid := false;
   undefine system.allocator.credit_ovc;
+  head_reset(head);
 end;
 
 -- The environment chooses the east link's ready, stall timer expiry, the
@@ -789,7 +1227,7 @@ end;
 -- input VC with traffic always holds flits.
 ruleset ready: choice_t; timeout: choice_t; length: choice_t; returned: ovc_or_none_t do
   rule "cycle"
-    legal(ready, timeout, length, returned)
+    !HEAD_STAGE & legal(ready, timeout, length, returned)
   ==>
   begin
     cycle(system, ready, timeout, length, returned);
@@ -891,8 +1329,10 @@ begin
     -- stall timers of the adaptive input VC
     timeout := 0;
     for p: port_t do
-      if is_head(state.ports[p].inputs[0].window[0]) & !state.ports[p].inputs[0].escape & waited[p] = STALL_CYCLES then
-        timeout := timeout + (1 << p);
+      if has_traffic(p, 0) then
+        if is_head(state.ports[p].inputs[0].window[0]) & !state.ports[p].inputs[0].escape & waited[p] = STALL_CYCLES then
+          timeout := timeout + (1 << p);
+        end;
       end;
     end;
 
@@ -959,33 +1399,84 @@ invariant "sequence numbers in step"
   end;
 
 invariant "every input VC delivers a packet"
-  progress();
+  HEAD_STAGE | progress();
 
 -- Rules that the run must reach
 cover "owner reuses its VC with a tail pending"
-  DEEP | exists v: ovc_t do system.allocator.run[v] >= 1 end;
+  DEEP | HEAD_STAGE | exists v: ovc_t do system.allocator.run[v] >= 1 end;
 
 cover "request behind a denial"
-  DEEP | exists p: port_t do system.ports[p].previous.valid & system.ports[p].previous.ignore end;
+  DEEP | HEAD_STAGE | exists p: port_t do system.ports[p].previous.valid & system.ports[p].previous.ignore end;
 
 cover "escape head from an adaptive input VC"
-  DEEP | exists p: port_t do
+  DEEP | HEAD_STAGE | exists p: port_t do
     system.ports[p].request.valid & system.ports[p].request.ivc != ESCAPE & system.ports[p].request.kind != TAIL & system.ports[p].request.escape
   end;
 
 cover "head behind its own tail, on its own VC"
-  DEEP | exists p: port_t do
+  DEEP | HEAD_STAGE | exists p: port_t do
     system.ports[p].request.valid & system.ports[p].request.kind != TAIL & system.ports[p].inputs[system.ports[p].request.ivc].issued = 2
   end;
 
 cover "heads of both ports in one cycle"
-  DEEP | forall p: port_t do system.ports[p].request.valid & system.ports[p].request.kind != TAIL end;
+  DEEP | HEAD_STAGE | forall p: port_t do system.ports[p].request.valid & system.ports[p].request.kind != TAIL end;
+
+cover "escape and adaptive heads in one cycle"
+  DEEP | HEAD_STAGE | exists p: port_t do exists q: port_t do
+    p != q & system.ports[p].request.valid & system.ports[q].request.valid &
+    system.ports[p].request.kind != TAIL & system.ports[q].request.kind != TAIL &
+    system.ports[p].request.escape & !system.ports[q].request.escape
+  end end;
+
+cover "claimed escape VC while its owner has a tail pending"
+  DEEP | HEAD_STAGE | !CLAIM_FIX | (system.allocator.claim & system.allocator.pending[ESCAPE] > 0);
 
 cover "deep: four pending tails"
-  !DEEP | exists v: ovc_t do system.allocator.pending[v] = 4 end;
+  !DEEP | HEAD_STAGE | exists v: ovc_t do system.allocator.pending[v] = 4 end;
 
 cover "deep: run of four"
-  !DEEP | exists v: ovc_t do system.allocator.run[v] = RUN_LIMIT end;
+  !DEEP | HEAD_STAGE | exists v: ovc_t do system.allocator.run[v] = RUN_LIMIT end;
 
 cover "deep: grant queue full"
-  !DEEP | exists p: port_t do system.ports[p].count = QUEUE end;
+  !DEEP | HEAD_STAGE | exists p: port_t do system.ports[p].count = QUEUE end;
+
+-- The environment chooses an arriving flit, the VC that the selection
+-- presents (a ready one, at most two requests of a VC in flight after the
+-- answer of this cycle), the answer and the fill among waiting VCs.
+function head_legal(h: head_stage_t; arrival: hvc_or_none_t; pick: hvc_or_none_t; deny: boolean): boolean;
+begin
+  if deny & !(h.answer.valid & !h.answer.ignore) then
+    return false;
+  end;
+  if arrival != HEAD_VCS then
+    if h.vcs[arrival].stored = HEAD_STORE then
+      return false;
+    end;
+  end;
+  if pick != HEAD_VCS then
+    if !head_flit_ready(h.vcs[pick]) | h.vcs[pick].issued >= head_available(h, pick, arrival) then
+      return false;
+    end;
+    if h.answer.valid & !h.answer.ignore & deny then
+      if h.answer.vc = pick then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+ruleset arrival: hvc_or_none_t; pick: hvc_or_none_t; deny: boolean; fill_choice: hvc_t do
+  rule "head stage cycle"
+    HEAD_STAGE & head_legal(head, arrival, pick, deny)
+  ==>
+  begin
+    head_cycle(head, arrival, pick, deny, fill_choice);
+  end;
+end;
+
+cover "head stage: two late reads of one VC outstanding"
+  !HEAD_STAGE | exists v: hvc_t do head.vcs[v].late_second end;
+
+cover "head stage: read-ahead lost to a fill"
+  !HEAD_STAGE | exists v: hvc_t do head.vcs[v].issued != 0 & !head.vcs[v].ahead end;

@@ -106,12 +106,14 @@ module rip_head_stage
 
     assign needs_fill[v] = ~front_ready[v] & (issued[v] == 2'd0) & (available != '0);
 
-    // a read-ahead that lost the read port is made up while its request is in flight
+    // A read-ahead that lost the read port is made up while its request is in flight, also in the
+    // cycle of its grant. Its flit lands two cycles later, after that grant has emptied the head
+    // register, so a second late read may start while the first one returns.
     if (v == ESCAPE_VC) begin : g_no_late
       assign late_needed[v] = 1'b0;
     end else begin : g_late
-      assign late_needed[v] = ((issued[v] - 2'(outcome_grant[v])) == 2'd1) & ~ahead[v] & ~outcome_deny[v] & ~issue[v] &
-                              ~late_address[v] & ~late_data[v] & (available >= (COUNT_W'(issued[v]) + COUNT_W'(1)));
+      assign late_needed[v] = (issued[v] != 2'd0) & ((issued[v] - 2'(outcome_grant[v])) != 2'd2) & ~ahead[v] &
+                              ~outcome_deny[v] & ~issue[v] & (available >= (COUNT_W'(issued[v]) + COUNT_W'(1)));
     end
 
     assign next_slot[v] = (request_slot[v] == SLOT_W'(DEPTH - 1)) ? '0 : request_slot[v] + SLOT_W'(1);
@@ -275,6 +277,14 @@ module rip_head_stage
     adaptive_read_vc <= adaptive_vc_next;
     adaptive_read_slot <= adaptive_slot_next;
     escape_read_address <= needs_fill[ESCAPE_VC] ? free_slot[ESCAPE_VC] : next_slot[ESCAPE_VC];
+  end
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
+    // a late read never lands on an ungranted flit
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(late_data[v] && head_valid[v] && !outcome_grant[v]));
+
+    // one source for each head register load
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0({fill_data[v], late_data[v], outcome_grant[v] & outcome_ahead}));
   end
 
 endmodule

@@ -54,7 +54,7 @@ module rip_lookup
   logic [PORT_W-1:0]                 stage_terminal;
   logic [ENTRY_W-1:0]                stage_entry;
 
-  // oldest pending head of each VC, or the head being written
+  // oldest pending head of each VC, or the head on the west pins
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
     localparam int DEPTH = (v == ESCAPE_VC) ? ESCAPE_DEPTH : ADAPTIVE_DEPTH;
 
@@ -169,6 +169,34 @@ module rip_lookup
     stage_vc <= table_vc;
     stage_terminal <= table_terminal;
     stage_entry <= route_entry[ENTRY_W-1:0];
+  end
+
+  // Count the table turns that a waiting VC sees after its first waiting cycle. The counters feed
+  // only the assertions, so synthesis removes them.
+  localparam int WAITED_W = $clog2(NUM_VCS);
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_bound
+    logic                was_waiting;
+    logic [WAITED_W-1:0] turns_waited;
+    logic                served;
+
+    assign served = load & pick[v];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || !request[v] || served) begin
+        was_waiting <= 1'b0;
+        turns_waited <= '0;
+      end else begin
+        was_waiting <= 1'b1;
+        turns_waited <= turns_waited + WAITED_W'(was_waiting & lookup_turn);
+      end
+    end
+
+    // a waiting VC keeps waiting until it is loaded
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (request[v] && !served) |=> request[v]);
+
+    // loaded by the NUM_VCS-th turn after it starts to wait
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(was_waiting && request[v] && !served && lookup_turn && (turns_waited == WAITED_W'(NUM_VCS - 1))));
   end
 
 endmodule

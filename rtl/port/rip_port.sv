@@ -34,6 +34,8 @@ module rip_port
   output logic [SEQ_W-1:0]      req_seq,
   output logic [PORT_W-1:0]     req_port,
   output logic                  req_escape,
+  output logic                  req_claim,
+  output logic [PORT_W-1:0]     req_claim_port,
   input  logic                  grant_valid,
   input  logic [VC_W-1:0]       grant_vc,
 
@@ -242,6 +244,8 @@ module rip_port
     .req_seq         (req_seq),
     .req_port        (req_port),
     .req_escape      (req_escape),
+    .req_claim       (req_claim),
+    .req_claim_port  (req_claim_port),
     .grant_valid     (grant_valid),
     .credit_level    (credit_level),
     .vc_avail        (vc_avail),

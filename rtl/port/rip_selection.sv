@@ -20,6 +20,8 @@ module rip_selection
   output logic [SEQ_W-1:0]                  req_seq,
   output logic [PORT_W-1:0]                 req_port,
   output logic                              req_escape,
+  output logic                              req_claim,
+  output logic [PORT_W-1:0]                 req_claim_port,
   input  logic                              grant_valid,
 
   // downstream state and configuration
@@ -104,6 +106,22 @@ module rip_selection
   logic [OUTPUTS-1:0][LEVEL_W-1:0]  best_next;
   logic [OUTPUTS-1:0]               escape_next;
   logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_level_next;
+
+  // escape VC claims
+  logic [NUM_VCS-1:0]               claim_want;
+  logic [NUM_VCS-1:0]               claim_after;
+  logic [NUM_VCS-1:0]               claim_masked;
+  logic [NUM_VCS-1:0]               claim_pick;
+  logic [PORT_W-1:0]                claim_port;
+  logic [NUM_VCS-1:0]               claim_sent;
+  logic [NUM_VCS-1:0]               claimed_first;
+  logic [NUM_VCS-1:0]               marked_last;
+  logic [NUM_VCS-1:0]               marked_now;
+  logic [NUM_VCS-1:0]               marked_masked;
+  logic [NUM_VCS-1:0]               marked_pick;
+  logic [NUM_VCS-1:0]               plain_pick;
+  logic                             request_marked;
+  logic                             last_marked;
 
   // best adaptive level and escape readiness of every output
   always_comb begin
@@ -245,6 +263,11 @@ module rip_selection
     end
 
     assign head_escape[v] = escape_class;
+
+    // a waiting escape head that does not own the escape VC claims it
+    assign claim_want[v] = request_flags[v][0] & flit_ready[v] & route_present[v] & (issued[v] == 2'd0) & escape_class &
+                           ~vc_avail[escape_port * NUM_VCS + ESCAPE_VC] &
+                           ~(own_active[v] & (packet_vc[v] == VC_W'(ESCAPE_VC)) & (packet_port[v] == escape_port));
     assign head_ready[v] = escape_class ? (escape_ready[escape_port] | (own_escape & (escape_port == packet_port[v]))) : (|ready);
     assign head_port[v] = escape_class ? escape_port : win_port;
     assign head_mask[v] = escape_class ? '0 : win_mask;
@@ -281,16 +304,29 @@ module rip_selection
   end
 
   assign after_now = granted ? after_granted : after_last;
+
   assign masked = eligible & after_now;
-  assign pick = (|masked) ? (masked & (~masked + NUM_VCS'(1))) : (eligible & (~eligible + NUM_VCS'(1)));
+  assign plain_pick = (|masked) ? (masked & (~masked + NUM_VCS'(1))) : (eligible & (~eligible + NUM_VCS'(1)));
+
+  // A head whose claim was sent goes ahead of the round robin, once per wait. Marked VCs keep
+  // their own pointer, which moves only on a marked grant, because the request pointer can
+  // put the same marked VC first at every pass.
+  assign claimed_first = eligible & claim_sent;
+  assign marked_now = (granted & last_marked) ? after_granted : marked_last;
+  assign marked_masked = claimed_first & marked_now;
+  assign marked_pick = (|marked_masked) ? (marked_masked & (~marked_masked + NUM_VCS'(1))) : (claimed_first & (~claimed_first + NUM_VCS'(1)));
+
+  assign pick = (|claimed_first) ? marked_pick : plain_pick;
   assign pick_any = room & (|eligible);
   assign issue = room ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       after_last <= '0;
+      marked_last <= '0;
     end else begin
       after_last <= after_now;
+      marked_last <= marked_now;
     end
   end
 
@@ -318,6 +354,42 @@ module rip_selection
 
   assign route_issue = pick_head ? issue : '0;
 
+  // one claim per cycle, round robin over the input VCs
+  assign claim_masked = claim_want & claim_after;
+  assign claim_pick = (|claim_masked) ? (claim_masked & (~claim_masked + NUM_VCS'(1))) : (claim_want & (~claim_want + NUM_VCS'(1)));
+
+  always_comb begin
+    claim_port = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (claim_pick[v]) begin
+        claim_port = head_port[v];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim_after <= '0;
+      req_claim <= 1'b0;
+      req_claim_port <= '0;
+    end else begin
+      if (|claim_want) begin
+        claim_after <= ~((claim_pick << 1) - NUM_VCS'(1));
+      end
+      req_claim <= |claim_want;
+      req_claim_port <= claim_port;
+    end
+  end
+
+  // claim sent, until the VC issues; a claim sent in the cycle of an issue stays
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim_sent <= '0;
+    end else begin
+      claim_sent <= (claim_sent & ~issue) | claim_pick;
+    end
+  end
+
   // request flip-flops
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -331,6 +403,7 @@ module rip_selection
       request_vc <= '0;
       request_ahead <= 1'b0;
       request_mask <= '0;
+      request_marked <= 1'b0;
     end else begin
       req_valid <= pick_any;
       req_vc <= pick_vc;
@@ -342,6 +415,7 @@ module rip_selection
       request_vc <= issue;
       request_ahead <= issue_ahead;
       request_mask <= pick_mask;
+      request_marked <= |(issue & claim_sent);
     end
   end
 
@@ -357,6 +431,7 @@ module rip_selection
       outcome_tail <= 1'b0;
       outcome_port <= '0;
       outcome_mask <= '0;
+      last_marked <= 1'b0;
     end else begin
       last_valid <= req_valid;
       last_ignore <= denied & (|(request_vc & last_vc));
@@ -367,11 +442,15 @@ module rip_selection
       outcome_tail <= req_tail;
       outcome_port <= req_port;
       outcome_mask <= request_mask;
+      last_marked <= request_marked;
     end
   end
 
   // a request behind a denial is never granted
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(last_valid && last_ignore && grant_valid));
+
+  // an eligible marked VC is never passed over by an unmarked one
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (room && (|claimed_first)) |-> (|(issue & claim_sent)));
 
   // a grant answers a request
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(grant_valid && !last_valid));

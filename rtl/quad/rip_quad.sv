@@ -97,6 +97,8 @@ module rip_quad
   logic [PORTS-1:0][SEQ_W-1:0]       req_seq;
   logic [PORTS-1:0][PORT_W-1:0]      req_port;
   logic [PORTS-1:0]                  req_escape;
+  logic [PORTS-1:0]                  req_claim;
+  logic [PORTS-1:0][PORT_W-1:0]      req_claim_port;
   logic [PORTS-1:0]                  grant_valid;
   logic [PORTS-1:0][VC_W-1:0]        grant_vc;
   logic [PORTS-1:0]                  tail_valid;
@@ -205,6 +207,8 @@ module rip_quad
     .req_seq           (req_seq[0]),
     .req_port          (req_port[0]),
     .req_escape        (req_escape[0]),
+    .req_claim         (req_claim[0]),
+    .req_claim_port    (req_claim_port[0]),
     .grant_valid       (grant_valid[0]),
     .grant_vc          (grant_vc[0]),
     .tail_valid        (tail_valid[0]),
@@ -241,6 +245,8 @@ module rip_quad
     .req_seq           (req_seq[1]),
     .req_port          (req_port[1]),
     .req_escape        (req_escape[1]),
+    .req_claim         (req_claim[1]),
+    .req_claim_port    (req_claim_port[1]),
     .grant_valid       (grant_valid[1]),
     .grant_vc          (grant_vc[1]),
     .tail_valid        (tail_valid[1]),
@@ -277,6 +283,8 @@ module rip_quad
     .req_seq           (req_seq[2]),
     .req_port          (req_port[2]),
     .req_escape        (req_escape[2]),
+    .req_claim         (req_claim[2]),
+    .req_claim_port    (req_claim_port[2]),
     .grant_valid       (grant_valid[2]),
     .grant_vc          (grant_vc[2]),
     .tail_valid        (tail_valid[2]),
@@ -313,6 +321,8 @@ module rip_quad
     .req_seq           (req_seq[3]),
     .req_port          (req_port[3]),
     .req_escape        (req_escape[3]),
+    .req_claim         (req_claim[3]),
+    .req_claim_port    (req_claim_port[3]),
     .grant_valid       (grant_valid[3]),
     .grant_vc          (grant_vc[3]),
     .tail_valid        (tail_valid[3]),
@@ -362,6 +372,8 @@ module rip_quad
     .req_seq        (req_seq),
     .req_port       (req_port),
     .req_escape     (req_escape),
+    .req_claim      (req_claim),
+    .req_claim_port (req_claim_port),
     .tail_valid     (tail_valid),
     .tail_port      (tail_port),
     .tail_vc        (tail_vc),

@@ -13,6 +13,8 @@ module rip_vc_allocator
   input  logic [PORTS-1:0][SEQ_W-1:0]   req_seq,
   input  logic [PORTS-1:0][PORT_W-1:0]  req_port,
   input  logic [PORTS-1:0]              req_escape,
+  input  logic [PORTS-1:0]              req_claim,
+  input  logic [PORTS-1:0][PORT_W-1:0]  req_claim_port,
 
   // tail strobes
   input  logic [PORTS-1:0]              tail_valid,
@@ -43,10 +45,11 @@ module rip_vc_allocator
   logic [OUT_VCS-1:0]                        open;
   logic [OUT_VCS-1:0][OWNER_W-1:0]           owner;
   logic [OUT_VCS-1:0][PENDING_W-1:0]         pending;
-  logic [OUT_VCS-1:0][RUN_W-1:0]             run;
 
   // per output
   logic [OUTPUTS-1:0][OWNER_W-1:0]           first_port;
+  logic [OUTPUTS-1:0][OWNER_W-1:0]           escape_first;
+  logic [OUTPUTS-1:0]                        claim;
 
   // request decode
   logic [PORTS-1:0]                          sequence_ok;
@@ -58,16 +61,23 @@ module rip_vc_allocator
   logic [PORTS-1:0][OUT_VCS-1:0]             body_take;
   logic [PORTS-1:0]                          body_grant;
 
-  // head arbitration
+  // head arbitration, one arbiter per class and output
   logic [OUTPUTS-1:0][PORTS-1:0]             contend;
+  logic [OUTPUTS-1:0][PORTS-1:0]             escape_contend;
+  logic [OUTPUTS-1:0][PORTS-1:0]             adaptive_contend;
+  logic [OUTPUTS-1:0][PORTS-1:0]             escape_winner;
+  logic [OUTPUTS-1:0][PORTS-1:0]             adaptive_winner;
   logic [OUTPUTS-1:0][PORTS-1:0]             winner;
-  logic [OUTPUTS-1:0][OWNER_W-1:0]           winner_port;
-  logic [OUTPUTS-1:0]                        winner_tail;
+  logic [OUTPUTS-1:0][OWNER_W-1:0]           escape_winner_port;
+  logic [OUTPUTS-1:0][OWNER_W-1:0]           adaptive_winner_port;
+  logic [OUTPUTS-1:0]                        escape_winner_tail;
+  logic [OUTPUTS-1:0]                        adaptive_winner_tail;
   logic [PORTS-1:0]                          head_found;
   logic [PORTS-1:0][NUM_VCS-1:0]             head_pick;
   logic [PORTS-1:0]                          head_won;
   logic [OUTPUTS-1:0][NUM_VCS-1:0]           head_take;
-  logic [OUTPUTS-1:0]                        head_granted;
+  logic [OUTPUTS-1:0]                        escape_granted;
+  logic [OUTPUTS-1:0]                        adaptive_granted;
   logic [PORTS-1:0]                          head_grant;
   logic [PORTS-1:0][VC_W-1:0]                head_vc;
 
@@ -75,6 +85,29 @@ module rip_vc_allocator
   logic [OUT_VCS-1:0]                        tail_take;
   logic [OUT_VCS-1:0]                        strobe;
   logic [PORTS-1:0]                          grant;
+
+  // first requesting port at or after the first port, in port order
+  function automatic logic [PORTS-1:0] first_request(input logic [PORTS-1:0] request, input logic [OWNER_W-1:0] first);
+    logic [OWNER_W-1:0] candidate;
+    first_request = '0;
+    for (int k = PORTS - 1; k >= 0; k--) begin
+      candidate = first + OWNER_W'(k);
+      if (request[candidate]) begin
+        first_request = '0;
+        first_request[candidate] = 1'b1;
+      end
+    end
+  endfunction
+
+  // port number of a one-hot winner
+  function automatic logic [OWNER_W-1:0] winner_number(input logic [PORTS-1:0] one_hot);
+    winner_number = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (one_hot[p]) begin
+        winner_number = OWNER_W'(p);
+      end
+    end
+  endfunction
 
   // request decode per port
   for (genvar p = 0; p < PORTS; p++) begin : g_request
@@ -108,29 +141,23 @@ module rip_vc_allocator
     assign body_grant[p] = |body_take[p];
   end
 
-  // one head per output, first in the output's port order
+  // one escape head and one adaptive head per output
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_arbiter
     for (genvar p = 0; p < PORTS; p++) begin : g_contend
       assign contend[o][p] = head_ok[p] & (req_port[p] == PORT_W'(o));
+      assign escape_contend[o][p] = contend[o][p] & req_escape[p];
+      assign adaptive_contend[o][p] = contend[o][p] & ~req_escape[p];
     end
 
-    always_comb begin
-      logic [OWNER_W-1:0] candidate;
-      logic found;
-      winner[o] = '0;
-      winner_port[o] = '0;
-      found = 1'b0;
-      for (int k = 0; k < PORTS; k++) begin
-        candidate = first_port[o] + OWNER_W'(k);
-        if (contend[o][candidate] & ~found) begin
-          winner[o][candidate] = 1'b1;
-          winner_port[o] = candidate;
-          found = 1'b1;
-        end
-      end
-    end
+    // escape heads by the escape priority, adaptive heads by the port priority
+    assign escape_winner[o] = first_request(escape_contend[o], escape_first[o]);
+    assign escape_winner_port[o] = winner_number(escape_winner[o]);
+    assign adaptive_winner[o] = first_request(adaptive_contend[o], first_port[o]);
+    assign adaptive_winner_port[o] = winner_number(adaptive_winner[o]);
 
-    assign winner_tail[o] = |(winner[o] & req_tail);
+    assign winner[o] = escape_winner[o] | adaptive_winner[o];
+    assign escape_winner_tail[o] = |(escape_winner[o] & req_tail);
+    assign adaptive_winner_tail[o] = |(adaptive_winner[o] & req_tail);
   end
 
   // output VC that each port's head would get on its output, from the
@@ -183,10 +210,12 @@ module rip_vc_allocator
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_head_output
     always_comb begin
       head_take[o] = '0;
-      head_granted[o] = 1'b0;
+      escape_granted[o] = 1'b0;
+      adaptive_granted[o] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         head_take[o] = head_take[o] | (head_pick[p] & {NUM_VCS{winner[o][p]}});
-        head_granted[o] = head_granted[o] | (head_found[p] & winner[o][p]);
+        escape_granted[o] = escape_granted[o] | (head_found[p] & escape_winner[o][p]);
+        adaptive_granted[o] = adaptive_granted[o] | (head_found[p] & adaptive_winner[o][p]);
       end
     end
   end
@@ -199,7 +228,7 @@ module rip_vc_allocator
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         credit_take[o*NUM_VCS+v] = head_take[o][v];
-        tail_take[o*NUM_VCS+v] = head_take[o][v] & winner_tail[o];
+        tail_take[o*NUM_VCS+v] = head_take[o][v] & ((v == ESCAPE_VC) ? escape_winner_tail[o] : adaptive_winner_tail[o]);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -223,8 +252,6 @@ module rip_vc_allocator
       logic                 tail_event;
       logic                 pending_zero;
       logic                 pending_zero_kept;
-      logic                 run_below;
-      logic                 run_below_after_head;
       logic                 idle_kept;
       logic                 free_next;
       logic                 reuse_next;
@@ -233,7 +260,17 @@ module rip_vc_allocator
       logic                 open_next;
       logic [OWNER_W-1:0]   owner_next;
       logic [PENDING_W-1:0] pending_next;
-      logic [RUN_W-1:0]     run_next;
+      logic [PORTS-1:0]     class_winner;
+      logic [OWNER_W-1:0]   class_winner_port;
+
+      // winner of this VC's class
+      if (v == ESCAPE_VC) begin : g_escape_winner
+        assign class_winner = escape_winner[o];
+        assign class_winner_port = escape_winner_port[o];
+      end else begin : g_adaptive_winner
+        assign class_winner = adaptive_winner[o];
+        assign class_winner_port = adaptive_winner_port[o];
+      end
 
       assign head_event = head_take[o][v];
       assign tail_event = tail_take[INDEX];
@@ -241,28 +278,19 @@ module rip_vc_allocator
       // prepared from the start-of-cycle state and the tail strobe
       assign pending_zero = pending[INDEX] == '0;
       assign pending_zero_kept = strobe[INDEX] ? (pending[INDEX] == PENDING_W'(1)) : pending_zero;
-      assign run_below = run[INDEX] < RUN_W'(RUN_LIMIT);
-      assign run_below_after_head = pending_zero ? run_below : (run[INDEX] < RUN_W'(RUN_LIMIT - 1));
       assign idle_kept = ~open[INDEX] & pending_zero_kept;
 
       for (genvar p = 0; p < PORTS; p++) begin : g_owner
         assign owner_is[p] = owner[INDEX] == OWNER_W'(p);
-        assign owner_next_is[p] = head_event ? winner[o][p] : owner_is[p];
+        assign owner_next_is[p] = head_event ? class_winner[p] : owner_is[p];
       end
 
-      // free: neither open nor pending; reuse: the owner may take it again
+      // free: neither open nor pending
       assign free_next = ~head_event & ~tail_event & idle_kept;
-
-      always_comb begin
-        reuse_next = ~head_event & ~open[INDEX] & run_below;
-        if (tail_event) begin
-          reuse_next = head_event ? run_below_after_head : run_below;
-        end
-      end
 
       // a head opens the VC unless it is also the tail; a tail closes it
       assign open_next = ~tail_event & (open[INDEX] | head_event);
-      assign owner_next = head_event ? winner_port[o] : owner[INDEX];
+      assign owner_next = head_event ? class_winner_port : owner[INDEX];
 
       // pending tails: one more per tail granted, one less per strobe
       always_comb begin
@@ -274,29 +302,87 @@ module rip_vc_allocator
         end
       end
 
-      // run of heads granted while a tail is pending, cleared when idle
-      always_comb begin
-        run_next = run[INDEX];
-        if (head_event & ~pending_zero) begin
-          run_next = run[INDEX] + RUN_W'(1);
-        end else if (~head_event & ~tail_event & idle_kept) begin
-          run_next = '0;
-        end
-      end
-
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           open[INDEX] <= 1'b0;
           owner[INDEX] <= '0;
           pending[INDEX] <= '0;
-          run[INDEX] <= '0;
         end else begin
           open[INDEX] <= open_next;
           owner[INDEX] <= owner_next;
           pending[INDEX] <= pending_next;
-          run[INDEX] <= run_next;
         end
       end
+
+      if (v == ESCAPE_VC) begin : g_escape
+        logic             from_idle;
+        logic [PORTS-1:0] claimant;
+        logic             claim_next;
+
+        // a claim, or an escape head denied on this output, from a port that is not the owner
+        for (genvar p = 0; p < PORTS; p++) begin : g_claimant
+          assign claimant[p] = ((req_claim[p] & (req_claim_port[p] == PORT_W'(o))) |
+                                (escape_contend[o][p] & ~head_grant[p])) & ~owner_next_is[p];
+        end
+
+        // a grant from idle ends the claim unless another port claims in the same cycle
+        assign from_idle = head_event & ~open[INDEX] & pending_zero;
+        assign claim_next = (claim[o] & ~from_idle) | (|claimant);
+
+        // the owner reuses the VC until another port claims it
+        assign reuse_next = ~open_next & ~claim_next;
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            claim[o] <= 1'b0;
+          end else begin
+            claim[o] <= claim_next;
+          end
+        end
+
+        // an owner never regains a claimed VC before it has been idle
+        assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(head_event && claim[o] && !(!open[INDEX] && pending_zero)));
+
+        // a claimed idle VC never goes back to its last owner while another port's escape head presents
+        assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(from_idle && claim[o] && |(escape_winner[o] & owner_is) && |(escape_contend[o] & ~owner_is)));
+      end else begin : g_adaptive
+        logic [RUN_W-1:0] run;
+        logic             run_below;
+        logic             run_below_after_head;
+        logic [RUN_W-1:0] run_next;
+
+        assign run_below = run < RUN_W'(RUN_LIMIT);
+        assign run_below_after_head = pending_zero ? run_below : (run < RUN_W'(RUN_LIMIT - 1));
+
+        // the owner reuses the VC for a run of heads
+        always_comb begin
+          reuse_next = ~head_event & ~open[INDEX] & run_below;
+          if (tail_event) begin
+            reuse_next = head_event ? run_below_after_head : run_below;
+          end
+        end
+
+        // run of heads granted while a tail is pending, cleared when idle
+        always_comb begin
+          run_next = run;
+          if (head_event & ~pending_zero) begin
+            run_next = run + RUN_W'(1);
+          end else if (~head_event & ~tail_event & idle_kept) begin
+            run_next = '0;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            run <= '0;
+          end else begin
+            run <= run_next;
+          end
+        end
+      end
+
+      // pending tails fit their count
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(tail_event && !strobe[INDEX] && (pending[INDEX] == '1)));
 
       // availability in the next cycle
       for (genvar p = 0; p < PORTS; p++) begin : g_avail
@@ -310,12 +396,21 @@ module rip_vc_allocator
       end
     end
 
-    // the port after a granted head goes first on this output
+    // the port after a granted adaptive head goes first for adaptive heads
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         first_port[o] <= '0;
-      end else if (head_granted[o]) begin
-        first_port[o] <= winner_port[o] + OWNER_W'(1);
+      end else if (adaptive_granted[o]) begin
+        first_port[o] <= adaptive_winner_port[o] + OWNER_W'(1);
+      end
+    end
+
+    // the port after a granted escape head goes first for escape heads
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        escape_first[o] <= '0;
+      end else if (escape_granted[o]) begin
+        escape_first[o] <= escape_winner_port[o] + OWNER_W'(1);
       end
     end
   end
