@@ -150,7 +150,7 @@ help:
 	@echo "make cts | groute | route | eco | final | gds | backend | picture_routed | views   (after placement)"
 	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
 	@echo "make model   (Murphi models, outside CI)"
-	@echo "make eco_source | eco_sim   (late change: patched copy in $(BUILD_ROOT)/eco/src and its bench)"
+	@echo "make eco_source | eco_sim | eco_model   (late change: patched copy in $(BUILD_ROOT)/eco/src, its bench, its model tests)"
 	@echo "make signoff | own_checks   (every level to GDS with the sign-off command and the own checks; the own checks alone)"
 
 # Murphi models: the recipe is in mk/model.mk

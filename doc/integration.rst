@@ -15,42 +15,98 @@ Hand-off views
 
 For each of ``rip_port`` and ``rip_quad`` you receive the GDS, a LEF
 abstract, Liberty timing views for the slow, typical and fast corners, the
-final netlist, SPEF for each corner and the SDC of each mode (``func`` and
-``shift``). The partition budgets and the flat timing reports across both
-levels come with them. Each set is delivered twice, before and after the
-late change to the stall timer, and the partition's pins are the same in
-both.
+final netlist, the SPEF and the SDC of each mode (``func`` and ``shift``).
+The partition budgets and the flat timing reports across both levels come
+with them. Each set is delivered twice, before and after the late change to
+the stall timer, and the partition's pins are the same in both.
 
-Make builds a level with ``make LEVEL=NAME TARGET`` and writes it under
-``build/NAME/``. ``make LEVEL=NAME views`` collects the hand-off views of a
-routed level in ``build/NAME/views/``, with a list of their SHA-256 sums:
+``make handoff`` collects both sets in ``build/handoff/frozen/`` and
+``build/handoff/eco/``, each with a list of SHA-256 sums. It needs the
+sign-off runs of ``make signoff``, whose extracted wires the flat timing
+reads. Each set holds four folders:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 40 38
+
+   * - Folder
+     - Contents
+     - Made by
+   * - ``rip_port/``, ``rip_quad/``
+     - ``NAME.gds``, ``NAME.lef``, ``NAME_slow.lib``, ``NAME_typical.lib``,
+       ``NAME_fast.lib``, ``NAME.v``, ``NAME.spef``, ``NAME_func.sdc``,
+       ``NAME_shift.sdc``
+     - ``make LEVEL=NAME views`` (``ECO=1`` for the changed set)
+   * - ``budgets/``
+     - the partition's port timing of each mode as SDC
+       (``rip_port_budget_MODE.sdc``) and as a table of bounds in ns for
+       each port bus (``rip_port_budgets.csv``)
+     - ``scripts/port_budgets.py`` from the partition's SDC of each mode
+   * - ``flat_timing/``
+     - one report for each mode and corner, and the verdict of the setup,
+       hold and clock arrival checks
+     - ``make own_checks`` (flat timing steps) on both levels' netlists and
+       the parasitics of their sign-off runs
+
+The views are made as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - View
-     - File in ``build/NAME/views/``
-   * - GDS, the kit's cells streamed in; the top's holds the partition's
-     - ``NAME.gds``
-   * - LEF abstract: pins, supply pins, blocked layers
-     - ``NAME.lef``
-   * - Liberty timing views, each corner written in a session of its own from
-       the routed layout with its extracted wires and propagated tree, and
-       without input driving cells
-     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-   * - final netlist
-     - ``NAME.v``
-   * - SPEF of the routed layout; one set of extraction rules serves every
-       corner
-     - ``NAME.spef``
-   * - SDC of each mode, written from the routed layout
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - How it is made
+   * - GDS
+     - the final DEF with the kit's cells streamed in; the top's partition
+       cells are then filled from the partition's GDS
+   * - LEF abstract
+     - pins, supply pins and blocked layers of the routed layout
+   * - Liberty
+     - each corner in a session of its own, from the routed layout with its
+       extracted wires and propagated tree, and without input driving cells;
+       the top's views read the partition's views of the same corner
+   * - netlist
+     - the final netlist of the routed layout, fill and taps included
+   * - SPEF
+     - extraction of the routed layout; the kit has one set of extraction
+       rules, so one SPEF serves every corner
+   * - SDC
+     - the level's constraints of the mode, written from the routed layout
+       with every budget as a number
 
 The sources of the constraints are ``constraints/rip_port.sdc`` and
 ``constraints/rip_quad.sdc``, whose mode ``SIGNOFF_MODE`` chooses (``func``
-or ``shift``). The flat timing reports across both levels come from ``make
-own_checks`` (``build/own_checks/flat/``).
+or ``shift``).
+
+Views after the late change
+---------------------------
+
+The late change is applied to a copy of the sources (``make eco_source``)
+and taken into the frozen routed partition by ``make LEVEL=rip_port
+eco_change``, which builds in ``build/rip_port_eco/``. The stage resynthesizes
+the changed RTL, compares it with the frozen synthesized netlist register by
+register, and copies the fan-in cones of the changed and new registers into
+the frozen database. Only the new and resized cells are placed, timing is
+repaired where the change needs it, and only the touched nets are routed
+again. The outline, the pins, the SRAM placement and every frozen cell's
+place stay as they were. New registers are scan flops, clocked from the
+nearest leaf of the tree and spliced into the nearest chain.
+
+``make LEVEL=rip_quad eco_change`` builds ``build/rip_quad_eco/``. The top's
+own database, netlist and SPEF stay as frozen. Its partition views and GDS
+are the changed partition's, so the top's Liberty views are written again
+and its GDS is merged again.
+
+Estimates
+---------
+
+The SRAMs have one Liberty view, which the flow and sign-off take for every
+corner. The following figures therefore rest on a typical-only model and are
+estimates: the slack of every path that starts or ends at an SRAM pin, at
+both corners, in the partition and in flat timing; the partition's timing
+views wherever an arc passes through an SRAM; the SRAMs' clock arrival and
+the hold margin of their inputs; and the SRAMs' share of the static drop,
+which counts the specification's fixed power of each macro.
 
 Floorplan and pins
 ------------------
@@ -133,26 +189,28 @@ because their drops add. The top takes 2.2% and the partition 0.3%. For IR,
 each 128 x 64 SRAM counts 2.5 mW and each 64 x 64 SRAM 1.5 mW.
 
 *Falkenberg-RIP specification*, section Static IR drop, gives the drop of
-both routed levels. The top is fed from bumps of 16 x 16 um
-on a 50 um grid for each rail. The two grids are offset by 25 um both ways, so
-the nearest bump of the other rail is 35 um away. The M9 straps (1.6 um wide,
-VDD at x = 7.54 + 10k um and VSS at x = 2.54 + 10k um) and the M8 straps at
-the same pitch in y put two straps of each rail under every bump. The IR
-analysis models each bump as six sources, on its two M9 straps at the bump
-centre and 6 um either side along the strap, each kept on the strap's piece
-under the pad. The bumps below are the same on the top's floorplans of
-211.356 and 207.306 by 350.19 um (runs quad-21 and QF2), and
-``scripts/power_sources.py`` writes it into the top's sign-off configuration
-from the power grid stage. Coordinates are from the lower left corner of the
-top:
+both routed levels. The top is fed from bumps of 16 x 16 um on a 50 um grid
+for each rail. The rails' bumps stand in alternate rows 25 um apart, and the
+VSS bumps 5 um east of the VDD bumps, so the nearest bump of the other rail is
+25.5 um away. Both rails reach the partitions' middle and west end, where the
+partitions draw their current from the top's grid, about equally, since the VSS
+rows run through the route tables and the south partition while the VSS
+columns stand 5 um further east. The M9 straps (2.0 um wide, VDD at x = 7.54 + 10k um
+and VSS at x = 2.54 + 10k um) and the M8 straps at the same pitch in y put two
+straps of each rail under every bump. The IR analysis models each bump by
+sources 1.6 um apart along its two M9 straps, over each strap's whole piece
+under the pad. The bumps below fit the top's floorplans of 211.356 and 207.306
+by 350.19 um (runs quad-21 and QF2), and ``make LEVEL=rip_quad power_sources``
+writes their sources into the top's sign-off configuration from the power grid
+stage. Coordinates are from the lower left corner of the top:
 
 =====  =====  ==============================  ====================================
 Rail   Bumps  Bump centres x (um)             Bump centres y (um)
 =====  =====  ==============================  ====================================
-VDD    28     12.5, 62.5, 112.5, 162.5        16.5, 66.5, 116.5, 166.5, 216.5,
-                                              266.5, 316.5
-VSS    28     37.5, 87.5, 137.5, 187.5        41.5, 91.5, 141.5, 191.5, 241.5,
+VDD    28     12.5, 62.5, 112.5, 162.5        41.5, 91.5, 141.5, 191.5, 241.5,
                                               291.5, 341.5
+VSS    28     17.5, 67.5, 117.5, 167.5        16.5, 66.5, 116.5, 166.5, 216.5,
+                                              266.5, 316.5
 =====  =====  ==============================  ====================================
 
 Sign-off status
@@ -178,6 +236,8 @@ One throughput case is a known miss. A stream of two-flit packets from one
 input VC on one escape output VC stays below the specification's 230 Gb/s,
 as *Falkenberg-RIP specification*, section VC allocator, derives.
 
-The late change to the stall timer will follow sign-off as an ECO on the
-routed partition, with the outline, the pin positions and the top frozen,
-and both levels and flat timing re-close under the same limits.
+The late change to the stall timer is taken as an ECO on the routed
+partition, with the outline, the pin positions and the top frozen. Its own
+sign-off configurations, ``signoff/rip_port_eco.toml`` and
+``signoff/rip_quad_eco.toml``, hold the same limits, a table of what stays
+frozen, and the change's own targets. ``runs/`` records its results.

@@ -176,7 +176,10 @@ if {[llength $waiting]} {
 }
 
 # Hang each new register on the clock net of the nearest frozen scan flop with the same clock
-# root, take its scan enable, and splice it into the chain just ahead of that flop
+# root, take its scan enable, and splice it into the chain just ahead of that flop. A leaf net takes
+# a few new sinks at most, so that its slew and the tree's balance stay as built.
+set new_sinks_per_net 2
+array set new_sinks {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [info exists frozen_master([$inst getName])]} {
@@ -191,7 +194,8 @@ foreach entry $eco_registers {
   set best 1e18
   foreach flop $scan_flops {
     lassign $flop other other_root
-    if {$other_root ne $root} {
+    set clock_net [[[$other findITerm CLK] getNet] getName]
+    if {$other_root ne $root || ([info exists new_sinks($clock_net)] && $new_sinks($clock_net) >= $new_sinks_per_net)} {
       continue
     }
     lassign [$other getLocation] ox oy
@@ -204,6 +208,7 @@ foreach entry $eco_registers {
   if {$nearest eq ""} {
     error "eco: no scan flop on $root for $name"
   }
+  incr new_sinks([[[$nearest findITerm CLK] getNet] getName])
   foreach pin {CLK SE} {
     [$inst findITerm $pin] connect [[$nearest findITerm $pin] getNet]
     touch [[$nearest findITerm $pin] getNet]
@@ -216,23 +221,62 @@ foreach entry $eco_registers {
   puts "eco: register $name on the clock net [[[$nearest findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
 }
 
-# Legalize the new and resized cells alone: every other cell stays where it is
+# Legalize the new and resized cells alone: every other cell stays where it is. Each new logic
+# cell keeps a free site on both sides, so that the change spreads over the gaps around the logic
+# that it joins; packed tight there, it left the router more nets than tracks.
 proc place_changed {} {
   set locked {}
+  set padded {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![changed_in_round $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[string match eco_* [$inst getName]]} {
+      lappend padded [$inst getName]
     }
   }
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   connect_supplies
 }
+
+# Spread the new cells by an incremental global placement in which every frozen cell is locked:
+# at the centres of what they connect to, a patch of some hundred cells piles onto a few spots,
+# which left the router more nets than tracks there
+set locked {}
+foreach inst [$block getInsts] {
+  if {![changed_in_round $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1 -incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 place_changed
+
+# Violations in the router's last report
+proc router_violations {} {
+  set count 0
+  set report [open $::env(STAGE_OUT).drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}
 
 # Remove the wires of every touched net, and of every net on a new or resized cell, then route them
 proc route_touched {} {
@@ -254,6 +298,14 @@ proc route_touched {} {
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer $::min_routing_layer \
     -top_routing_layer $::max_routing_layer -verbose 1
+
+  # Route again from the wires so far while violations are left, since a further call can close
+  # what the first one left
+  for {set call 2} {$call <= 3 && [router_violations] > 0} {incr call} {
+    puts "eco: [router_violations] router violations left, detailed route call $call"
+    detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer $::min_routing_layer \
+      -top_routing_layer $::max_routing_layer -verbose 1
+  }
   incr ::routed_nets [dict size $::touched]
   set ::touched [dict create]
 }

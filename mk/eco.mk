@@ -1,6 +1,6 @@
 # Late change: patched copy of the sources and its testbench runs
 
-.PHONY: eco_source eco_sim
+.PHONY: eco_source eco_sim eco_model
 
 # The frozen sources stay as they are; the patches of eco/ go onto a copy
 ECO_SRC := $(BUILD_ROOT)/eco/src
@@ -24,3 +24,8 @@ eco_source: $(ECO_SRC)/patched
 # Run every testbench run on the patched copy in Verilator
 eco_sim: eco_source
 	@$(MAKE) --no-print-directory SIM_ROOT=$(ECO_SRC) SIM_DIR=$(BUILD_ROOT)/eco/tb sim-verilator
+
+# Run the model's tests with the patched model
+eco_model: eco_source
+	@python3 -c "import sys; sys.path.insert(0, '$(ECO_SRC)/model'); import rip_model; assert rip_model.STALL_RULE == 'eco', 'the patch does not set the eco stall rule'; print('eco: model stall rule', rip_model.STALL_RULE)"
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_rip_model.py

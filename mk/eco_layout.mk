@@ -2,12 +2,9 @@
 
 .PHONY: eco_change eco_level
 
-# Run the late change on a level after the patched copy of the sources is made; the top takes the
-# partition's change first. Each level builds in $(BUILD_ROOT)/LEVEL_eco.
+# Run the late change on a level after the patched copy of the sources is made. Each level builds
+# in $(BUILD_ROOT)/LEVEL_eco; the top reads the partition's change, so run that first.
 eco_change: eco_source
-ifeq ($(LEVEL),rip_quad)
-	$(MAKE) --no-print-directory ECO=1 LEVEL=rip_port eco_level
-endif
 	$(MAKE) --no-print-directory ECO=1 LEVEL=$(LEVEL) eco_level
 
 ifeq ($(ECO),1)
@@ -72,7 +69,7 @@ $(ECO_DESIGN_DIR)/%.json: designs/%.json FORCE
 
 # Run the command on one level of the change; only SIGNOFF PASS passes: $(1) level, $(2) folder, $(3) more options
 define signoff_eco_level
-	@status=0; signoff run signoff/$(1).toml --out $(2) -D root=$(BUILD_ROOT) -D design=$(ECO_DESIGN_DIR)/$(1).json \
+	@status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(2) -D root=$(BUILD_ROOT) -D design=$(ECO_DESIGN_DIR)/$(1).json \
 	  $(3) || status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json \
 	  2>/dev/null || echo none); \
@@ -81,10 +78,12 @@ define signoff_eco_level
 endef
 
 # The own checks on the changed levels: flat timing and clocks across both, clock slew, SLVT share,
-# utilization (placed as frozen, routed after the change), channels and the top's drop
+# utilization (placed as frozen, routed after the change against the change's own goal), channels
+# and the top's drop
 OWN_ECO_SETTINGS = ECO=1 OWN_DIR=$(BUILD_ROOT)/own_checks_eco \
   SIGNOFF_PORT_OUT=$(SIGNOFF_PORT_ECO_OUT) SIGNOFF_QUAD_OUT=$(SIGNOFF_QUAD_ECO_OUT) \
   OWN_PORT_DEF=$(BUILD_ROOT)/rip_port_eco/final.def OWN_PORT_PLACED_DEF=$(BUILD_ROOT)/rip_port/4_place.def \
+  OWN_UTILIZATION_GOALS=signoff/rip_port_eco.toml OWN_UTILIZATION_START=$(BUILD_ROOT)/rip_port/final.def \
   OWN_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v OWN_QUAD_DEF=$(BUILD_ROOT)/rip_quad_eco/final.def \
   OWN_QUAD_NETLIST=$(BUILD_ROOT)/rip_quad_eco/final.v OWN_PORT_LEF=$(BUILD_ROOT)/rip_port_eco/abstract/rip_port.lef \
   CLOCK_SLEW_DB_rip_port=$(BUILD_ROOT)/rip_port_eco/final.odb CLOCK_SLEW_DB_rip_quad=$(BUILD_ROOT)/rip_quad_eco/final.odb \
@@ -94,9 +93,9 @@ own_checks_eco:
 	$(MAKE) --no-print-directory own_checks $(OWN_ECO_SETTINGS)
 
 # Steps of make signoff for the change, after the frozen levels
-SIGNOFF_STEPS += eco_port:port_gds eco_quad:eco_port,quad_gds \
-  signoff_eco_port:eco_port signoff_eco_quad:eco_quad,signoff_eco_port \
-  scan_eco_port:eco_port scan_eco_quad:eco_port,eco_quad own_checks_eco:signoff_eco_port,signoff_eco_quad
+SIGNOFF_STEPS += eco_port:port_views,quad_gds eco_quad:eco_port \
+  signoff_eco_port:eco_port signoff_eco_quad:eco_quad,~signoff_eco_port \
+  scan_eco_port:eco_port scan_eco_quad:eco_quad,scan_eco_port own_checks_eco:~signoff_eco_port,~signoff_eco_quad
 .PHONY: $(addprefix signoff-step-,eco_port eco_quad signoff_eco_port signoff_eco_quad scan_eco_port scan_eco_quad \
   own_checks_eco)
 signoff-step-eco_port:
@@ -108,9 +107,9 @@ signoff-step-signoff_eco_port: $(ECO_DESIGN_DIR)/rip_port_eco.json
 signoff-step-signoff_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json
 	$(call signoff_eco_level,rip_quad_eco,$(SIGNOFF_QUAD_ECO_OUT),-D partition_run=$(SIGNOFF_PORT_ECO_OUT))
 signoff-step-scan_eco_port:
-	$(MAKE) --no-print-directory scan_port SCAN_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v
+	$(MAKE) --no-print-directory scan_port VERIF_DIR=$(BUILD_ROOT)/verif_eco SCAN_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v
 signoff-step-scan_eco_quad:
-	$(MAKE) --no-print-directory scan_quad SCAN_QUAD_NETLIST=$(BUILD_ROOT)/rip_quad_eco/final.v \
+	$(MAKE) --no-print-directory scan_quad VERIF_DIR=$(BUILD_ROOT)/verif_eco SCAN_QUAD_NETLIST=$(BUILD_ROOT)/rip_quad_eco/final.v \
 	  SCAN_QUAD_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v
 signoff-step-own_checks_eco:
 	$(MAKE) --no-print-directory own_checks_eco

@@ -19,7 +19,7 @@ define handoff_set
 	$(MAKE) --no-print-directory LEVEL=rip_quad $(HANDOFF_$(1)) views
 	@cp $(BUILD_ROOT)/rip_port$(if $(filter eco,$(1)),_eco)/views/* $(HANDOFF_DIR)/$(1)/rip_port/
 	@cp $(BUILD_ROOT)/rip_quad$(if $(filter eco,$(1)),_eco)/views/* $(HANDOFF_DIR)/$(1)/rip_quad/
-	@python3 scripts/port_budgets.py --out $(HANDOFF_DIR)/$(1)/budgets \
+	@python3 scripts/port_budgets.py --out $(HANDOFF_DIR)/$(1)/budgets --sdc \
 	  $(foreach m,$(VIEW_MODES),$(m)=$(HANDOFF_DIR)/$(1)/rip_port/rip_port_$(m).sdc)
 	$(MAKE) --no-print-directory $(HANDOFF_$(1)) own_flat_sessions
 	@status=0; { $(MAKE) --no-print-directory $(HANDOFF_$(1)) own_flat_timing && \

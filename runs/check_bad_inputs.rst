@@ -188,6 +188,22 @@ in the outline of 201.312 by 67.5 um that the new one replaced
 The placed stage is held to the band of ``flow/rip_port.tcl`` (40 to 50.8%)
 and fails without it (``--stage placed`` with no ``--settings``).
 
+The changed partition of the late change is held to its own goal instead
+(``--goals signoff/rip_port_eco.toml --start`` with the frozen routed DEF),
+at most 55.0% and no less than the frozen partition. The bad input is a copy
+of a trial layout of the change, in which 6,000 fill cells were turned into
+tap cells of the same size, as if the change had added 175 um2 more
+(``make own_utilization OWN_PORT_DEF=build/eco/bad/filled_taps.def
+OWN_UTILIZATION_GOALS=signoff/rip_port_eco.toml
+OWN_UTILIZATION_START=build/eco-dry/rip_port/final.def``)::
+
+    utilization (routed, change): frozen start build/eco-dry/rip_port/final.def: 6955.4 um2, 53.38%; the change adds 327.4 um2, 2.51 points
+    utilization (routed, change): 7282.8 um2 over the core, 55.89%, allowed 53.38 to 55.00%
+    utilization (routed, change): FAIL 55.89% over 55.00%, the core is too small for its cells
+
+The trial layout itself passes at 54.55%, and make stopped with an error on
+the copy. The frozen level keeps its window of 52.5 to 53.5%.
+
 Plain channels
 ~~~~~~~~~~~~~~
 

@@ -192,6 +192,15 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,780
      - ``clock_slew.rst``, ``outline.rst``
+   * - E1, the stall timer change as an ECO on the partition of commit 1ab338d
+     - ECO on the routed partition (extracted)
+     - +10.1
+     - 0
+     - +24.1 / +7.7
+     - 0 (incremental)
+     - 0
+     - 4,932
+     - ``e1_stall_timer_eco.rst``
 
 B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -484,3 +493,30 @@ stage, and area the top's standard-cell area without taps and fill.
      - 0
      - 5,634
      - ``clock_slew.rst``
+   * - IR-C3, stack pairs, new bumps, 1.6 um M8 and M9, from ec02a3b on P6
+     - GDS; sign-off ir and drc pass (VSS 2.198%)
+     - +65.9
+     - 0
+     - +32.9 / +10.5
+     - 254
+     - 0
+     - 5,537
+     - ``top_ir.rst``
+   * - IR-C4, as IR-C3 with 2.0 um M8 and M9
+     - GDS; sign-off ir and drc pass (1.44% and 1.66%)
+     - +57.5
+     - 0
+     - +33.0 / +10.5
+     - 3
+     - 0
+     - 5,516
+     - ``top_ir.rst``
+   * - IR-C6, as IR-C4 with the rails' bump rows swapped (the flow as it stands)
+     - GDS; sign-off ir passes (1.53% and 1.55%), drc of the same grid (IR-C4) passes
+     - +57.5
+     - 0
+     - +33.0 / +10.5
+     - 3
+     - 0
+     - 5,516
+     - ``top_ir.rst``

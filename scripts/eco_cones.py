@@ -304,6 +304,11 @@ def endpoints(netlist, library, register_names):
     return found
 
 
+def plain_name(prefix, name):
+    # a new name of letters, digits and underscores
+    return prefix + re.sub(r"[^A-Za-z0-9_]", "_", name.strip("_"))
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -413,7 +418,7 @@ def main():
         if found is None:
             complement = layout_choice(changed_values[net] ^ simulator.mask)
             if complement is not None:
-                name = "eco_invert_" + net.strip("_").replace(".", "_")
+                name = plain_name("eco_invert_", net)
                 new_cells[name] = (name, args.inverter, {"A": complement}, {"Y": "eco_net_" + name[4:]})
                 order.append(name)
                 found = "eco_net_" + name[4:]
@@ -442,14 +447,15 @@ def main():
             instance, pin = driver
             master, pins = changed.instances[instance]
             if library.is_state(master):
-                # a new register: a scan flop under the frozen name rules, its data pin a cone end of its own
+                # a new register: a scan flop under its synthesized name, with the brackets escaped as the
+                # database keeps them, and its data pin a cone end of its own
                 if changed_names.get(instance) not in new_registers:
                     raise SystemExit(f"eco cones: FAIL, cone end {instance} has no match in the layout")
-                name = instance
-                net_name = "eco_net_" + current.strip("_").replace(".", "_")
+                name = instance.replace("[", "\\[").replace("]", "\\]")
+                net_name = plain_name("eco_net_", current)
                 new_cells[instance] = (name, scan_twin(master), {}, {pin: net_name})
                 order.append(instance)
-                registers.append((instance, clock_root(changed, library, pins["CLK"])))
+                registers.append((instance, name, clock_root(changed, library, pins["CLK"])))
                 new_nets[current] = net_name
                 stack.pop()
                 continue
@@ -467,12 +473,12 @@ def main():
             if pending:
                 stack.extend(pending)
                 continue
-            name = "eco_" + instance.strip("_").replace(".", "_")
+            name = plain_name("eco_", instance)
             if instance not in new_cells:
                 connections = {p: new_nets[pins[p]] for p in library.inputs[master] if p in pins}
                 new_cells[instance] = (name, master, connections, {})
                 order.append(instance)
-            net_name = "eco_net_" + current.strip("_").replace(".", "_")
+            net_name = plain_name("eco_net_", current)
             new_cells[instance][3][pin] = net_name
             new_nets[current] = net_name
             stack.pop()
@@ -497,7 +503,7 @@ def main():
     # build the data cone of every new register that the changed cones reach
     done = set()
     while len(done) < len(registers):
-        for instance, _ in list(registers):
+        for instance, _, _ in list(registers):
             if instance in done:
                 continue
             done.add(instance)
@@ -505,7 +511,7 @@ def main():
             for pin in library.inputs[master]:
                 if pin in pins and pin not in library.clocks[master]:
                     new_cells[instance][2][pin] = need(pins[pin])
-    unreached = sorted(set(new_registers) - {changed_names.get(i, i) for i, _ in registers})
+    unreached = sorted(set(new_registers) - {changed_names.get(i, i) for i, _, _ in registers})
     if unreached:
         raise SystemExit(f"eco cones: FAIL, new registers that no changed cone reads: {unreached[:5]}")
 
@@ -554,8 +560,8 @@ def main():
             for pin, net in list(inputs.items()) + list(outputs.items()):
                 patch.write(f"  {{{tcl_word(name)} {pin} {tcl_word(net)}}}\n")
         patch.write("}\nset eco_registers {\n")
-        for instance, root in registers:
-            patch.write(f"  {{{tcl_word(instance)} {tcl_word(root)}}}\n")
+        for _, name, root in registers:
+            patch.write(f"  {{{tcl_word(name)} {tcl_word(root)}}}\n")
         patch.write("}\nset eco_rewires {\n")
         for instance, pin, old, new in rewires:
             patch.write(f"  {{{tcl_word(instance)} {pin} {tcl_word(old)} {tcl_word(new)}}}\n")
@@ -572,7 +578,7 @@ def main():
         for key in differing:
             report.write(f"  changed {' '.join(key)}\n")
         report.write(f"registers added {len(registers)}\n")
-        for instance, root in registers:
+        for instance, _, root in registers:
             report.write(f"  added {instance} on {root}\n")
         report.write(f"cells added {len(order)}\n")
         for base, number in sorted(masters.items()):
