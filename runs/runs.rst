@@ -201,6 +201,24 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,932
      - ``e1_stall_timer_eco.rst``
+   * - S1, make signoff from a clean clone of 7f88c09 (release run)
+     - GDS; sign-off PASS
+     - +56.5
+     - 0
+     - +24.6 / +7.1
+     - 0
+     - 0
+     - 4,757
+     - ``release.rst``
+   * - S1E, the stall timer change on S1's partition, commit fecd3f9
+     - ECO on the routed partition; sign-off PASS
+     - +33.5
+     - 0
+     - -- / +7.5
+     - 0 (incremental)
+     - 0
+     - 4,910
+     - ``release.rst``
 
 B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -520,3 +538,12 @@ stage, and area the top's standard-cell area without taps and fill.
      - 0
      - 5,516
      - ``top_ir.rst``
+   * - S1, make signoff from a clean clone of 7f88c09 (release run)
+     - GDS; sign-off OPEN (workload goal), drop 1.536%
+     - +62.1
+     - 0
+     - -- / +10.1
+     - 0
+     - 0
+     - 5,737
+     - ``release.rst``
