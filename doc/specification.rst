@@ -1377,3 +1377,20 @@ The changes after the freeze are these:
      - Lookup order settled, since a fixed priority lets an escape head
        wait without bound
      - Lookup order
+   * - Claims of escape VCs: ``req_claim`` and ``req_claim_port`` from
+       ``rip_selection`` through ``rip_port`` and ``rip_quad``, a claim bit
+       per output's escape VC in ``rip_vc_allocator`` that ends the owner's
+       reuse, with assertions
+     - Escape stream goal (147.61 against 230.0): the run limit paused a
+       lone owner after five packets
+     - Claims of escape VCs
+   * - An escape priority per output beside the port priority, both judged
+       in the same cycle (``rip_vc_allocator``)
+     - First reading of the claim rule: adaptive grants could starve a
+       claimant
+     - VC allocator
+   * - Marked input VCs take the request slot ahead of the round robin, by
+       a pointer of their own (``rip_selection``)
+     - First and second readings of the claim rule: the bound missed a
+       port busy on other VCs, and the order among marked VCs was open
+     - Requests
