@@ -86,11 +86,15 @@ and taken into the frozen routed partition by ``make LEVEL=rip_port
 eco_change``, which builds in ``build/rip_port_eco/``. The stage resynthesizes
 the changed RTL, compares it with the frozen synthesized netlist register by
 register, and copies the fan-in cones of the changed and new registers into
-the frozen database. Only the new and resized cells are placed, timing is
-repaired where the change needs it, and only the touched nets are routed
-again. The outline, the pins, the SRAM placement and every frozen cell's
-place stay as they were. New registers are scan flops, clocked from the
-nearest leaf of the tree and spliced into the nearest chain.
+the frozen database. Only the new and resized cells are placed. The new
+cells are spread by an incremental global placement in which every frozen
+cell is locked, and then legalized. Timing is repaired where the change
+needs it, and only the touched nets are routed again. The outline, the pins,
+the SRAM placement and every frozen cell's place stay as they were. New
+registers are scan flops, clocked from the nearest leaf of the tree and
+spliced into the nearest chain. The changed partition is held to a
+utilization target of its own, at most 55.0%, as *Falkenberg-RIP
+specification*, section Revision: stall timer (ECO), derives.
 
 ``make LEVEL=rip_quad eco_change`` builds ``build/rip_quad_eco/``. The top's
 own database, netlist and SPEF stay as frozen. Its partition views and GDS

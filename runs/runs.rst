@@ -192,15 +192,6 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,780
      - ``clock_slew.rst``, ``outline.rst``
-   * - E1, the stall timer change as an ECO on the partition of commit 1ab338d
-     - ECO on the routed partition (extracted)
-     - +10.1
-     - 0
-     - +24.1 / +7.7
-     - 0 (incremental)
-     - 0
-     - 4,932
-     - ``e1_stall_timer_eco.rst``
    * - S1, make signoff from a clean clone of 7f88c09 (release run)
      - GDS; sign-off PASS
      - +56.5
@@ -210,7 +201,7 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,757
      - ``release.rst``
-   * - S1E, the stall timer change on S1's partition, commit fecd3f9
+   * - S1E (E1), the stall timer change on S1's partition, commit fecd3f9
      - ECO on the routed partition; sign-off PASS
      - +33.5
      - 0
@@ -218,7 +209,7 @@ every slack that passes through an SRAM is an estimate.
      - 0 (incremental)
      - 0
      - 4,910
-     - ``release.rst``
+     - ``e1_stall_timer_eco.rst``, ``release.rst``
 
 B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
