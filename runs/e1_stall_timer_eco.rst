@@ -150,11 +150,11 @@ clean checkout failed in drc, because the disk filled while it wrote its
 check windows (``No space left on device``), and the own checks of the
 change that followed it failed for want of its parasitics. Neither says
 anything about the design. The second run was still running when this
-record was written, with 24 checks passed: lock, size, structure,
+record was written, with 26 checks passed: lock, size, structure,
 placement, frozen (4 of 4 items), design, equiv, parasitics, electrical,
 slack, corners, grid, crossings, rtl, routing, lvs, coverage, bench,
-macros, exceptions, clocks, constrained, sdc and power. Its verdict, its
-slack figures and its drop are not in this record. S1's top gave SIGNOFF
+macros, exceptions, clocks, constrained, sdc, power, gatesim and ir.
+Its verdict and its figures are not in this record. S1's top gave SIGNOFF
 OPEN with 28 checks passed, open only on its pending workload goal.
 
 Flat timing

@@ -21,7 +21,9 @@ Level                  Verdict                 Open or failed
 ``rip_quad``           SIGNOFF OPEN            goals: ``bench_min_port_gbps`` 229.75
                                                against 230 (pending row)
 ``rip_port_eco``       SIGNOFF PASS            none (29 checks passed)
-``rip_quad_eco``       see below               see below
+``rip_quad_eco``       SIGNOFF OPEN            goals: ``bench_min_port_gbps`` 229.75
+                                               (pending row); its own layout, netlist,
+                                               clock tree and logic 0 changes
 =====================  ======================  ==========================================
 
 The step ``signoff_quad`` of make counts OPEN as a failure, since only
@@ -33,7 +35,10 @@ The first top run of the change stopped when the machine's disk filled
 (``No space left on device`` while the drc check wrote its windows), and
 the change's own checks failed for the same reason; both were started
 again from the same layout. The disk was filled by scratch builds outside
-the project, which were removed.
+the project, which were removed. The second top run of the change gave
+SIGNOFF OPEN (29 checks passed): setup +61.9 ps, hold +10.1 ps, drop 1.536%
+at 294.0 mW. The change's own checks (flat timing after the change) had not
+ended when this record was written.
 
 Figures
 -------

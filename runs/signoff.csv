@@ -48,3 +48,20 @@ rip_quad,setup_slack_ns,0.062141
 rip_quad,synth_cells,27663
 rip_quad,timed_endpoints,27496
 rip_quad,wire_length_um,474124
+rip_quad_eco,bench_escape_short_gbps,230.42
+rip_quad_eco,bench_head_latency_cycles,8
+rip_quad_eco,bench_long_packet_gbps,230.42
+rip_quad_eco,bench_min_port_gbps,229.75
+rip_quad_eco,cell_area_um2,5737.11
+rip_quad_eco,core_area_um2,71995.6
+rip_quad_eco,die_area_um2,72596.5
+rip_quad_eco,excepted_endpoints,692
+rip_quad_eco,exceptions,7
+rip_quad_eco,hold_slack_ns,0.010055
+rip_quad_eco,max_delays_ns,1
+rip_quad_eco,period_ns,1.111
+rip_quad_eco,power_mw,294.026
+rip_quad_eco,setup_slack_ns,0.061878
+rip_quad_eco,synth_cells,27663
+rip_quad_eco,timed_endpoints,27496
+rip_quad_eco,wire_length_um,474124
