@@ -110,9 +110,10 @@ step. The item is listed in ``signoff/pending`` as ``own_clock_slew``.
 Release bars
 ------------
 
-``signoff run CONFIG --release`` was started at both levels on S1's layouts
-after the whole runs. Its verdicts are in the closing section below when the
-runs ended before this record was written.
+``signoff run CONFIG --release`` ran on S1's layouts after the whole runs
+(``build/signoff/release_rip_port``): ``rip_port`` gives SIGNOFF PASS (29
+checks). The top's release run had not ended when this record was written;
+with the workload goal open it cannot pass the release bars.
 
 Not run
 -------
