@@ -253,16 +253,19 @@ foreach inst [$block getInsts] {
     lappend scan_flops [list $inst [clock_root [$inst findITerm CLK]]]
   }
 }
-foreach entry $eco_registers {
-  lassign $entry name root
-  set inst [$block findInst $name]
+
+# Nearest frozen scan flop to a register on the same clock root whose clock net has fewer new sinks
+# than the cap, other than the excluded net, and its distance
+proc nearest_flop {inst root cap {excluded_net ""}} {
   lassign [$inst getLocation] x y
   set nearest ""
   set best 1e18
-  foreach flop $scan_flops {
+  foreach flop $::scan_flops {
     lassign $flop other other_root
-    set clock_net [[[$other findITerm CLK] getNet] getName]
-    if {$other_root ne $root || ([info exists new_sinks($clock_net)] && $new_sinks($clock_net) >= $new_sinks_per_net)} {
+    set clock_net [[$other findITerm CLK] getNet]
+    set net_name [$clock_net getName]
+    if {$other_root ne $root || $clock_net eq $excluded_net ||
+        ([info exists ::new_sinks($net_name)] && $::new_sinks($net_name) >= $cap)} {
       continue
     }
     lassign [$other getLocation] ox oy
@@ -272,6 +275,12 @@ foreach entry $eco_registers {
       set nearest $other
     }
   }
+  return [list $nearest $best]
+}
+foreach entry $eco_registers {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  set nearest [lindex [nearest_flop $inst $root $new_sinks_per_net] 0]
   if {$nearest eq ""} {
     error "eco: no scan flop on $root for $name"
   }
@@ -286,6 +295,32 @@ foreach entry $eco_registers {
   [$nearest findITerm SI] connect [[$inst findITerm QN] getNet]
   touch $scan_in
   puts "eco: register $name on the clock net [[[$nearest findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
+}
+
+# Distance of each new register from the nearest frozen flop on its clock net, the farthest named,
+# in um: a register far from its net's flops lengthens the net's wire and slows its clock edge
+proc report_new_sink_distance {step} {
+  set block [ord::get_db_block]
+  set worst 0
+  set worst_name none
+  foreach entry $::eco_registers {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [$inst getLocation] x y
+    set nearest 1e18
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [info exists ::frozen_master([$other getName])] && ![$iterm isOutputSignal]} {
+        lassign [$other getLocation] ox oy
+        set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
+      }
+    }
+    if {$nearest > $worst && $nearest < 1e18} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  puts [format "eco: after %s, farthest new register %.1f um from its clock net's frozen flops: %s" $step \
+    [expr {$worst / double([$block getDbUnitsPerMicron])}] $worst_name]
 }
 
 # Legalize the new and resized cells alone: every other cell stays where it is. Each new logic
@@ -333,6 +368,7 @@ foreach inst $locked {
 }
 place_changed
 report_frozen_moves "placement of the patch"
+report_new_sink_distance "placement of the patch"
 
 # Violations in the router's last report
 proc router_violations {} {
@@ -448,6 +484,98 @@ place_changed
 report_frozen_moves "placement of the repair"
 route_touched
 
+# Name of a cell's pin for the timer, with the brackets of its flat name escaped
+proc timer_pin {inst pin} {
+  return [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} [$inst getName]]/$pin]
+}
+
+# Worst clock slew at a new register's clock pin, in ps, and that register
+proc worst_new_clock_slew {} {
+  set block [ord::get_db_block]
+  set worst 0.0
+  set worst_name none
+  foreach entry $::eco_registers {
+    set inst [$block findInst [lindex $entry 0]]
+    set slew [get_property [timer_pin $inst CLK] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_name [$inst getName]
+    }
+  }
+  return [list $worst $worst_name]
+}
+
+# Move each new register whose clock edge, on the routed and extracted wires, is slower than the
+# target to the leaf net of the nearest frozen flop on another net of the same root, a third new
+# sink on a net at most. Only its clock pin moves: its place, scan enable and place in the chain
+# stay. In the crowded selection the first hang put two registers on a net whose flops lie 63 um
+# away, 0.6 ps over the SDC's 60 ps. Six trials that hung new registers on nearer nets before the
+# repair ended 54 to 110 ps short of setup, on paths into the new registers, whose late clock edge
+# on the far nets these paths had used (runs/e1_stall_timer_eco.rst). After the repair, the
+# registers over the target had 71 to 93 ps of setup slack at sign-off, and a move costs a few.
+set clock_slew_target 55.0
+set rehang_sinks_per_net 3
+proc rehang_slow_clock_pins {} {
+  set block [ord::get_db_block]
+  extract_corners
+  lassign [worst_new_clock_slew] worst worst_name
+  puts [format "eco: worst clock slew at a new register %.1f ps before the move, at %s" $worst $worst_name]
+  global_route -start_incremental
+  snapshot
+  set moved 0
+  foreach entry $::eco_registers {
+    lassign $entry name root
+    set inst [$block findInst $name]
+    set slew [get_property [timer_pin $inst CLK] slew_max]
+    if {$slew <= $::clock_slew_target} {
+      continue
+    }
+    set old_net [[$inst findITerm CLK] getNet]
+    lassign [nearest_flop $inst $root $::rehang_sinks_per_net $old_net] nearest best
+    if {$nearest eq ""} {
+      error "eco: no clock net with room for $name"
+    }
+    set new_net [[$nearest findITerm CLK] getNet]
+    touch $old_net
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $new_net
+    touch $new_net
+    incr ::new_sinks([$old_net getName]) -1
+    incr ::new_sinks([$new_net getName])
+    incr moved
+    puts [format "eco: register %s at %.1f ps moved from %s to %s, %.1f um from its nearest flop" $name $slew \
+      [$old_net getName] [$new_net getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "eco: $moved new registers moved to a nearer clock net"
+  route_touched
+
+  # Repair the hold that the moved clock edges leave under the margin, frozen cells held, as a
+  # move took one new register's scan path 8.8 ps under hold at the fast corner
+  extract_corners
+  set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  puts [format "eco: after the move, setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  if {$hold_slack < $::hold_margin} {
+    global_route -start_incremental
+    snapshot
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[info exists ::frozen_master([$inst getName])] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    repair_hold
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    place_changed
+    report_frozen_moves "hold repair after the move"
+    route_touched
+  }
+}
+rehang_slow_clock_pins
+
 # Fill every row gap, join the fill to the supplies, and save before extraction
 filler_placement $fill_masters
 connect_supplies
@@ -484,4 +612,6 @@ puts "eco: cells added $added, removed $removed, resized $resized, moved $moved,
 # Time and report on extracted wires at both corners
 extract_corners
 report_port_slack "routing"
+lassign [worst_new_clock_slew] worst worst_name
+puts [format "eco: worst clock slew at a new register %.1f ps after routing, at %s" $worst $worst_name]
 report_backend_stage eco

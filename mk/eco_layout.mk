@@ -67,10 +67,11 @@ $(ECO_DESIGN_DIR)/%.json: designs/%.json FORCE
 	@sed 's|"build/eco/src/|"$(ECO_SRC)/|' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Run the command on one level of the change; only SIGNOFF PASS passes: $(1) level, $(2) folder, $(3) more options
+# Run the command on one level of the change; only SIGNOFF PASS passes: $(1) level, $(2) folder, $(3) more options,
+# $(4) arguments in place of SIGNOFF_ARGS
 define signoff_eco_level
-	@status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(2) -D root=$(BUILD_ROOT) -D design=$(ECO_DESIGN_DIR)/$(1).json \
-	  $(3) || status=$$?; \
+	@status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(if $(4),$(4),$(SIGNOFF_ARGS)) --out $(2) -D root=$(BUILD_ROOT) \
+	  -D design=$(ECO_DESIGN_DIR)/$(1).json $(3) || status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json \
 	  2>/dev/null || echo none); \
 	echo "$(notdir $(2)): signoff exit $$status, verdict $$verdict"; \
@@ -96,8 +97,11 @@ own_checks_eco:
 SIGNOFF_STEPS += eco_port:port_views,quad_gds eco_quad:eco_port \
   signoff_eco_port:eco_port signoff_eco_quad:eco_quad,~signoff_eco_port \
   scan_eco_port:eco_port scan_eco_quad:eco_quad,scan_eco_port own_checks_eco:~signoff_eco_port,~signoff_eco_quad
+RELEASE_PORT_ECO_OUT ?= $(BUILD_ROOT)/signoff/release_rip_port_eco
+RELEASE_QUAD_ECO_OUT ?= $(BUILD_ROOT)/signoff/release_rip_quad_eco
+RELEASE_STEPS += release_eco_port:~signoff_eco_port release_eco_quad:~signoff_eco_quad
 .PHONY: $(addprefix signoff-step-,eco_port eco_quad signoff_eco_port signoff_eco_quad scan_eco_port scan_eco_quad \
-  own_checks_eco)
+  own_checks_eco release_eco_port release_eco_quad)
 signoff-step-eco_port:
 	$(MAKE) --no-print-directory LEVEL=rip_port eco_change
 signoff-step-eco_quad:
@@ -106,6 +110,10 @@ signoff-step-signoff_eco_port: $(ECO_DESIGN_DIR)/rip_port_eco.json
 	$(call signoff_eco_level,rip_port_eco,$(SIGNOFF_PORT_ECO_OUT))
 signoff-step-signoff_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json
 	$(call signoff_eco_level,rip_quad_eco,$(SIGNOFF_QUAD_ECO_OUT),-D partition_run=$(SIGNOFF_PORT_ECO_OUT))
+signoff-step-release_eco_port: $(ECO_DESIGN_DIR)/rip_port_eco.json
+	$(call signoff_eco_level,rip_port_eco,$(RELEASE_PORT_ECO_OUT),,$(SIGNOFF_RELEASE_ARGS))
+signoff-step-release_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json
+	$(call signoff_eco_level,rip_quad_eco,$(RELEASE_QUAD_ECO_OUT),-D partition_run=$(SIGNOFF_PORT_ECO_OUT),$(SIGNOFF_RELEASE_ARGS))
 signoff-step-scan_eco_port:
 	$(MAKE) --no-print-directory scan_port VERIF_DIR=$(BUILD_ROOT)/verif_eco SCAN_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v
 signoff-step-scan_eco_quad:

@@ -173,15 +173,26 @@ SIGNOFF_STEPS := port_gds: port_views:port_gds quad_gds:port_views \
   signoff_port:port_views signoff_quad:quad_gds,~signoff_port \
   scan_port:port_gds scan_quad:quad_gds,scan_port xprop: own_checks:~signoff_port,~signoff_quad
 
-# Run the command on one level; only SIGNOFF PASS passes, since OPEN leaves a pending miss: $(1) configuration, $(2) folder
+# Release bars of each level on the same layouts, once its run has recorded its figures, in a folder
+# of their own, after every other step. A level with an open item fails them. SIGNOFF_RELEASE=0 leaves
+# them out
+SIGNOFF_RELEASE ?= 1
+SIGNOFF_RELEASE_ARGS := --release
+RELEASE_PORT_OUT ?= $(BUILD_ROOT)/signoff/release_rip_port
+RELEASE_QUAD_OUT ?= $(BUILD_ROOT)/signoff/release_rip_quad
+RELEASE_STEPS := release_port:~signoff_port release_quad:~signoff_quad
+
+# Run the command on one level; only SIGNOFF PASS passes, since OPEN leaves a pending miss: $(1) configuration,
+# $(2) folder, $(3) arguments in place of SIGNOFF_ARGS
 define signoff_level
-	@status=0; signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(2) || status=$$?; \
+	@status=0; signoff run $(1) -j $(SIGNOFF_CORES) $(if $(3),$(3),$(SIGNOFF_ARGS)) --out $(2) || status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json \
 	  2>/dev/null || echo none); \
 	echo "$(notdir $(2)): signoff exit $$status, verdict $$verdict"; \
 	test $$status -eq 0 && test "$$verdict" = PASS
 endef
-.PHONY: $(addprefix signoff-step-,port_gds port_views quad_gds signoff_port signoff_quad scan_port scan_quad xprop own_checks)
+.PHONY: $(addprefix signoff-step-,port_gds port_views quad_gds signoff_port signoff_quad scan_port scan_quad xprop own_checks \
+  release_port release_quad)
 signoff-step-port_gds:
 	$(MAKE) --no-print-directory LEVEL=rip_port gds
 signoff-step-port_views:
@@ -192,6 +203,10 @@ signoff-step-signoff_port:
 	$(call signoff_level,signoff/rip_port.toml,$(SIGNOFF_PORT_OUT))
 signoff-step-signoff_quad:
 	$(call signoff_level,signoff/rip_quad.toml,$(SIGNOFF_QUAD_OUT))
+signoff-step-release_port:
+	$(call signoff_level,signoff/rip_port.toml,$(RELEASE_PORT_OUT),$(SIGNOFF_RELEASE_ARGS))
+signoff-step-release_quad:
+	$(call signoff_level,signoff/rip_quad.toml,$(RELEASE_QUAD_OUT),$(SIGNOFF_RELEASE_ARGS))
 signoff-step-scan_port:
 	$(MAKE) --no-print-directory scan_port SCAN_PORT_NETLIST=$(OWN_PORT_NETLIST)
 signoff-step-scan_quad:
@@ -203,4 +218,5 @@ signoff-step-own_checks:
 	$(MAKE) --no-print-directory own_checks
 
 signoff:
-	$(call run_steps,$(SIGNOFF_LOG_DIR),$(SIGNOFF_STEPS),signoff,signoff-step-,$(SIGNOFF_STEP_JOBS))
+	$(call run_steps,$(SIGNOFF_LOG_DIR),$(SIGNOFF_STEPS) $(if $(filter 1,$(SIGNOFF_RELEASE)),$(RELEASE_STEPS)),signoff,\
+	  signoff-step-,$(SIGNOFF_STEP_JOBS))
