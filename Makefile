@@ -151,7 +151,7 @@ help:
 	@echo "make check_floorplan | check_stage | ir_estimate | early | ci | adaptive_vcs   (LEVEL=$(LEVEL))"
 	@echo "make model   (Murphi models, outside CI)"
 	@echo "make eco_source | eco_sim | eco_model   (late change: patched copy in $(BUILD_ROOT)/eco/src, its bench, its model tests)"
-	@echo "make signoff | own_checks   (every level to GDS with the sign-off command and the own checks; the own checks alone)"
+	@echo "make signoff | own_checks   (every level to GDS with the sign-off command, the own checks and the release bars; the own checks alone)"
 
 # Murphi models: the recipe is in mk/model.mk
 model: model-tool
