@@ -269,7 +269,13 @@ only.
      - The reference model's test of the rule: with its VCs taken by other
        ports and its credits kept, the head moves to the escape VC after 8
        cycles under the frozen timer and has not moved after 10,000 under
-       the revised one. No bench case shows the wait through the allocator.
+       the revised one. The bench on the patched RTL (``test=escape``,
+       phase ``stall_count``, case 7) shows the bounded side of it: a head
+       whose output's three adaptive VCs are held by other ports' packets,
+       with credit shown, has not moved after 80 cycles at a limit of 8,
+       and takes the VC that a holder frees 6 cycles after its tail. No
+       bench case shows the unbounded wait, in which the head keeps losing
+       idle VCs to other ports.
    * - Stall timer revision. The revision stops counting while a request of
        the head is in flight, which the late change does not ask for. With
        a limit of 8 and a denied request, the escape request comes 2 cycles
@@ -287,8 +293,12 @@ only.
        patched RTL (``make eco_sim``): a head denied on a stale level leaves
        on the escape VC 16 cycles after its arrival with a limit of 8, with
        one candidate and with two (an RTL with the second candidate's kept
-       output bit inverted took 18 and failed). The single-flit corner is
-       not tested.
+       output bit inverted took 18 and failed). Case 6 tests the
+       single-flit corner in one direction: the head alone leaves at the
+       rule's cycle exactly, and with the next head right behind it, whose
+       output keeps credits, one cycle later, within the bound (an RTL that
+       kept the next head's candidates one cycle longer took two and
+       failed). The other direction, one cycle ahead, is not tested.
    * - Stall timer revision. An adaptive head whose candidates show a credit
        but whose VCs are all held by other ports no longer counts, so its
        wait is bounded only by the packets that hold those VCs, while the

@@ -160,7 +160,7 @@
  
 --- a/tb/rip_quad_tb.sv
 +++ b/tb/rip_quad_tb.sv
-@@ -28,2 +28,10 @@
+@@ -28,2 +28,13 @@
    localparam int CLAIM_BUSY_LENGTH = 200;
 +  // stall timer of the late change: two limits, the owners' packets, and the cycles from a granted head on the
 +  // east pins to the escape head behind it beyond the limit (timer clear at the grant's answer, count from the
@@ -170,12 +170,15 @@
 +  localparam int STALL_OWNER_LENGTH = 60;
 +  localparam int STALL_OWNER_IDLE = 60;
 +  localparam int STALL_BEHIND = 3;
++  // wait with credit: the holders' packets, longer than an egress holds, and a wait of ten times the short limit
++  localparam int STALL_HOLD_LENGTH = 12;
++  localparam int STALL_HOLD_WAIT = 10 * STALL_SHORT;
    // lookup order: single-flit packets of the stream and its pending heads before the others arrive
-@@ -3287,2 +3295,3 @@
+@@ -3287,2 +3298,3 @@
      escape_claim(1, 4'b1001, -1, -1, ADAPTIVE_VCS - 1);
 +    stall_count();
      check_credits_home("after escape");
-@@ -3386,2 +3395,243 @@
+@@ -3386,2 +3398,492 @@
    endtask
 +
 +  // late change: the stall timer counts only the cycles in which no candidate of the head has a credit
@@ -415,7 +418,256 @@
 +    drain_enable[3] = 1'b1;
 +    drain_enable[4] = 1'b1;
 +    wait_quiet(4000, "stall count");
++    single_flit_corner();
++    wait_with_credit();
 +    config_write(CFG_STALL_LIMIT, STALL_LIMIT_RESET);
 +    ring_wait_idle(400, "stall limit");
++  endtask
++
++  // wait until a packet has left the quad
++  task automatic wait_delivered(int index, int limit_cycles, string what);
++    longint deadline;
++    deadline = cycle + limit_cycles;
++    while (packets[index].state != DONE && cycle < deadline) begin
++      @(posedge clk);
++    end
++    if (packets[index].state != DONE) begin
++      fail($sformatf("%s: packet %0d of west%0d VC %0d not delivered after %0d cycles", what, index, packets[index].port,
++                     packets[index].vc, limit_cycles));
++    end
++  endtask
++
++  // One round of the single-flit corner. East0 is not ready while a four-flit filler of VC 1 fills west0's egress,
++  // and a single-flit head of VC 0 to output 28 waits for room, with the next packet's head right behind it when
++  // asked. East0 becomes ready so that it takes the filler's first flit in the cycle in which west2's head requests
++  // the last adaptive credit of output 28.
++  task automatic corner_round(bit follower, int reference_other [2], int shift, output int first, output int second,
++                              output int other, output int filler, output longint release_cycle);
++    longint noted [ADAPTIVE_VCS];
++    longint credits;
++    longint deadline;
++    // output 28: adaptive VCs 0 and 1 spent, VC 2 keeps one credit
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      wait_credits_back(28, v, 300, "single-flit corner");
++    end
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      drain_block[28][v] = 1'b1;
++      noted[v] = down_received[28][v];
++    end
++    void'(add_packet(3, 0, 111, ALLOTMENT, 3'b000, 0));
++    void'(add_packet(1, 0, 111, ALLOTMENT, 3'b000, 0));
++    wait_received(28, 0, noted[0], ALLOTMENT, 600, "single-flit corner");
++    wait_received(28, 1, noted[1], ALLOTMENT, 600, "single-flit corner");
++    void'(add_packet(3, 0, 111, ALLOTMENT - 1, 3'b000, 0));
++    wait_received(28, 2, noted[2], ALLOTMENT - 1, 600, "single-flit corner");
++    wait_cycles(20);
++
++    // fill west0's output register and grant queue
++    ready_mode[0] = READY_OFF;
++    wait_cycles(4);
++    credits = west_credits(0);
++    filler = add_packet(0, 1, 104, EGRESS_FLITS, 3'b000, 0);
++    wait_cycles(EGRESS_FLITS + 20);
++    first = add_packet(0, 0, 111, 1, 3'b000, 0);
++    second = follower ? add_packet(0, 0, 104, 1, 3'b000, 0) : -1;
++    wait_cycles(30);
++    if (west_credits(0) - credits != EGRESS_FLITS || packets[first].head_west == NEVER ||
++        (follower && packets[second].head_west == NEVER)) begin
++      fail($sformatf("single-flit corner: %0d flits granted to west0 while east0 was not ready, expected %0d, or a head not sent",
++                     west_credits(0) - credits, EGRESS_FLITS));
++    end
++
++    // send west2's head, then make east0 ready, which takes effect two cycles after it is driven
++    other = add_packet(2, 0, 111, 1, 3'b000, 0);
++    deadline = cycle + 100;
++    while (packets[other].head_west == NEVER && cycle < deadline) begin
++      @(posedge clk);
++      #0.01;
++    end
++    if (packets[other].head_west == NEVER) begin
++      fail("single-flit corner: west2's head was not sent");
++      release_cycle = cycle;
++    end else begin
++      release_cycle = packets[other].head_west + reference_other[packets[other].head_west % 2] - 2 + shift;
++    end
++    while (cycle < release_cycle - 2) begin
++      @(posedge clk);
++      #0.01;
++    end
++    ready_mode[0] = READY_ON;
++    wait_delivered(first, 300, "single-flit corner");
++    wait_delivered(other, 300, "single-flit corner");
++    if (follower) begin
++      wait_delivered(second, 300, "single-flit corner");
++    end
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      drain_block[28][v] = 1'b0;
++    end
++    wait_quiet(2000, "single-flit corner");
++  endtask
++
++  // Case 6, the single-flit corner of the stall timer revision. A single-flit head A is denied while the request
++  // of the next packet's head B on the same input VC stands right behind it, so the cycle of that denial is judged
++  // on B's candidates. A requests output 28, whose credits west2 spends first, and B requests output 10, which keeps
++  // credits, so the corner can move A's count. The first round sends A alone, and A must meet the rule exactly.
++  //
++  // The filler's first flit leaves on east0 in cycle c. The queue then holds two flits at the start of c + 1, so
++  // the port loads A's request in c + 1 (2 + 0 + 0 + 1 = 3), and it stands on the pins in r = c + 2. B's request
++  // follows in r + 1 (1 + 0 + 1 + 1 = 3). West2's head takes the last credit of output 28 with its request in
++  // cycle c, so the levels of output 28 are 0 from r - 1 on and A is denied in r + 1. The rule counts cycles r to
++  // r + L - 1, A's escape request stands in r + L + 1, its grant answers in r + L + 2 and A is on the east pins in
++  // r + L + 3 = c + L + 5. Under the corner, cycle r + 1 is judged on output 10, which has credits, so the timer
++  // may be one cycle behind the rule. That is one such denial, so the bound is c + L + 5 plus or minus 1.
++  task automatic single_flit_corner();
++    int reference_other [2];
++    int head;
++    int first;
++    int second;
++    int other;
++    int filler;
++    int shift;
++    bit aligned;
++    longint release_cycle;
++    longint rule;
++    int offset;
++    string arrangement;
++    // measure west2's latency with credits by arrival parity
++    for (int k = 0; k < 2; k++) begin
++      reference_other[k] = -1;
++    end
++    for (int n = 0; n < 12 && (reference_other[0] < 0 || reference_other[1] < 0); n++) begin
++      head = add_packet(2, n % 2, 104, 1, 3'b000, 0);
++      wait_delivered(head, 200, "west2 latency");
++      reference_other[packets[head].head_west % 2] = int'(packets[head].head_east - packets[head].head_west);
++      wait_cycles(20 + n % 3);
++    end
++    $display("[%0d] west2 head with credits: %0d cycles from an even arrival, %0d from an odd one", cycle,
++             reference_other[0], reference_other[1]);
++    shift = 0;
++    for (int round = 0; round < 2; round++) begin
++      arrangement = (round == 0) ? "alone" : "with the next head of its VC to output 10 requested behind it";
++      $display("[%0d] stall limit %0d: west0 single-flit head to output 28 denied on its last credit, %s", cycle,
++               STALL_SHORT, arrangement);
++      // west2's head must stand two cycles ahead of the filler's first flit; a miss moves the release and repeats
++      aligned = 1'b0;
++      for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
++        corner_round(round == 1, reference_other, shift, first, second, other, filler, release_cycle);
++        aligned = (packets[other].out_port == 28 && packets[other].out_vc == ADAPTIVE_VCS - 1 &&
++                   packets[other].head_east == packets[filler].head_east + 2);
++        if (!aligned) begin
++          $display("[%0d] single-flit corner not lined up: east0 took the filler at %0d for a release at %0d, west2 left at %0d on output %0d VC %0d",
++                   cycle, packets[filler].head_east, release_cycle, packets[other].head_east, packets[other].out_port,
++                   packets[other].out_vc);
++          if (packets[filler].head_east != release_cycle) begin
++            shift += int'(release_cycle - packets[filler].head_east);
++          end else begin
++            shift += int'(packets[other].head_east - 2 - packets[filler].head_east);
++          end
++        end
++      end
++      if (!aligned) begin
++        fail("single-flit corner: west2's head did not take the last credit of output 28 two cycles before west0's head requested it, so the case was not exercised");
++        continue;
++      end
++      rule = packets[filler].head_east + STALL_SHORT + 5;
++      offset = int'(packets[first].head_east - rule);
++      $display("[%0d] west0 head A on output %0d VC %0d in cycle %0d, the rule gives %0d (offset %0d)", cycle,
++               packets[first].out_port, packets[first].out_vc, packets[first].head_east, rule, offset);
++      if (packets[first].out_port != 28 || packets[first].out_vc != ESCAPE_VC) begin
++        fail("single-flit corner: west0's denied head did not take the escape VC of output 28");
++      end else if (round == 0 && offset != 0) begin
++        fail($sformatf("single-flit corner: west0's head alone left in cycle %0d, the rule gives %0d", packets[first].head_east,
++                       rule));
++      end else if (offset < -1 || offset > 1) begin
++        fail($sformatf("single-flit corner: west0's head left in cycle %0d with the next head requested behind it, outside the rule's %0d plus or minus 1 for one such denial",
++                       packets[first].head_east, rule));
++      end
++      if (round == 1) begin
++        $display("[%0d] west0 head B on output %0d VC %0d in cycle %0d", cycle, packets[second].out_port,
++                 packets[second].out_vc, packets[second].head_east);
++        if (packets[second].out_port != 10 || packets[second].out_vc == ESCAPE_VC ||
++            packets[second].head_east <= packets[first].head_east) begin
++          fail("single-flit corner: the next head did not follow on an adaptive VC of output 10");
++        end
++      end
++    end
++  endtask
++
++  // Case 7, a wait with credit. Ports 1 to 3 hold the three adaptive VCs of output 25 with packets whose east links
++  // are not ready, so output 25 keeps its credits. West0's head to output 25 then never counts: it must not move to
++  // the escape VC of output 26 within ten times the stall limit, and it takes the VC that west1's packet frees, on
++  // the east pins 6 cycles after that packet's tail.
++  task automatic wait_with_credit();
++    int holders [PORTS];
++    int head;
++    longint deadline;
++    bit held;
++    logic [ADAPTIVE_VCS-1:0] taken;
++    $display("[%0d] stall limit %0d: west0 head waits for output 25, whose adaptive VCs stalled packets of ports 1 to 3 hold",
++             cycle, STALL_SHORT);
++    for (int p = 1; p < PORTS; p++) begin
++      ready_mode[p] = READY_OFF;
++    end
++    wait_cycles(4);
++    for (int p = 1; p < PORTS; p++) begin
++      holders[p] = add_packet(p, 0, 103, STALL_HOLD_LENGTH, 3'b000, 0);
++    end
++
++    // wait for every holder's head on its east pins
++    deadline = cycle + 200;
++    do begin
++      @(posedge clk);
++      #0.01;
++      held = 1'b1;
++      for (int p = 1; p < PORTS; p++) begin
++        held &= (east_valid[p] === 1'b1 && east_flit[p][HEAD_BIT] === 1'b1 && east_port[p] === PORT_W'(25));
++      end
++    end while (!held && cycle < deadline);
++    taken = '0;
++    for (int p = 1; p < PORTS && held; p++) begin
++      if (int'(east_flit[p][VC_LSB +: VC_W]) < ADAPTIVE_VCS) begin
++        taken[int'(east_flit[p][VC_LSB +: VC_W])] = 1'b1;
++      end
++    end
++    if (!held || taken != '1) begin
++      fail("wait with credit: the stalled packets of ports 1 to 3 do not hold every adaptive VC of output 25, so the case was not exercised");
++    end else begin
++      head = add_packet(0, 0, 103, 2, 3'b000, 0);
++      deadline = cycle + 100;
++      while (packets[head].head_west == NEVER && cycle < deadline) begin
++        @(posedge clk);
++      end
++      while (packets[head].head_west != NEVER && cycle < packets[head].head_west + STALL_HOLD_WAIT) begin
++        @(posedge clk);
++      end
++      if (packets[head].head_west == NEVER) begin
++        fail("wait with credit: west0 head was not sent");
++      end else if (packets[head].head_east != NEVER) begin
++        fail($sformatf("wait with credit: west0 head left on output %0d VC %0d %0d cycles after its arrival while the adaptive VCs of output 25 were held with credits",
++                       packets[head].out_port, packets[head].out_vc, packets[head].head_east - packets[head].head_west));
++      end else begin
++        $display("[%0d] west0 head still waits %0d cycles after its arrival, stall limit %0d", cycle, STALL_HOLD_WAIT,
++                 STALL_SHORT);
++      end
++      ready_mode[1] = READY_ON;
++      wait_delivered(head, 200, "wait with credit");
++      wait_delivered(holders[1], 200, "wait with credit");
++      if (packets[head].state == DONE && packets[holders[1]].state == DONE) begin
++        $display("[%0d] west0 head left on output %0d VC %0d, %0d cycles after the tail of west1 on VC %0d", cycle,
++                 packets[head].out_port, packets[head].out_vc, packets[head].head_east - packets[holders[1]].tail_east,
++                 packets[holders[1]].out_vc);
++        if (packets[head].out_port != 25 || packets[head].out_vc != packets[holders[1]].out_vc) begin
++          fail($sformatf("wait with credit: west0 head left on output %0d VC %0d, expected the adaptive VC %0d of output 25 that west1 freed",
++                         packets[head].out_port, packets[head].out_vc, packets[holders[1]].out_vc));
++        end else if (packets[head].head_east - packets[holders[1]].tail_east != HANDOVER_CYCLES) begin
++          fail($sformatf("wait with credit: west0 head left %0d cycles after the tail of west1, expected %0d",
++                         packets[head].head_east - packets[holders[1]].tail_east, HANDOVER_CYCLES));
++        end
++      end
++    end
++    for (int p = 1; p < PORTS; p++) begin
++      ready_mode[p] = READY_ON;
++    end
++    wait_quiet(2000, "wait with credit");
 +  endtask
  

@@ -88,6 +88,68 @@ Each met the clock slew limit (48.3 to 54.4 ps) but lost setup: -55.1,
 arrival moved and the repair did not recover it. None was kept, and the item
 is listed in ``signoff/pending``.
 
+Clock slew of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five more trials ran the change's stage on S2's frozen partition in a
+build folder of their own (``make LEVEL=rip_port eco_change``, 8 threads,
+trial B at 6). The figures are the flow's own report after routing:
+
+=====  ===============================================  =========  ========  ========  =======
+Trial  Rule                                             New-reg.   Setup     Hold FF   Cells
+                                                        slew (ps)  (ps)      (ps)      added
+=====  ===============================================  =========  ========  ========  =======
+S2E    2 new sinks a net, before placement              60.6       +9.0      +9.9      1,677
+A      4 a net, each new sink adding 10 um to a net's   --         -97.2     +9.0      1,253
+       distance, before placement (farthest 34.1 um)
+B      3 a net, before placement (farthest 59.9 um)     --         -109.8    +9.8      1,239
+C      as S2E, then after the repair's routing 8        54.7       +6.7      -8.8      1,677
+       registers over 55 ps moved to a nearer net
+D      as C, with hold repair after the move            54.7       +6.7      +11.1     1,851
+=====  ===============================================  =========  ========  ========  =======
+
+The slew of A and B was not measured. In A and B the repair stopped near
+-100 ps: the worst paths end at the new ``held_port`` registers, through
+some 30 frozen gates, and on S2E's far net these registers had a late clock
+edge (282 ps at SS on sign-off's wires, against means of 273 to 278 ps on
+the nearer nets). The repair then recovers with the registers' place and
+clock as they stand, and S2E's registers over the limit had 71 to 93 ps of
+setup slack at sign-off. So the stage now keeps the first hang and, after
+the repair's routing, moves only the registers whose clock slew on the
+extracted wires exceeds 55 ps, 5 ps under the SDC's limit, to the leaf net of
+the nearest frozen flop on another net, a third new sink a net at most. Only
+the clock pin moves. In C the move left one new register's scan path 8.8 ps
+under hold at FF, so the stage then repairs hold with the frozen cells held
+(D: 174 hold buffers, 0 frozen cells resized or moved, 54.21% routed against
+the change's 55.0%). D is the stage of commit 5da1d9f; a rerun gave the same
+figures. Its sign-off figures are those of run S3 (``runs/release.rst``).
+
+Bench cases 6 and 7 of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two directed cases joined phase ``stall_count`` of ``test=escape`` on the
+patched RTL after S2E; they change only the bench's part of
+``eco/stall_timer.patch``, and run S3 predates them. Limit 8:
+
+- Case 6, the single-flit corner. A single-flit head to an output without
+  credit is denied while the next packet's head of its VC, to an output
+  with credits, requests right behind it. Alone, the head leaves at the
+  rule's cycle exactly; with the next head behind it, one cycle later,
+  within the specification's bound of one cycle for each such denial. Only
+  this direction is tested, not a timer one cycle ahead.
+- Case 7, the wait with credit. Other ports hold all three adaptive VCs of
+  the head's output with packets whose east link is not ready. The head has
+  not moved after 80 cycles, and takes the VC that a holder frees 6 cycles
+  after its tail.
+
+Each case failed on an RTL fault of its own, in a scratch copy: the
+selection keeping the next head's candidates one cycle longer put the head
+two cycles late (case 6 failed alone); a count that reads only the VCs
+available to the port moved case 7's head to the escape VC after 15 cycles
+(cases 1 and 7 failed). ``make eco_sim`` on the patched copy: 12 of 12 runs
+pass in 6.87 s, with the workload figures unchanged; ``make eco_model``: 77
+tests pass.
+
 S1E, on the partition of S1
 ---------------------------
 
