@@ -1,10 +1,42 @@
 The stall timer change as an ECO on the routed partition
 ========================================================
 
-This record holds two runs of the late change. S2E, the latest, takes the
-change into the frozen partition of release run S2 (``runs/release.rst``).
-S1E took it into S1's partition; its record follows S2E's as it was written
-then.
+This record holds three runs of the late change. S3E, the latest, is the
+change's part of release run S3 (``runs/release.rst``), on a frozen
+partition equal to S2's. S2E took the change into the frozen partition of
+run S2, and S1E into S1's; their records follow as they were written then.
+
+S3E, the change's steps of release run S3
+-----------------------------------------
+
+S3 is one ``make signoff`` from a clean clone of commit df843a7, whose
+stage moves the new registers off slow clock edges after the repair (trial
+D below). Its steps of the change gave:
+
+===================================  ====================  ====================
+Figure                               S2E                   S3E
+===================================  ====================  ====================
+Verdict, partition                   PASS (29 checks)      PASS (29 checks)
+Release bars, partition              PASS (30 checks)      PASS (30 checks)
+Verdict, top                         OPEN (goal)           OPEN (goal)
+Setup slack, func at SS (ps)         +17.6                 +15.6
+Hold slack, func at FF (ps)          +9.1                  +10.6
+Port skew, partition (ps)            22.2                  19.5
+Utilization (own check)              54.13%                54.21%
+Cells added, removed                 1,677, 38             1,851, 38
+Cells resized, moved                 0, 0                  0, 0
+Worst clock slew, partition (ps)     60.58                 56.45
+Top setup, hold (ps)                 +33.0, +10.2          +33.0, +10.2
+Flat setup, func slow (ps)           +13.72                +11.70
+Flat hold, func fast (ps)            +9.10                 +10.22
+===================================  ====================  ====================
+
+The figures are sign-off's, except utilization, clock slew and flat timing,
+which are the own checks'. Every own check of the change passes, and the
+pin-by-pin compare reports 0 changes at both levels. The stage moved 8 new
+registers to nearer leaf nets and added 174 hold buffers after the move; the
+flow's own report gave +6.7 ps of setup, as in trial D.
+
 
 S2E, on the partition of S2
 ---------------------------

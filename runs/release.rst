@@ -1,5 +1,165 @@
-Release runs S2 and S2E
-=======================
+Release run S3
+==============
+
+S3 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit df843a7, with an empty build folder. It builds both levels from
+their sources to GDS, takes the late change into both, and runs the
+sign-off command at each of the four levels, the scan shift through every
+chain, the four-state run, the own checks of the frozen and the changed
+levels and, last, the release bars of every level. It ran on 15 cores,
+three steps at once, each sign-off run on 6 cores and each layout step on 8
+threads, on 2026-12-25 from 05:09 to 08:03 UTC (``build/signoff/make_signoff``). The
+hand-off sets were built after it in the same clone (``make handoff_frozen``
+and ``make handoff_eco``).
+
+S3E names S3's steps of the late change. S3 follows S2 and S2E (below) with the change's stage moving its new
+registers off slow clock edges after the repair
+(``runs/e1_stall_timer_eco.rst``). The frozen levels' sources and flow are
+S2's, and their routed DEFs equal S2's byte for byte, so their figures are
+S2's.
+
+Verdicts
+--------
+
+=====================  ========================  ==================  ====================================
+Level                  Sign-off command          Release bars        Open or failed
+=====================  ========================  ==================  ====================================
+``rip_port``           SIGNOFF PASS (28 checks)  SIGNOFF PASS (29)   none
+``rip_quad``           SIGNOFF OPEN (28 passed)  SIGNOFF FAIL (29)   goals: ``bench_min_port_gbps``
+                                                                     229.75 against 230 (pending row)
+``rip_port_eco``       SIGNOFF PASS (29 checks)  SIGNOFF PASS (30)   none
+``rip_quad_eco``       SIGNOFF OPEN (29 passed)  SIGNOFF FAIL (30)   goals: ``bench_min_port_gbps``
+                                                                     229.75 (pending row)
+=====================  ========================  ==================  ====================================
+
+The numbers in brackets count the checks passed. Every other step passed:
+the four layouts, the scan shift through 4 chains
+of the partition and 19 of the top on the frozen and the changed netlists,
+the four-state run, and every own check of both sets. ``make signoff``
+counts OPEN as a failure, since only SIGNOFF PASS signs a level off, so it
+failed on the two top levels' workload goal alone, in their runs and their
+release bars (``signoff: FAIL in 10425 s: signoff_quad signoff_eco_quad
+release_quad release_eco_quad``).
+
+Figures
+-------
+
+=================================  ==========  ==========  ==============  ==============
+Figure (sign-off command)          rip_port    rip_quad    rip_port_eco    rip_quad_eco
+=================================  ==========  ==========  ==============  ==============
+Setup slack, SS (ps)               +43.2       +29.5       +15.6           +33.0
+Hold slack, FF (ps)                +9.3        +10.2       +10.6           +10.2
+Port skew (ps)                     10.0        3.1         19.5            3.1
+Utilization (%)                    52.83       --          54.21           --
+Static drop, worst rail (%)        0.276       1.536       0.276           1.537
+Power, workload, TT (mW)           67.33       293.1       67.68           294.5
+Synthesized cells                  24,839      27,610      25,543          27,610
+Placed cells                       31,585      45,069      33,398          45,069
+Mutants caught (%)                 90          93.3        93.3            93.3
+Lines, branches covered (%)        100, 100    100, 100    100, 100        100, 100
+DRC violations, router             0           0           0               0
+=================================  ==========  ==========  ==============  ==============
+
+The change added 1,851 cells to the partition and removed 38, resized and
+moved none, and routed 3,623 nets again (its goals: 2,000, 100, and 5
+moved). The change's mutant draw leaves survivors 18 and 26, as in S2E.
+
+Pin-by-pin compare
+------------------
+
+The ``[frozen]`` items of the change's configurations, against the frozen
+routed partition and the frozen top::
+
+    rip_port_eco  frozen pass ports       0 changes
+    rip_port_eco  frozen pass pins        0 changes
+    rip_port_eco  frozen pass pin_order   0 changes
+    rip_port_eco  frozen pass outline     0 changes
+    rip_port_eco  frozen pass clock_tree  0 changes
+    rip_port_eco  frozen pass placement   0 changes
+    rip_port_eco  frozen pass listed      0 frozen.except names that match no change
+    rip_quad_eco  frozen pass ports       0 changes
+    rip_quad_eco  frozen pass netlist     0 changes
+    rip_quad_eco  frozen pass clock_tree  0 changes
+    rip_quad_eco  frozen pass logic       0 changes
+
+The partition's ``except`` list lets the clock tree take the change's 104
+new registers and the placement lose its 38 removed cells.
+
+Own checks
+----------
+
+Flat timing, both netlists with the sign-off command's parasitics, worst
+slack in ps, before (``build/own_checks/flat``) and after the change
+(``build/own_checks_eco/flat``):
+
+=======  ======  ==============  ==============  ==============  ==============
+Mode     Corner  Setup before    Hold before     Setup after     Hold after
+=======  ======  ==============  ==============  ==============  ==============
+func     slow    +26.65          +31.07          +11.70          +31.06
+func     fast    +251.66         +9.35           +255.66         +10.22
+shift    slow    +425.15         +31.07          +425.15         +31.06
+shift    fast    +695.34         +9.35           +695.34         +10.22
+=======  ======  ==============  ==============  ==============  ==============
+
+The worst flat setup path before the change runs from ``east0_ready`` into
+``u_port0``; after it, from a route queue count to ``req_port`` inside each
+partition, as in the partition's own run. Flat clocks: port registers within
+15.8 ps of the mean before the change and 25.9 ps after it, against 30 ps.
+Clock slew, worst tree pin at the slow corner against the SDC's 60 ps:
+
+==============================  ==============  ==============
+Level                           Before          After
+==============================  ==============  ==============
+Partition                       47.0 ps         56.45 ps
+Top, ``clk``                    54.7 ps         54.69 ps
+Top, ``ring_clk``               43.3 ps         43.33 ps
+==============================  ==============  ==============
+
+After the change the partition's worst pin is a new register's
+(``held_port[11]`` of adaptive VC 2). SLVT share 1.63% and 2.37% in the
+partition before and after, 17.16% in the top, against 35%. Utilization
+50.51% placed, 52.83% routed before and 54.21% after (the change's 55.0%).
+Channels: 2, each at most 12 um (10.02 um).
+
+Bench cases after S3
+--------------------
+
+Commit aeadfd5 adds cases 6 and 7 of phase ``stall_count`` to the bench's
+part of the change's patch (``runs/e1_stall_timer_eco.rst``). S3 predates
+them. The bench, coverage and mutant checks of the sign-off command ran on
+the patched copy of aeadfd5 against S3's layouts (``signoff run
+signoff/rip_port_eco.toml --only bench,coverage,mutants``, and the same for
+``rip_quad_eco``): SIGNOFF PARTIAL with all three checks passed at both
+levels, the workload figures unchanged, mutants 28 of 30 at the partition
+(survivors 18 and 26) and 28 of 30 at the top (17 of 20 in control
+logic). The other checks were not
+run again for aeadfd5, which changes only the bench.
+
+Hand-off
+--------
+
+``make handoff_frozen`` and ``make handoff_eco`` built both sets from S3 and
+S3E in the same clone, 26 files each (``build/handoff/frozen`` and
+``build/handoff/eco``, each with its ``SHA256SUMS``), and flat timing and
+flat clocks pass in each set's verdict. Each corner's timing view of the
+partition is written in a session of its own: the first entry of the
+clock-to-output table of ``east_valid`` reads 391.0, 281.4 and 218.0 ps at
+the slow, typical and fast corners before the change, and 395.9, 284.7 and
+220.5 ps after it.
+
+Not run or open
+---------------
+
+- The workload goal at both top levels (pending rows): 229.75 Gb/s against
+  230, a customer decision (``runs/workload_attempts.rst``).
+- The full sign-off of commit aeadfd5: only its bench, coverage and mutant
+  checks ran (above).
+
+Earlier runs S2 and S2E
+-----------------------
+
+Their record follows as it was written then.
+
 
 S2 is one ``make signoff`` from a clean clone of commit 8e026dd, with an
 empty build folder and ``SIGNOFF_ARGS=--record``: synthesis to GDS of both
@@ -17,8 +177,8 @@ S2 follows S1 (below) with the SRAMs of the partition upside down
 (``runs/mutants_seed2.rst``) and the reference model at three adaptive VCs.
 The RTL is S1's.
 
-Verdicts
---------
+S2 verdicts
+~~~~~~~~~~~
 
 =====================  ======================  ==========================================
 Level                  Verdict                 Open or failed
@@ -47,8 +207,8 @@ top is OPEN on the workload goal alone, and the change's own checks pass
 except the clock slew at two new registers' clock pins, 60.58 and 60.54 ps
 against 60 ps (pending row ``own_clock_slew_eco``).
 
-Figures
--------
+S2 figures
+~~~~~~~~~~
 
 =================================  ==============  ==============  ==============
 Figure (sign-off command)          rip_port        rip_quad        rip_port_eco
@@ -74,8 +234,8 @@ below S1's: its worst paths are now control outputs (``tail_port``,
 buffer, and the top's worst are the ``east*_ready`` inputs
 (``runs/clock_slew.rst``).
 
-Own checks of the frozen levels
--------------------------------
+S2 own checks of the frozen levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing, both netlists with the sign-off command's parasitics, worst
 slack in ps (``build/own_checks/flat``)::
@@ -94,8 +254,8 @@ input) and 54.7 ps in the top (the partition clock trunk buffer), 43.3 ps on
 in the top, 5.71% over the whole design, against 35%. Utilization 50.51%
 placed and 52.83% routed (52.5 to 53.5%). Channels: 2, each at most 12 um.
 
-Own checks of the changed levels (S2E)
---------------------------------------
+S2E own checks
+~~~~~~~~~~~~~~
 
 Flat timing after the change, worst slack in ps
 (``build/own_checks_eco/flat``)::
@@ -119,8 +279,8 @@ pass (top 54.7 ps). The top's pin-by-pin compare of the change reports 0
 changes in ports, netlist, clock tree and logic; the partition's, 0 changes
 in ports, pins, pin order, outline, clock tree and placement.
 
-Release bars
-------------
+S2 release bars
+~~~~~~~~~~~~~~~
 
 ``signoff run CONFIG --release`` ran on S2's frozen layouts after the whole
 runs. ``rip_port`` gives SIGNOFF PASS (29 checks, its record check
@@ -130,8 +290,8 @@ workload goal is open. On S2E's changed levels, ``rip_port_eco`` gives
 SIGNOFF PASS (30 checks); the top's release run of the change had passed 26
 checks and not ended when this record was written.
 
-Not run
--------
+S2, not run
+~~~~~~~~~~~
 
 - The verdict of the release bars on ``rip_quad_eco`` (its run had not
   ended when this record was written).

@@ -228,6 +228,33 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,910
      - ``e1_stall_timer_eco.rst``, ``release.rst``
+   * - ECO trial D, the change's stage of 5da1d9f on S2's partition (flow's extraction)
+     - ECO on the routed partition; new registers over 55 ps of clock slew moved
+     - +6.7
+     - 0
+     - +29.5 / +11.1
+     - 0 (incremental)
+     - 0
+     - 4,937
+     - ``e1_stall_timer_eco.rst``
+   * - S3, make signoff from a clean clone of df843a7 (release run); DEF equal to S2's
+     - GDS; sign-off PASS, release bars PASS
+     - +43.2
+     - 0
+     - -- / +9.3
+     - 2
+     - 0
+     - 4,757
+     - ``release.rst``
+   * - S3E, S3's steps of the stall timer change on S3's partition
+     - ECO on the routed partition; sign-off PASS, release bars PASS
+     - +15.6
+     - 0
+     - -- / +10.6
+     - 0 (incremental)
+     - 0
+     - 4,937
+     - ``e1_stall_timer_eco.rst``, ``release.rst``
 
 B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -568,6 +595,24 @@ stage, and area the top's standard-cell area without taps and fill.
    * - S2, make signoff from a clean clone of 8e026dd (release run)
      - GDS; sign-off OPEN (workload goal), drop 1.536%
      - +29.5
+     - 0
+     - -- / +10.2
+     - 5
+     - 0
+     - 5,693
+     - ``release.rst``
+   * - S3, make signoff from a clean clone of df843a7 (release run); DEF equal to S2's
+     - GDS; sign-off OPEN (workload goal), drop 1.536%
+     - +29.5
+     - 0
+     - -- / +10.2
+     - 5
+     - 0
+     - 5,693
+     - ``release.rst``
+   * - S3E, S3's top with the changed partition's views and GDS
+     - sign-off OPEN (workload goal), drop 1.537%
+     - +33.0
      - 0
      - -- / +10.2
      - 5

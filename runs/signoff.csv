@@ -19,18 +19,18 @@ rip_port_eco,bench_escape_short_gbps,230.42
 rip_port_eco,bench_head_latency_cycles,8
 rip_port_eco,bench_long_packet_gbps,230.42
 rip_port_eco,bench_min_port_gbps,229.75
-rip_port_eco,cell_area_um2,4926.54
+rip_port_eco,cell_area_um2,4936.73
 rip_port_eco,core_area_um2,13030.4
 rip_port_eco,die_area_um2,13315.2
 rip_port_eco,excepted_endpoints,0
 rip_port_eco,exceptions,1
-rip_port_eco,hold_slack_ns,0.009087
+rip_port_eco,hold_slack_ns,0.010581
 rip_port_eco,period_ns,1.111
-rip_port_eco,power_mw,67.6939
-rip_port_eco,setup_slack_ns,0.017564
+rip_port_eco,power_mw,67.681
+rip_port_eco,setup_slack_ns,0.01555
 rip_port_eco,synth_cells,25543
 rip_port_eco,timed_endpoints,29452
-rip_port_eco,wire_length_um,249818
+rip_port_eco,wire_length_um,249711
 rip_quad,bench_escape_short_gbps,230.42
 rip_quad,bench_head_latency_cycles,8
 rip_quad,bench_long_packet_gbps,230.42
@@ -60,8 +60,8 @@ rip_quad_eco,exceptions,7
 rip_quad_eco,hold_slack_ns,0.01022
 rip_quad_eco,max_delays_ns,1
 rip_quad_eco,period_ns,1.111
-rip_quad_eco,power_mw,294.58
-rip_quad_eco,setup_slack_ns,0.033024
+rip_quad_eco,power_mw,294.528
+rip_quad_eco,setup_slack_ns,0.032994
 rip_quad_eco,synth_cells,27610
 rip_quad_eco,timed_endpoints,27496
 rip_quad_eco,wire_length_um,472614
