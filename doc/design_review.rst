@@ -293,12 +293,16 @@ only.
        patched RTL (``make eco_sim``): a head denied on a stale level leaves
        on the escape VC 16 cycles after its arrival with a limit of 8, with
        one candidate and with two (an RTL with the second candidate's kept
-       output bit inverted took 18 and failed). Case 6 tests the
-       single-flit corner in one direction: the head alone leaves at the
-       rule's cycle exactly, and with the next head right behind it, whose
-       output keeps credits, one cycle later, within the bound (an RTL that
-       kept the next head's candidates one cycle longer took two and
-       failed). The other direction, one cycle ahead, is not tested.
+       output bit inverted took 18 and failed). Cases 6 and 8 test the
+       single-flit corner in both directions. Alone, the head leaves at the
+       rule's cycle exactly. With the next head right behind it, case 6
+       (next head's output keeps credits) sees it one cycle later and case
+       8 (next head has no allowed candidate, the head's output still
+       shows a credit) one cycle earlier, both within the bound. An RTL
+       that judged a second cycle on the next head's candidates took two
+       cycles and failed both. An RTL that judged the denial on the head's
+       own candidates would meet the rule exactly and pass, since the
+       bound allows it.
    * - Stall timer revision. An adaptive head whose candidates show a credit
        but whose VCs are all held by other ports no longer counts, so its
        wait is bounded only by the packets that hold those VCs, while the

@@ -178,7 +178,7 @@
      escape_claim(1, 4'b1001, -1, -1, ADAPTIVE_VCS - 1);
 +    stall_count();
      check_credits_home("after escape");
-@@ -3386,2 +3398,492 @@
+@@ -3386,2 +3398,654 @@
    endtask
 +
 +  // late change: the stall timer counts only the cycles in which no candidate of the head has a credit
@@ -419,6 +419,7 @@
 +    drain_enable[4] = 1'b1;
 +    wait_quiet(4000, "stall count");
 +    single_flit_corner();
++    single_flit_ahead();
 +    wait_with_credit();
 +    config_write(CFG_STALL_LIMIT, STALL_LIMIT_RESET);
 +    ring_wait_idle(400, "stall limit");
@@ -588,6 +589,167 @@
 +        if (packets[second].out_port != 10 || packets[second].out_vc == ESCAPE_VC ||
 +            packets[second].head_east <= packets[first].head_east) begin
 +          fail("single-flit corner: the next head did not follow on an adaptive VC of output 10");
++        end
++      end
++    end
++  endtask
++
++  // One round of the single-flit corner ahead of the rule. As in corner_round, east0 takes the filler's first flit in
++  // cycle c and west0's single-flit head A to output 28 requests in r = c + 2, but west2's two-flit packet requests
++  // output 28 in the same cycle r and wins it, because port 1 took the last adaptive grant on output 28. The next
++  // head B of A's VC, when asked, has a route entry without an allowed candidate and requests the escape VC of
++  // output 10 right behind A.
++  task automatic ahead_round(bit follower, int reference_other [2], int shift, output int first, output int second,
++                             output int other, output int filler, output longint release_cycle);
++    longint noted [ADAPTIVE_VCS];
++    longint credits;
++    longint deadline;
++    // output 28: adaptive VCs 0 and 1 spent, VC 2 keeps two credits, port 1 granted last
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      wait_credits_back(28, v, 300, "single-flit corner ahead");
++    end
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      drain_block[28][v] = 1'b1;
++      noted[v] = down_received[28][v];
++    end
++    void'(add_packet(3, 0, 111, ALLOTMENT, 3'b000, 0));
++    void'(add_packet(2, 0, 111, ALLOTMENT, 3'b000, 0));
++    wait_received(28, 0, noted[0], ALLOTMENT, 600, "single-flit corner ahead");
++    wait_received(28, 1, noted[1], ALLOTMENT, 600, "single-flit corner ahead");
++    void'(add_packet(1, 0, 111, ALLOTMENT - 2, 3'b000, 0));
++    wait_received(28, 2, noted[2], ALLOTMENT - 2, 600, "single-flit corner ahead");
++    wait_cycles(20);
++
++    // fill west0's output register and grant queue
++    ready_mode[0] = READY_OFF;
++    wait_cycles(4);
++    credits = west_credits(0);
++    filler = add_packet(0, 1, 104, EGRESS_FLITS, 3'b000, 0);
++    wait_cycles(EGRESS_FLITS + 20);
++    first = add_packet(0, 0, 111, 1, 3'b000, 0);
++    second = follower ? add_packet(0, 0, 106, 1, 3'b000, 0) : -1;
++    wait_cycles(30);
++    if (west_credits(0) - credits != EGRESS_FLITS || packets[first].head_west == NEVER ||
++        (follower && packets[second].head_west == NEVER)) begin
++      fail($sformatf("single-flit corner ahead: %0d flits granted to west0 while east0 was not ready, expected %0d, or a head not sent",
++                     west_credits(0) - credits, EGRESS_FLITS));
++    end
++
++    // send west2's packet, then make east0 ready, which takes effect two cycles after it is driven
++    other = add_packet(2, 0, 111, 2, 3'b000, 0);
++    deadline = cycle + 100;
++    while (packets[other].head_west == NEVER && cycle < deadline) begin
++      @(posedge clk);
++      #0.01;
++    end
++    if (packets[other].head_west == NEVER) begin
++      fail("single-flit corner ahead: west2's head was not sent");
++      release_cycle = cycle;
++    end else begin
++      release_cycle = packets[other].head_west + reference_other[packets[other].head_west % 2] - 4 + shift;
++    end
++    while (cycle < release_cycle - 2) begin
++      @(posedge clk);
++      #0.01;
++    end
++    ready_mode[0] = READY_ON;
++    wait_delivered(first, 300, "single-flit corner ahead");
++    wait_delivered(other, 300, "single-flit corner ahead");
++    if (follower) begin
++      wait_delivered(second, 300, "single-flit corner ahead");
++    end
++    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
++      drain_block[28][v] = 1'b0;
++    end
++    wait_quiet(2000, "single-flit corner ahead");
++  endtask
++
++  // Case 8, the single-flit corner in the other direction. A's denial cycle is judged on B's candidates while A's
++  // own output still shows a credit, so the timer can count a cycle that the rule does not. The first round sends
++  // A alone, and A must meet the rule exactly.
++  //
++  // A's request stands in r = c + 2, as in case 6, and west2's head takes the first of the two credits of VC 2 of
++  // output 28 in r, so A is denied in r + 1. West2's tail takes the last credit with its request in r + 1, on the
++  // east pins in r + 3. The levels of output 28 are 0 from r + 2 on, so the rule counts cycles r + 3 to r + L + 2,
++  // A's escape request stands in r + L + 4, its grant answers in r + L + 5 and A is on the east pins in
++  // r + L + 6 = c + L + 8. Under the corner, cycle r + 1 is judged on B's candidates, of which none is allowed, so
++  // the timer may count it and be one cycle ahead of the rule. Cycle r + 2 is judged on A's output, which still
++  // holds a credit. That is one such denial, so the bound is c + L + 8 plus or minus 1.
++  task automatic single_flit_ahead();
++    int reference_other [2];
++    int head;
++    int first;
++    int second;
++    int other;
++    int filler;
++    int shift;
++    bit aligned;
++    longint release_cycle;
++    longint rule;
++    int offset;
++    string arrangement;
++    // destination 106: no allowed candidate, escape output 10
++    route_table[106] = '0;
++    route_table[106][36 +: PORT_W] = 5'd10;
++    table_write(106, route_table[106]);
++    ring_wait_idle(400, "single-flit corner ahead");
++
++    // measure west2's latency with credits by arrival parity
++    for (int k = 0; k < 2; k++) begin
++      reference_other[k] = -1;
++    end
++    for (int n = 0; n < 12 && (reference_other[0] < 0 || reference_other[1] < 0); n++) begin
++      head = add_packet(2, n % 2, 104, 1, 3'b000, 0);
++      wait_delivered(head, 200, "west2 latency");
++      reference_other[packets[head].head_west % 2] = int'(packets[head].head_east - packets[head].head_west);
++      wait_cycles(20 + n % 3);
++    end
++    shift = 0;
++    for (int round = 0; round < 2; round++) begin
++      arrangement = (round == 0) ? "alone" : "with the next head of its VC, without an allowed candidate, requested behind it";
++      $display("[%0d] stall limit %0d: west0 single-flit head to output 28 denied while its output keeps a credit, %s",
++               cycle, STALL_SHORT, arrangement);
++      // west2's head must request in the same cycle as A, two cycles after the filler's first flit leaves
++      aligned = 1'b0;
++      for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
++        ahead_round(round == 1, reference_other, shift, first, second, other, filler, release_cycle);
++        aligned = (packets[other].out_port == 28 && packets[other].out_vc == ADAPTIVE_VCS - 1 &&
++                   packets[other].head_east == packets[filler].head_east + 4 &&
++                   packets[other].tail_east == packets[other].head_east + 1);
++        if (!aligned) begin
++          $display("[%0d] single-flit corner ahead not lined up: east0 took the filler at %0d for a release at %0d, west2 left at %0d and %0d on output %0d VC %0d",
++                   cycle, packets[filler].head_east, release_cycle, packets[other].head_east, packets[other].tail_east,
++                   packets[other].out_port, packets[other].out_vc);
++          if (packets[filler].head_east != release_cycle) begin
++            shift += int'(release_cycle - packets[filler].head_east);
++          end else begin
++            shift += int'(packets[other].head_east - 4 - packets[filler].head_east);
++          end
++        end
++      end
++      if (!aligned) begin
++        fail("single-flit corner ahead: west2's head did not request output 28 in the cycle of west0's head, so the case was not exercised");
++        continue;
++      end
++      rule = packets[filler].head_east + STALL_SHORT + 8;
++      offset = int'(packets[first].head_east - rule);
++      $display("[%0d] west0 head A on output %0d VC %0d in cycle %0d, the rule gives %0d (offset %0d)", cycle,
++               packets[first].out_port, packets[first].out_vc, packets[first].head_east, rule, offset);
++      if (packets[first].out_port != 28 || packets[first].out_vc != ESCAPE_VC) begin
++        fail("single-flit corner ahead: west0's denied head did not take the escape VC of output 28");
++      end else if (round == 0 && offset != 0) begin
++        fail($sformatf("single-flit corner ahead: west0's head alone left in cycle %0d, the rule gives %0d",
++                       packets[first].head_east, rule));
++      end else if (offset < -1 || offset > 1) begin
++        fail($sformatf("single-flit corner ahead: west0's head left in cycle %0d with the next head requested behind it, outside the rule's %0d plus or minus 1 for one such denial",
++                       packets[first].head_east, rule));
++      end
++      if (round == 1) begin
++        $display("[%0d] west0 head B on output %0d VC %0d in cycle %0d", cycle, packets[second].out_port,
++                 packets[second].out_vc, packets[second].head_east);
++        if (packets[second].out_port != 10 || packets[second].out_vc != ESCAPE_VC ||
++            packets[second].head_east <= packets[first].head_east) begin
++          fail("single-flit corner ahead: the next head did not follow on the escape VC of output 10");
 +        end
 +      end
 +    end

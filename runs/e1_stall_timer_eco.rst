@@ -156,10 +156,10 @@ under hold at FF, so the stage then repairs hold with the frozen cells held
 the change's 55.0%). D is the stage of commit 5da1d9f; a rerun gave the same
 figures. Its sign-off figures are those of run S3 (``runs/release.rst``).
 
-Bench cases 6 and 7 of the change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bench cases 6 to 8 of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two directed cases joined phase ``stall_count`` of ``test=escape`` on the
+Three directed cases joined phase ``stall_count`` of ``test=escape`` on the
 patched RTL after S2E; they change only the bench's part of
 ``eco/stall_timer.patch``, and run S3 predates them. Limit 8:
 
@@ -167,20 +167,29 @@ patched RTL after S2E; they change only the bench's part of
   credit is denied while the next packet's head of its VC, to an output
   with credits, requests right behind it. Alone, the head leaves at the
   rule's cycle exactly; with the next head behind it, one cycle later,
-  within the specification's bound of one cycle for each such denial. Only
-  this direction is tested, not a timer one cycle ahead.
+  within the specification's bound of one cycle for each such denial.
 - Case 7, the wait with credit. Other ports hold all three adaptive VCs of
   the head's output with packets whose east link is not ready. The head has
   not moved after 80 cycles, and takes the VC that a holder frees 6 cycles
   after its tail.
+- Case 8, the single-flit corner the other way. Another port wins the
+  head's output with a credit still shown, so the head is denied with
+  credit, while the next head of its VC, whose route entry has no allowed
+  candidate, requests right behind it. Alone, the head leaves at the rule's
+  cycle exactly; with the next head behind it, one cycle earlier. The next
+  head's lack of credit is trivial here, since it has no candidate.
 
 Each case failed on an RTL fault of its own, in a scratch copy: the
 selection keeping the next head's candidates one cycle longer put the head
 two cycles late (case 6 failed alone); a count that reads only the VCs
 available to the port moved case 7's head to the escape VC after 15 cycles
-(cases 1 and 7 failed). ``make eco_sim`` on the patched copy: 12 of 12 runs
-pass in 6.87 s, with the workload figures unchanged; ``make eco_model``: 77
-tests pass.
+(cases 1 and 7 failed); judging the cycle after a denial on the kept
+candidates too put cases 6 and 8 two cycles off, and doing so only when
+every kept candidate lacks credit failed case 8 alone. An RTL that judged
+the denial on the head's own candidates would meet the rule and pass all
+three, as the bound allows. ``make eco_sim`` on the patched copy: 12 of 12
+runs pass in 7.45 s, with the workload figures unchanged; ``make
+eco_model``: 77 tests pass.
 
 S1E, on the partition of S1
 ---------------------------
