@@ -124,16 +124,16 @@ Channels: 2, each at most 12 um (10.02 um).
 Bench cases after S3
 --------------------
 
-Commit aeadfd5 adds cases 6 and 7 of phase ``stall_count`` to the bench's
-part of the change's patch (``runs/e1_stall_timer_eco.rst``). S3 predates
-them. The bench, coverage and mutant checks of the sign-off command ran on
-the patched copy of aeadfd5 against S3's layouts (``signoff run
-signoff/rip_port_eco.toml --only bench,coverage,mutants``, and the same for
-``rip_quad_eco``): SIGNOFF PARTIAL with all three checks passed at both
-levels, the workload figures unchanged, mutants 28 of 30 at the partition
-(survivors 18 and 26) and 28 of 30 at the top (17 of 20 in control
-logic). The other checks were not
-run again for aeadfd5, which changes only the bench.
+Commits aeadfd5 and 73e40ad add cases 6 to 8 of phase ``stall_count`` to
+the bench's part of the change's patch (``runs/e1_stall_timer_eco.rst``).
+S3 predates them. The bench, coverage and mutant checks of the sign-off
+command ran on the patched copy of each commit against S3's layouts
+(``signoff run signoff/rip_port_eco.toml --only bench,coverage,mutants``,
+and the same for ``rip_quad_eco``). Each gave SIGNOFF PARTIAL with all
+three checks passed at both levels, the workload figures unchanged, mutants
+28 of 30 at the partition (survivors 18 and 26) and 28 of 30 at the top (17
+of 20 in control logic). The other checks were not run again for these
+commits, which change only the bench and the records.
 
 Hand-off
 --------
@@ -152,8 +152,8 @@ Not run or open
 
 - The workload goal at both top levels (pending rows): 229.75 Gb/s against
   230, a customer decision (``runs/workload_attempts.rst``).
-- The full sign-off of commit aeadfd5: only its bench, coverage and mutant
-  checks ran (above).
+- The full sign-off of commits aeadfd5 and 73e40ad: only their bench,
+  coverage and mutant checks ran (above).
 
 Earlier runs S2 and S2E
 -----------------------
