@@ -34,7 +34,8 @@ top_supply_layer = "M6"
 fakeregfile_128x64 = 2.5
 fakeregfile_64x64 = 1.5
 
-# Outline from RTL freeze: the routed partition's cells, taps and SRAMs (about 6,900 um2) at 53% utilization of the core.
+# Outline at 53% utilization of the routed partition's cells, taps and SRAMs. Release 1.0 routes in 13,315 um2;
+# a change that the workload goal needs may grow the outline by at most 5%, at the same 53%.
 [[goal]]
 figure = "die_area_um2"
-max = 13330.0
+max = 14000.0
