@@ -244,3 +244,18 @@ without the VSS figure, and on a log whose VDD percentage was garbled::
     ir_estimate: FAIL VDD drops 2.08%, limit 2.00%
     ir_estimate: FAIL build/own_checks/bad/ir_final_no_vss.log: no drop for VSS
     ir_estimate: FAIL build/own_checks/bad/ir_final_garbled.log:35: unparsed line: Percentage drop  : 2.08 V
+
+Workload idle monitor
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/workload/idle_causes.py`` and ``tests/workload/traffic_bound.py``
+read the monitor's lines of a workload run (``runs/workload_bound.rst``).
+Both were run on copy (c)'s log with the monitor's lines taken out, and on
+a copy that lost port 2's lines and every line of a cycle ending in 007 of
+the other ports. Each stopped with exit 1::
+
+    FAIL: no workload window or no monitor lines in bad/no_monitor.log
+    FAIL: the monitor's transfers do not match the bench's counts
+
+``run_monitor.sh`` also fails when the workload run does not end with BENCH
+PASS.
