@@ -259,17 +259,19 @@ only.
        fresher, while its revised timer never counts, so it waits without
        bound.
      - serious
-     - Open, for the late change only. The frozen timer counts every
-       waiting cycle, so the frozen design moves such a head to the escape
-       VC. The revision counts as the late change asks, and the top, where
-       a fix in the allocator would sit, stays frozen in the change.
-       Possible fixes (an adaptive reservation per output in the allocator,
-       or a count that reads only VCs available to the port) change more
-       than the late change allows.
-     - The reference model's test of the rule: with its VCs taken by other
-       ports and its credits kept, the head moves to the escape VC after 8
-       cycles under the frozen timer and has not moved after 10,000 under
-       the revised one. The bench on the patched RTL (``test=escape``,
+     - A limitation of the late change, with the top frozen. The frozen
+       timer counts every waiting cycle, so the frozen design moves such a
+       head to the escape VC. The revision counts as the late change asks,
+       and the top, where a fix in the allocator would sit, stays frozen in
+       the change. The fixes that would bound the wait (an adaptive
+       reservation per output in the allocator, or a count that reads only
+       the VCs available to the port) change more than the late change
+       allows, so the changed design keeps this wait.
+     - The reference model's test
+       ``test_eco_rule_never_moves_a_head_with_credit_whose_vcs_others_take``:
+       with its VCs taken by other ports and its credits kept, the head
+       moves to the escape VC after 8 cycles under the frozen timer and has
+       not moved after 10,000 under the revised one. The bench on the patched RTL (``test=escape``,
        phase ``stall_count``, case 7) shows the bounded side of it: a head
        whose output's three adaptive VCs are held by other ports' packets,
        with credit shown, has not moved after 80 cycles at a limit of 8,
