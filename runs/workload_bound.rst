@@ -85,6 +85,26 @@ base   3     stored, not in the head register 3, route entry in flight 1
 (c)    3     stored, not in the head register 6
 =====  ====  =================================================================
 
+In (c) no VC waits for a route entry in the window, and every VC-cycle with
+a stored flit outside the head register belongs to a flit written in that
+cycle or one of the two before it, so (c) leaves the lookup and the read
+port nothing to give but the specified pipeline. ``idle_causes.py`` counts
+these VC-cycles over the four ports in the window:
+
+=====  ==========================  ==========================================
+Copy   Stored, not in the head     Of them, written 3 or more cycles earlier
+       register (VC-cycles)
+=====  ==========================  ==========================================
+base   2,707                       1
+(a)    7,672                       0
+(b)    931                         0
+(c)    6,529                       0
+=====  ==========================  ==========================================
+
+Even in the base copy the read port holds back a flit that waits in store in
+one VC-cycle of the window. Nearly every such VC-cycle is a flit that has
+just arrived.
+
 In (c) every idle cycle of port 3 falls in selection cycles 2161 to 2176.
 There, VC 2's front head is in the escape class (its misroute mask allows
 none of its candidates) and waits for the escape VC of output 24, which VC

@@ -60,3 +60,9 @@ Gb/s. The goal stays open in ``signoff/pending`` with these causes.
 The change was later taken as the first of three attempts, with the head
 stage size of the Murphi pipeline model covering two late reads of one VC
 outstanding (run record Workload attempts).
+
+The bound of 230.20 Gb/s for port 3 above counts the flits that the RTL of
+this run held when the escape wait began. The run record Workload bound by
+unit shows that a port that sends every flit as early as the pipeline
+allows holds none then and idles five cycles in the same wait, so the
+figure is no bound on the traffic.

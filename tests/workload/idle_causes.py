@@ -109,6 +109,19 @@ def main(path):
             causes[cause] += 1
         print(f"{p:>4} {flits:>6} {rate:>7.2f} {idle:>5}  " + ", ".join(f"{k} {n}" for k, n in sorted(causes.items())))
         print(f"{'':>26}VC-cycles: " + ", ".join(f"{k} {n}" for k, n in sorted(vc_causes.items()) if k not in ("no flit", "eligible")))
+
+    # Count the stored flits outside a head register, and those written 3 or more cycles earlier
+    outside = 0
+    older = 0
+    for p in range(PORTS):
+        end, length, _, _ = window[p]
+        for c in range(end - length + 1 + offset, end + 1 + offset):
+            for v, vc in enumerate(lines[p][c]["vc"]):
+                if vc["available"] > vc["issued"] and not vc["flit_ready"]:
+                    outside += 1
+                    if not any(lines[p].get(c - k, {"vc": [{"write": False}] * (v + 1)})["vc"][v]["write"] for k in range(3)):
+                        older += 1
+    print(f"stored flits outside a head register: {outside} VC-cycles, {older} of them written 3 or more cycles earlier")
     print(f"min_port_gbps {figure}")
     return 0
 
