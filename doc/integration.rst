@@ -222,25 +222,23 @@ VSS    28     17.5, 67.5, 117.5, 167.5        16.5, 66.5, 116.5, 166.5, 216.5,
 Sign-off status
 ---------------
 
-The partition is signed off: its whole sign-off run passes (run P6, SIGNOFF
-PASS), with setup slack of +53.7 ps at the slow corner, hold slack of +7.1 ps
-at the fast corner, port skew of 8.9 ps and a static drop of 0.276%. The top
-is routed and streamed to GDS (run Q3). Its whole run passes every check but
-three, which stay open in ``signoff/pending``: the workload goal (229.52 Gb/s
-against 230), and the power and ir checks, which stop on the locked power
-entry for the 64 x 64 SRAM, a macro that stands only inside the partitions.
-The own drop estimate of the routed top from the bumps above, with each
-partition at its own sign-off power of 67.6 mW, is 2.08% on VDD and 1.35% on
-VSS. Flat timing across both levels, with each partition's SPEF read by path,
-passes in both modes at the slow and fast corners: setup +61.2 ps, hold +7.1
-ps, and +62.8 ps and +21.0 ps on paths across the partition pins. The scan
-shift check passes through every chain of the routed partition and the
-routed top, and the four-state check finds no unknown control output after
-reset on the RTL.
+Release 1.1 (run S4) signs off the partition before and after the late
+change: the sign-off command and its release bars give SIGNOFF PASS at
+``rip_port`` and ``rip_port_eco``. The top is routed and streamed to GDS, and
+its sign-off passes every check but one goal, before and after the change:
+the workload's lowest port rate is 229.75 Gb/s against the specification's
+230.0. The run record *Workload bound by unit* shows that neither an ideal
+route lookup nor an ideal adaptive read port lifts it, and names the cause,
+an escape head that waits behind another input VC of its own port. The
+design is therefore not signed off, and ``signoff/pending`` lists the goal.
 
-One throughput case is a known miss. A stream of two-flit packets from one
-input VC on one escape output VC stays below the specification's 230 Gb/s,
-as *Falkenberg-RIP specification*, section VC allocator, derives.
+Setup slack at the slow corner is +43.2 ps in the partition and +29.5 ps at
+the top, hold slack at the fast corner +9.3 ps and +10.2 ps, and the static
+drop 0.276% in the partition and 1.54% at the top. Flat timing across both
+levels passes in both modes at both corners (+26.7 ps setup, +9.4 ps hold
+before the change, +11.7 ps and +10.2 ps after it). The scan shift check
+passes through every chain of both routed levels, and the four-state check
+finds no unknown control output after reset on the RTL.
 
 The late change to the stall timer is taken as an ECO on the routed
 partition, with the outline, the pin positions and the top frozen. Its own

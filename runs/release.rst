@@ -1,5 +1,99 @@
-Release run S3
-==============
+Release runs
+============
+
+Release run S4 (release 1.1)
+----------------------------
+
+S4 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit c942f9e, with an empty build folder, on 2026-12-25 from 13:46 to
+16:25 UTC (``build/signoff/make_signoff``). It built both levels from their sources
+to GDS, took the late change into both, and ran the sign-off command at
+each of the four levels, the scan shift through every chain, the four-state
+run, the own checks of the frozen and the changed levels and, last, the
+release bars of every level. It ran on 15 cores, three steps at once, each
+sign-off run on 6 cores and each layout step on 8 threads. S4E names its
+steps of the late change. The hand-off sets were built from it in the same
+clone (``make handoff_frozen`` and ``make handoff_eco``).
+
+S4 differs from S3 in the locked die-area limits (14,000 um2 for the
+partition and 76,200 um2 for the top, which allow a change for the workload
+goal to grow the outline by 5%), in the pending rows' reasons, and in the
+late change's bench cases 6 to 8, which S3 predates. The RTL, the
+constraints and the flow are S3's, and the four routed DEFs of the frozen
+levels equal S3's byte for byte, so every layout figure is S3's.
+
+A first run of commit ce84c8a was started at 11:28 from a clone outside the
+project's parent folder, where the sign-off command finds no locked files
+and reports its lock check as not applicable. It gave the same figures as
+S4 for every level that it finished and was stopped at 13:46, before its
+release bars at the top, and S4 replaced it.
+
+Verdicts
+~~~~~~~~
+
+=====================  ========================  ==================  ====================================
+Level                  Sign-off command          Release bars        Open or failed
+=====================  ========================  ==================  ====================================
+``rip_port``           SIGNOFF PASS (28 checks)  SIGNOFF PASS (29)   none
+``rip_quad``           SIGNOFF OPEN (28 passed)  SIGNOFF FAIL (29)   goals: ``bench_min_port_gbps``
+                                                                     229.75 against 230 (pending row)
+``rip_port_eco``       SIGNOFF PASS (29 checks)  SIGNOFF PASS (30)   none
+``rip_quad_eco``       SIGNOFF OPEN (29 passed)  SIGNOFF FAIL (30)   goals: ``bench_min_port_gbps``
+                                                                     229.75 (pending row)
+=====================  ========================  ==================  ====================================
+
+The numbers in brackets count the checks passed, the lock check included
+at every level. The ``--record`` rows of S4 equal S3's, so
+``runs/signoff.csv`` is unchanged. Every other step passed: the four layouts, the scan shift
+through 4 chains of the partition and 19 of the top on the frozen and the
+changed netlists, the four-state run, and every own check of both sets.
+``make signoff`` counts OPEN as a failure, since only SIGNOFF PASS signs a
+level off, so it failed on the two top levels' workload goal alone
+(``signoff: FAIL in 9490 s: signoff_quad signoff_eco_quad
+release_quad release_eco_quad``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=================================  ====================  ====================  ====================  ====================
+Figure                             S3, rip_port / quad   S4, rip_port / quad   S3E, port / quad      S4E, port / quad
+=================================  ====================  ====================  ====================  ====================
+Workload flits, ports 0 to 3       2048, 2047, 2042,     2048, 2047, 2042,     2048, 2047, 2042,     2048, 2047, 2042,
+                                   2044                  2044                  2044                  2044
+Workload, lowest port (Gb/s)       229.75                229.75                229.75                229.75
+Head latency (cycles)              8                     8                     8                     8
+Die area (um2)                     13,315 / 72,596       13,315 / 72,596       13,315 / 72,596       13,315 / 72,596
+Die area limit (um2)               13,330 / 73,100       14,000 / 76,200       13,330 / 73,100       14,000 / 76,200
+Routed utilization (%)             52.83                 52.83                 54.21                 54.21
+Setup slack, SS (ps)               +43.2 / +29.5         +43.2 / +29.5         +15.6 / +33.0         +15.6 / +33.0
+Hold slack, FF (ps)                +9.3 / +10.2          +9.3 / +10.2          +10.6 / +10.2         +10.6 / +10.2
+Flat setup, func slow (ps)         +26.65                +26.65                +11.70                +11.70
+Flat hold, func fast (ps)          +9.35                 +9.35                 +10.22                +10.22
+Flat port clocks from mean (ps)    15.8                  15.8                  25.9                  25.9
+Static drop, worst rail (%)        0.276 / 1.536         0.276 / 1.536         0.276 / 1.537         0.276 / 1.537
+Power, workload, TT (mW)           67.33 / 293.1         67.33 / 293.1         67.68 / 294.5         67.68 / 294.5
+Mutants caught, all                27 / 28 of 30         27 / 28 of 30         28 / 28 of 30         28 / 28 of 30
+=================================  ====================  ====================  ====================  ====================
+
+The workload flits are the bench's counts in its window of 2,048 cycles
+(``test=workload``, seed 1), from the sign-off command's bench run of the
+top. Flat timing and flat clocks come from the own checks
+(``build/own_checks/flat`` and ``build/own_checks_eco/flat``). The workload
+figure is the subject of the run record Workload bound by unit: no unit
+within the specified structure binds it.
+
+Hand-off
+~~~~~~~~
+
+``make handoff_frozen`` and ``make handoff_eco`` built both sets from S4
+and S4E in the same clone, 26 files each (``build/handoff/frozen`` and
+``build/handoff/eco``, each with its ``SHA256SUMS``), and flat timing and
+flat clocks passed in both. Against S3's sets, every file's SHA-256 sum is
+the same but those of the two GDS files, whose headers carry the date of
+their writing. The GDS files were not compared further.
+
+Release run S3 (release 1.0)
+----------------------------
 
 S3 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
 commit df843a7, with an empty build folder. It builds both levels from
@@ -19,7 +113,7 @@ S2's, and their routed DEFs equal S2's byte for byte, so their figures are
 S2's.
 
 Verdicts
---------
+~~~~~~~~
 
 =====================  ========================  ==================  ====================================
 Level                  Sign-off command          Release bars        Open or failed
@@ -42,7 +136,7 @@ release bars (``signoff: FAIL in 10425 s: signoff_quad signoff_eco_quad
 release_quad release_eco_quad``).
 
 Figures
--------
+~~~~~~~
 
 =================================  ==========  ==========  ==============  ==============
 Figure (sign-off command)          rip_port    rip_quad    rip_port_eco    rip_quad_eco
@@ -65,7 +159,7 @@ moved none, and routed 3,623 nets again (its goals: 2,000, 100, and 5
 moved). The change's mutant draw leaves survivors 18 and 26, as in S2E.
 
 Pin-by-pin compare
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The ``[frozen]`` items of the change's configurations, against the frozen
 routed partition and the frozen top::
@@ -86,7 +180,7 @@ The partition's ``except`` list lets the clock tree take the change's 104
 new registers and the placement lose its 38 removed cells.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Flat timing, both netlists with the sign-off command's parasitics, worst
 slack in ps, before (``build/own_checks/flat``) and after the change
@@ -122,7 +216,7 @@ partition before and after, 17.16% in the top, against 35%. Utilization
 Channels: 2, each at most 12 um (10.02 um).
 
 Bench cases after S3
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Commits aeadfd5 and 73e40ad add cases 6 to 8 of phase ``stall_count`` to
 the bench's part of the change's patch (``runs/e1_stall_timer_eco.rst``).
@@ -136,7 +230,7 @@ of 20 in control logic). The other checks were not run again for these
 commits, which change only the bench and the records.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff_frozen`` and ``make handoff_eco`` built both sets from S3 and
 S3E in the same clone, 26 files each (``build/handoff/frozen`` and
@@ -148,7 +242,7 @@ the slow, typical and fast corners before the change, and 395.9, 284.7 and
 220.5 ps after it.
 
 Not run or open
----------------
+~~~~~~~~~~~~~~~
 
 - The workload goal at both top levels (pending rows): 229.75 Gb/s against
   230, a customer decision (``runs/workload_attempts.rst``).

@@ -255,6 +255,24 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,937
      - ``e1_stall_timer_eco.rst``, ``release.rst``
+   * - S4, make signoff from a clean clone of c942f9e (release run); DEF equal to S3's
+     - GDS; sign-off PASS, release bars PASS
+     - +43.2
+     - 0
+     - -- / +9.3
+     - 2
+     - 0
+     - 4,757
+     - ``release.rst``
+   * - S4E, S4's steps of the stall timer change on S4's partition
+     - ECO on the routed partition; sign-off PASS, release bars PASS
+     - +15.6
+     - 0
+     - -- / +10.6
+     - 0 (incremental)
+     - 0
+     - 4,937
+     - ``release.rst``
 
 B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -270,8 +288,10 @@ outline and in the outline derived from it. R5 runs the RTL that registers
 the configuration inputs, before and after setup repair joined the placement
 stage. The other records are ``outline.rst`` (the
 outline and its correction), ``power_grid_pitch.rst`` (the M5 strap pitch),
-``check_bad_inputs.rst`` (the checks on spoiled inputs) and
-``adaptive_vcs.rst`` (cell counts by adaptive VC count, ``make adaptive_vcs``).
+``check_bad_inputs.rst`` (the checks on spoiled inputs),
+``adaptive_vcs.rst`` (cell counts by adaptive VC count, ``make adaptive_vcs``)
+and ``workload_bound.rst`` (the workload goal with each unit made ideal in a
+scratch copy of the RTL, simulation only).
 
 Runs of the quad top
 ====================
@@ -611,6 +631,24 @@ stage, and area the top's standard-cell area without taps and fill.
      - 5,693
      - ``release.rst``
    * - S3E, S3's top with the changed partition's views and GDS
+     - sign-off OPEN (workload goal), drop 1.537%
+     - +33.0
+     - 0
+     - -- / +10.2
+     - 5
+     - 0
+     - 5,693
+     - ``release.rst``
+   * - S4, make signoff from a clean clone of c942f9e (release run); DEF equal to S3's
+     - GDS; sign-off OPEN (workload goal), drop 1.536%
+     - +29.5
+     - 0
+     - -- / +10.2
+     - 5
+     - 0
+     - 5,693
+     - ``release.rst``
+   * - S4E, S4's top with the changed partition's views and GDS
      - sign-off OPEN (workload goal), drop 1.537%
      - +33.0
      - 0
