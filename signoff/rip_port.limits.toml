@@ -34,8 +34,8 @@ top_supply_layer = "M6"
 fakeregfile_128x64 = 2.5
 fakeregfile_64x64 = 1.5
 
-# Outline at 53% utilization of the routed partition's cells, taps and SRAMs. Release 1.0 routes in 13,315 um2;
-# a change that the workload goal needs may grow the outline by at most 5%, at the same 53%.
+# Outline at 53% utilization of the routed partition's cells, taps and SRAMs. Releases 1.0 and 1.1 route
+# in 13,315 um2; a later release may shrink the outline, never grow it.
 [[goal]]
 figure = "die_area_um2"
-max = 14000.0
+max = 13330.0

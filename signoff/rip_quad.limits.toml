@@ -106,8 +106,8 @@ figure = "bench_head_latency_cycles"
 max = 13
 
 # Outline: four partitions at 53% utilization, stacked with two 10 um channels, the 40 um centre band,
-# the 15 um north strip, 5 um side gaps and a 5 um south margin. Release 1.0 is 72,596 um2; this
-# bound follows the partition's 14,000 um2 at the same height (67.5 um).
+# the 15 um north strip, 5 um side gaps and a 5 um south margin. Releases 1.0 and 1.1 are 72,596 um2;
+# a later release may shrink the outline, never grow it.
 [[goal]]
 figure = "die_area_um2"
-max = 76200.0
+max = 73100.0
