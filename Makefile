@@ -25,6 +25,7 @@ include mk/model.mk
 -include mk/ci.mk
 -include mk/signoff.mk
 include mk/eco.mk
+-include mk/breakdown.mk
 
 .PHONY: FORCE
 FORCE:

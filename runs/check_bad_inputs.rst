@@ -259,3 +259,21 @@ the other ports. Each stopped with exit 1::
 
 ``run_monitor.sh`` also fails when the workload run does not end with BENCH
 PASS.
+
+Cell breakdown
+--------------
+
+``make breakdown`` was run on a copy of the run S4 build root in which the
+partition's ``final.spef`` was left out (the database and hold reports were
+linked in)::
+
+    make breakdown LEVEL=rip_port BREAKDOWN_BUILD=<copy> \
+      BREAKDOWN_SIGNOFF=<S4 sign-off>/signoff_rip_port BREAKDOWN_OUT=<copy>/out
+
+::
+
+    breakdown: FAIL, missing input <copy>/rip_port/final.spef
+
+No router run started, and make stopped with an error. The tables step also
+stops on a line of a hold report, a typical path or a table that it cannot
+parse, and on activity that matches fewer than 95% of its names.
