@@ -226,7 +226,7 @@ GROUTE_TCL ?= flow/groute.tcl
 ROUTE_TCL ?= flow/route.tcl
 ECO_TCL ?= flow/eco.tcl
 FINAL_TCL ?= flow/final.tcl
-BACKEND_COMMON = flow/backend.tcl $(FLOW_COMMON) $(LIB_FAST) $(filter-out $(MACRO_LIB_FILES),$(MACRO_LIB_FAST)) \
+BACKEND_COMMON = flow/backend.tcl flow/scan_order.tcl $(FLOW_COMMON) $(LIB_FAST) $(filter-out $(MACRO_LIB_FILES),$(MACRO_LIB_FAST)) \
   $(LEVEL_BACKEND_INPUTS)
 BACKEND_SETTINGS = $(FLOW_SETTINGS) $(LIB_FAST)
 ifneq ($(ECO),1)

@@ -24,6 +24,10 @@ set sram_feed_share 10.0
 set sram_feed_rounds 4
 set sram_feed_barred 1000
 
+# Scan chains are stitched again behind the tree in bands of clock arrival this wide (ps), so that
+# a link inside a band needs no hold cell
+set scan_order_band 4.0
+
 # Repair margins: hold covers the flat top, 4 to 6 ps worse than the block alone
 set setup_margin 10
 set hold_margin 6

@@ -136,6 +136,11 @@ foreach iterm $sram_iterms {
   puts [format "cts: %s at %.1f ps" [iterm_name $iterm] [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]]
 }
 
+# Stitch the chains again by clock arrival, so that their links need few hold cells
+source flow/scan_order.tcl
+order_scan_chains [lsearch -all [lrepeat $scan_chains x] x] $scan_order_band
+estimate_parasitics -placement
+
 # Repair setup behind the tree, then hold at both corners
 repair_behind_tree
 

@@ -190,6 +190,11 @@ foreach iterm [concat $partition_iterms [lmap entry $sram_buffers {lindex $entry
   puts [format "cts: %s at %.1f ps" [iterm_name $iterm] [pin_arrival [iterm_name $iterm]]]
 }
 
+# Stitch the top's chains again by clock arrival, synchronizer first stages still leading
+source flow/scan_order.tcl
+order_scan_chains [lmap entry $scan_chain_domains {lindex $entry 0}] $scan_order_band {*first_stage*}
+estimate_parasitics -placement
+
 # Repair setup behind the tree, then hold at both corners
 repair_behind_tree
 
