@@ -209,7 +209,7 @@ global_place: $(BUILD_DIR)/4_1_global.odb
 
 # 4 timing-driven placement, repair and legalization
 $(BUILD_DIR)/4_place.sum: $(BUILD_DIR)/4_1_global.odb FORCE
-	$(call content_sum,$@,$< $(LEVEL_SDC) $(PLACE_TCL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+	$(call content_sum,$@,$< $(LEVEL_SDC) $(PLACE_TCL) flow/tie_cells.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.sum
 	@echo "placement: $(DESIGN_TOP)"
 	@STAGE_IN=$(BUILD_DIR)/4_1_global.odb STAGE_OUT=$(BUILD_DIR)/4_place SDC_FILE=$(LEVEL_SDC) \

@@ -12,6 +12,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
+# Share the SRAMs' tie cells again
+source flow/tie_cells.tcl
+share_sram_ties
+
 # Legalize, then repair setup by sizing and buffering
 detailed_placement
 estimate_parasitics -placement

@@ -64,6 +64,8 @@ puts "place: [llength [$gap_group getInsts]] port buffers in the side gaps"
 
 # Repair slew, capacitance and fanout; new cells in the north strip join its group
 repair_design
+source flow/tie_cells.tcl
+share_sram_ties
 assign_north_by_place
 
 # Legalize, then repair setup on the long wires between the partitions and the centre band
