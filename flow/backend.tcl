@@ -345,8 +345,19 @@ proc build_clock_trees {} {
 }
 
 # Repair hold at both corners; a level's delay cells serve here alone, since setup repair took
-# them as buffers, and their slew on long wires broke the limit (runs/q2_top_backend.rst)
+# them as buffers, and their slew on long wires broke the limit (runs/q2_top_backend.rst). A first
+# pass may take only the level's longest delay cell, with buffers barred: with every cell free the
+# repair strung up to four short delay cells on a path that needs 85 ps (ring_clk, 100 ps of hold
+# uncertainty), where three long ones serve. Paths that the long cell would push over setup are
+# left to the second pass, which takes every delay cell.
 proc repair_hold {} {
+  if {[info exists ::hold_long_cells]} {
+    unset_dont_use $::hold_long_cells
+    set_dont_use $::hold_pass_barred
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $::hold_pass_barred
+    set_dont_use $::env(DONT_USE)
+  }
   if {[info exists ::hold_delay_cells]} {
     unset_dont_use $::hold_delay_cells
   }

@@ -82,6 +82,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 # partition took about 3,900 hold cells and read 53.50% routed against its 53% +- 0.5; with the delay
 # cells about 3,800, mostly HB1xp67, and 52.83% at the same slack (runs/outline.rst)
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_long_cells {HB4xp67_ASAP7_75t_L}
+set hold_pass_barred {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 
 # Routing: share of tracks kept back on each layer. M6 carries the supply straps and pins: keep
 # less of it back, or a few edges overflow there

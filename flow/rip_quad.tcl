@@ -123,6 +123,8 @@ set sram_clock_buffer_gap 2.0
 # plain buffers for that (7,600 of them) crowded the north strip until the legalizer pushed logic
 # out into the side gap.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_long_cells {HB4xp67_ASAP7_75t_L}
+set hold_pass_barred {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 
 # Routing: signals on M2 to M7, over the partitions on M7 only. M3 to M6 keep a tenth of their tracks
 # back: with a quarter, as in the partition, about a hundred edges overflowed on the centre band's
