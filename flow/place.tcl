@@ -4,8 +4,10 @@ source flow/settings.tcl
 open_stage
 read_constraints
 
-# Place with timing at the slow corner
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -incremental
+# Place with timing at the slow corner. The placer's own repair passes are not kept, since they
+# buffer nets at a rough placement; repair_design below buffers the final wires.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -incremental \
+  -keep_resize_below_overflow 0
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

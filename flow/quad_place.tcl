@@ -4,8 +4,11 @@ source flow/settings.tcl
 open_stage
 read_constraints
 
-# Place with timing at the slow corner
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -incremental -skip_routability
+# Place with timing at the slow corner. The placer's own repair passes are not kept: they buffered
+# nets at a rough placement, and 6,900 of their buffers were still in the routed top of run S4,
+# a third of what the top added to its synthesized cells; repair_design below buffers the final wires.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -incremental -skip_routability \
+  -keep_resize_below_overflow 0
 
 # Open the side gaps beside the partitions for the port buffers; the soft blockages there only kept
 # logic out during global placement, and the legalizer would push port buffers out of the gaps
