@@ -10,19 +10,16 @@ set clock_wire_layer M5
 set clock_max_slew 50
 
 # SRAM clock pins (flow/settings.tcl): taken from the tree this much before the registers' mean
-# arrival, since every SRAM input needs 50 ps of hold; one buffer for each SRAM clock pin in the
-# partition, for each SRAM in the top
+# arrival, since every SRAM input needs 50 ps of hold. Each pin has a clock gate of its own in the
+# RTL; the gate stands beside one buffer that drives the pin.
 set sram_clock_lead 60
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
-# Feeds: first guess of buffer and wire delay, reach, allowed miss of the target, and the cost
+# Feeds: first guess of gate, buffer and wire delay, reach, allowed miss of the target, and the cost
 # in ps for each SRAM buffer that a tree net feeds already
-set sram_clock_buffer_delay 80.0
+set sram_clock_buffer_delay 115.0
 set sram_clock_reach 80.0
 set sram_clock_window 25.0
 set sram_feed_share 10.0
-# Rounds of moving SRAM buffers off feeds over the slew target, and the share that bars such a feed
-set sram_feed_rounds 4
-set sram_feed_barred 1000
 
 # Scan chains are stitched again behind the tree in bands of clock arrival this wide (ps), so that
 # a link inside a band needs no hold cell
@@ -85,6 +82,29 @@ proc sram_clock_iterms {} {
     }
   }
   return $found
+}
+
+# Clock gate that drives an SRAM clock pin
+proc sram_pin_gate {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: no clock gate drives [iterm_name $iterm]"
+  }
+  return [$driver getInst]
+}
+
+# Put a placed buffer between an SRAM clock pin and its gate, and the gate beside the buffer
+proc buffer_sram_pin {iterm buffer} {
+  set gate [sram_pin_gate $iterm]
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] connect $gated_net
+  set box [$buffer getBBox]
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {[$box xMin] - $width}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $gate
 }
 
 # Clock pins of the partitions, sorted by instance name
@@ -318,10 +338,9 @@ proc nearest_tree_net {candidates x y target buffer_delay {wire_delay 0.0} {reac
   return $best
 }
 
-# Move an SRAM clock buffer once to the tree net that fits its measured delay, from its feed's
+# Move an SRAM clock gate once to the tree net that fits its measured delay, from its feed's
 # driver to the SRAM's clock pin; returns that delay, the feed and its driver's arrival
-proc refeed_sram_buffer {buffer pin_name x y candidates target} {
-  set input [$buffer findITerm A]
+proc refeed_sram_gate {input pin_name x y candidates target} {
   set feed_arrival [pin_arrival [iterm_name [net_driver [$input getNet]]]]
   set delay [expr {[pin_arrival $pin_name] - $feed_arrival}]
   incr ::sram_feeds([[$input getNet] getName]) -1

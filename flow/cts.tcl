@@ -5,21 +5,24 @@ open_corners
 read_constraints
 set_clock_wires
 
-# Take the SRAM clock pins off the clock before the tree, so that the tree builder leaves them
-# off its macro tree; they join the register tree afterwards
+# Take the SRAM clock gates off the clock before the tree, so that the tree builder leaves the
+# SRAMs off its macro tree; the gates join the register tree afterwards
 set sram_iterms [sram_clock_iterms]
-set clock_net [[lindex $sram_iterms 0] getNet]
-foreach iterm $sram_iterms {
-  $iterm disconnect
+set sram_gates [lmap iterm $sram_iterms {sram_pin_gate $iterm}]
+set clock_net [[[lindex $sram_gates 0] findITerm CLK] getNet]
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $sram_iterms] SRAM clock pins taken off [$clock_net getName]"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off [$clock_net getName]"
 
 # Build the tree from clk at the middle of the south edge, and read the constraints again behind it
 build_clock_trees
 
-# Give each SRAM clock pin one clock buffer, fed from the register tree net whose driver switches
-# about sram_clock_lead before the registers' mean arrival; a bare tree net would carry the 25 fF
-# pins and slow its own registers
+# Give each SRAM clock pin one clock buffer behind its gate, and feed the gates from one trunk
+# buffer below the macro row, hung on the register tree net whose driver switches about
+# sram_clock_lead, and the gates' and buffers' delay, before the registers' mean arrival. Fed one by
+# one, the gates needed tree nets about 95 ps ahead of the pins, which only the tree's top levels
+# offer, and five gates on one such net took its slew to 100 ps.
 lassign [arrival_figures [register_clock_pins]] mean least most
 set target [expr {$mean - $sram_clock_lead}]
 puts [format "cts: registers' mean arrival %.1f ps (%.1f to %.1f), SRAM clock target %.1f ps" $mean $least $most $target]
@@ -50,6 +53,18 @@ set row_bottom 1e9
 foreach iterm $sram_iterms {
   set row_bottom [expr {min($row_bottom, [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]])}]
 }
+set y [expr {$row_bottom - $sram_clock_buffer_gap}]
+
+# Place the trunk buffer below the middle of the buffers' row
+set xs {}
+foreach sram [array names sram_pins] {
+  lappend xs [lindex [iterms_centroid $sram_pins($sram)] 0]
+}
+set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set trunk_y [expr {$y - $sram_trunk_gap}]
+set trunk [place_clock_buffer $sram_trunk_buffer sram_clock_trunk_buffer sram_clock_trunk $trunk_x $trunk_y]
+set trunk_net [[$trunk findITerm Y] getNet]
+
 # Stand each buffer a little into the channel from its macro's pin edge. Along the edge the
 # access vias of the data pins fill the M5 tracks, and a clock wire there took 66.9 ps of slew
 # through M3 and M4 detours (runs/clock_slew.rst).
@@ -59,71 +74,33 @@ foreach sram [lsort -integer [array names sram_pins]] {
   set box [[[lindex $sram_pins($sram) 0] getInst] getBBox]
   set macro_centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set x [expr {$x > $macro_centre ? $x + $sram_clock_buffer_offset : $x - $sram_clock_buffer_offset}]
-  set y [expr {$row_bottom - $sram_clock_buffer_gap}]
   set buffer [place_clock_buffer $sram_clock_buffer sram_clock_buffer_$sram sram_clock_$sram $x $y]
 
-  # Connect the buffer to the SRAM's clock pins and to a tree net
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm $sram_pins($sram) {
-    $iterm connect $net
-  }
-  lassign [nearest_tree_net $candidates $x $y $target $sram_clock_buffer_delay] feed centre arrival
-  [$buffer findITerm A] connect $feed
-  incr sram_feeds([$feed getName])
-  lappend sram_buffers [list $sram $buffer $x $y]
-  puts [format "cts: SRAM %s, buffer at %.1f %.1f on %s (driver at %.1f ps)" $sram $x $y [$feed getName] $arrival]
+  # Put the buffer between the gate and the SRAM's clock pin, and hang the gate on the trunk
+  set gate [buffer_sram_pin [lindex $sram_pins($sram) 0] $buffer]
+  [$gate findITerm CLK] connect $trunk_net
+  lappend sram_buffers [list $sram $buffer $x $y $gate]
+  puts [format "cts: SRAM %s, buffer at %.1f %.1f" $sram $x $y]
 }
+
+# Feed the trunk from the tree net that fits the first guess of its delay
+lassign [nearest_tree_net $candidates $trunk_x $trunk_y $target $sram_trunk_delay 0.0 1e9] feed centre arrival
+[$trunk findITerm A] connect $feed
 detailed_placement
 estimate_parasitics -placement
 
-# Move each buffer once to the tree net that fits its measured delay
-foreach entry $sram_buffers {
-  lassign $entry sram buffer x y
-  set pin_name [iterm_name [lindex $sram_pins($sram) 0]]
-  lassign [refeed_sram_buffer $buffer $pin_name $x $y $candidates $target] delay feed arrival
-  puts [format "cts: SRAM %s, buffer and wire %.1f ps, fed from %s (driver at %.1f ps)" $sram $delay [$feed getName] $arrival]
+# Move the trunk once to the tree net that fits its measured delay, from its feed's driver to the
+# SRAM clock pins' mean arrival
+set pin_names [lmap iterm $sram_iterms {iterm_name $iterm}]
+lassign [arrival_figures [lmap name $pin_names {get_pins $name}]] pin_mean
+set delay [expr {$pin_mean - [pin_arrival [iterm_name [net_driver $feed]]]}]
+lassign [nearest_tree_net $candidates $trunk_x $trunk_y $target $delay 0.0 1e9] next centre arrival
+if {$next ne $feed} {
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $next
 }
 estimate_parasitics -placement
-
-# Worst slew over the loads of a net, in ps
-proc net_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
-    }
-  }
-  return $worst
-}
-
-# Move buffers off feeds whose loads the added wire pushed over the tree's slew target, and keep
-# other buffers off those feeds. A weak leaf buffer feeding an SRAM buffer 60 um away, and a
-# level-one net feeding four, reached 81 ps at the slow corner (runs/clock_slew.rst).
-for {set round 0} {$round < $sram_feed_rounds} {incr round} {
-  set moved 0
-  foreach entry $sram_buffers {
-    lassign $entry sram buffer x y
-    set feed [[$buffer findITerm A] getNet]
-    set slew [net_load_slew $feed]
-    if {$slew <= $clock_max_slew} {
-      continue
-    }
-    set sram_feeds([$feed getName]) $sram_feed_barred
-    set pin_name [iterm_name [lindex $sram_pins($sram) 0]]
-    lassign [refeed_sram_buffer $buffer $pin_name $x $y $candidates $target] delay next arrival
-    estimate_parasitics -placement
-    puts [format "cts: SRAM %s, feed %s at %.1f ps of slew, moved to %s (driver at %.1f ps)" \
-      $sram [$feed getName] $slew [$next getName] $arrival]
-    incr moved
-  }
-  if {!$moved} {
-    break
-  }
-}
-foreach entry $sram_buffers {
-  set feed [[[lindex $entry 1] findITerm A] getNet]
-  puts [format "cts: SRAM %s, feed %s, load slew %.1f ps" [lindex $entry 0] [$feed getName] [net_load_slew $feed]]
-}
+puts [format "cts: SRAM trunk, %.1f ps to the pins, fed from %s (driver at %.1f ps)" $delay [$next getName] $arrival]
 
 # Report the SRAM clock buffers and arrivals
 foreach entry $sram_buffers {

@@ -8,11 +8,12 @@ set_clock_wires
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Take the route tables' clock pins off the clock, so that the tree builder leaves them off its
-# macro tree; each gets a buffer on the register tree afterwards
+# Take the route tables' clock gates off the clock, so that the tree builder leaves the tables off
+# its macro tree; each gate joins the register tree afterwards, with a buffer to its pin
 set sram_iterms [sram_clock_iterms]
-foreach iterm $sram_iterms {
-  $iterm disconnect
+set sram_gates [lmap iterm $sram_iterms {sram_pin_gate $iterm}]
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # Take the partitions' clock pins off the clock too: as plain sinks the tree would clock the
@@ -61,31 +62,28 @@ proc partition_pin_mean {iterms} {
   return [lindex [arrival_figures [lmap iterm $iterms {get_pins [iterm_name $iterm]}]] 0]
 }
 
-# Give each route table one buffer beside its clock pins, clear of its halo, fed from the tree net
-# that switches about sram_clock_lead before the registers' mean arrival
-foreach iterm $sram_iterms {
-  lappend macro_pins([[$iterm getInst] getName]) $iterm
-}
+# Give each route table clock pin one buffer beside it, clear of the halo, behind the pin's gate,
+# and feed the gate from the tree net that switches about sram_clock_lead before the registers'
+# mean arrival
 set mean [top_mean]
 set sram_target [expr {$mean - $sram_clock_lead}]
 set candidates [tree_candidates $clock_net $hand_placed]
 set sram_buffers {}
 set hand_buffers {}
-foreach name [lsort -dictionary [array names macro_pins]] {
-  lassign [iterms_centroid $macro_pins($name)] x y
-  set box [[$block findInst $name] getBBox]
+foreach iterm [lsort -command {apply {{a b} {string compare [iterm_name $a] [iterm_name $b]}}} $sram_iterms] {
+  lassign [iterm_centre $iterm] x y
+  set name [[$iterm getInst] getName]
+  set box [[$iterm getInst] getBBox]
   set centre_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set x [expr {$x < $centre_x ? $x - $macro_halo - $sram_clock_buffer_gap : $x + $macro_halo + $sram_clock_buffer_gap}]
   set index [llength $sram_buffers]
   set buffer [place_clock_buffer $sram_clock_buffer sram_clock_buffer_$index sram_clock_$index $x $y]
-  foreach iterm $macro_pins($name) {
-    $iterm connect [[$buffer findITerm Y] getNet]
-  }
+  set gate [buffer_sram_pin $iterm $buffer]
   lassign [nearest_tree_net $candidates $x $y $sram_target $sram_clock_buffer_delay] feed centre arrival distance
-  [$buffer findITerm A] connect $feed
+  [$gate findITerm CLK] connect $feed
   incr sram_feeds([$feed getName])
-  lappend sram_buffers [list $buffer [lindex $macro_pins($name) 0] $x $y]
-  puts [format "cts: %s buffer at %.1f %.1f on %s (driver at %.1f ps, %.1f um)" $name $x $y [$feed getName] $arrival $distance]
+  lappend sram_buffers [list $buffer $iterm $x $y $gate]
+  puts [format "cts: %s buffer at %.1f %.1f on %s (driver at %.1f ps, %.1f um)" [iterm_name $iterm] $x $y [$feed getName] $arrival $distance]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -171,9 +169,9 @@ set mean [top_mean]
 set sram_target [expr {$mean - $sram_clock_lead}]
 set candidates [tree_candidates $clock_net $hand_placed]
 foreach entry $sram_buffers {
-  lassign $entry buffer iterm x y
-  lassign [refeed_sram_buffer $buffer [iterm_name $iterm] $x $y $candidates $sram_target] delay feed arrival
-  lappend hand_buffers $buffer
+  lassign $entry buffer iterm x y gate
+  lassign [refeed_sram_gate [$gate findITerm CLK] [iterm_name $iterm] $x $y $candidates $sram_target] delay feed arrival
+  lappend hand_buffers $buffer $gate
   puts [format "cts: %s, buffer and wire %.1f ps, fed from %s (driver at %.1f ps)" [$buffer getName] $delay \
     [$feed getName] $arrival]
 }

@@ -36,6 +36,11 @@ set macro_halo 1.0
 set sram_masters [list $adaptive_master $escape_master]
 set sram_clock_buffer_gap 1.5
 set sram_clock_buffer_offset 1.5
+# The SRAM clock gates hang on one trunk buffer this far below the buffers' row; first guess of its
+# delay from the tree net to the SRAM clock pins, through trunk, gate and buffer
+set sram_trunk_buffer BUFx12_ASAP7_75t_L
+set sram_trunk_gap 2.0
+set sram_trunk_delay 130.0
 
 # Pair grid: sites (0.054) and M5 tracks (0.048) meet every 0.432 um, so that each macro's pins meet
 # the tracks alike; a pair off this grid left 320 router violations at its pins (runs/b1_backend.rst)

@@ -8,6 +8,7 @@ module rip_flit_store
   localparam int FLAGS_W = DIMS + 2
 ) (
   input  logic                              clk,
+  input  logic                              scan_en,
 
   // write from the ingress
   input  logic                              adaptive_write,
@@ -46,6 +47,7 @@ module rip_flit_store
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice
     rip_sram_128x64 u_adaptive (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (adaptive_write),
       .write_address (write_address),
       .write_data    (write_data[s*SLICE_W +: SLICE_W]),
@@ -56,6 +58,7 @@ module rip_flit_store
 
     rip_sram_64x64 u_escape (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (escape_write),
       .write_address (write_address[ESCAPE_ADDRESS_W-1:0]),
       .write_data    (write_data[s*SLICE_W +: SLICE_W]),

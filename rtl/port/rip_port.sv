@@ -179,6 +179,7 @@ module rip_port
   // flit store
   rip_flit_store u_flit_store (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .adaptive_write        (adaptive_write),
     .escape_write          (escape_write),
     .write_address         (write_address),

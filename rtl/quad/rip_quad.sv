@@ -338,6 +338,7 @@ module rip_quad
   rip_route_tables u_route_tables (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .lookup_valid       (lookup_valid),
     .lookup_dest        (lookup_dest),
     .lookup_turn        (lookup_turn),

@@ -4,6 +4,7 @@ module rip_route_tables
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
 
   // port lookups
   input  logic [PORTS-1:0]          lookup_valid,
@@ -66,6 +67,7 @@ module rip_route_tables
 
     rip_sram_128x64 u_table (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (ring_write),
       .write_address (ring_write_address),
       .write_data    (ring_write_data),
