@@ -1,10 +1,10 @@
 # Port partition settings
 
-# Outline: 3653 sites by 250 rows with a margin of two rows, so that the core top lies on the M4 grid.
-# Derived from the routed area of run P6 (6,906.2 um2 of cells, taps and SRAMs) at 53%: a core of
-# 13,030 um2, 246 rows high (66.42 um), so 3,633 sites wide (196.182 um), ratio 2.95. Redo it from
+# Outline: 3555 sites by 250 rows with a margin of two rows, so that the core top lies on the M4 grid.
+# Derived from the routed area of run K3 (6,720.4 um2 of cells, taps and SRAMs) at 53%: 246 rows
+# high (66.42 um), so 3,535 sites wide (190.890 um), a core of 12,679 um2, ratio 2.84. Redo it from
 # a new routed DEF with scripts/check_utilization.py --derive (runs/outline.rst).
-set die_width 197.262
+set die_width 191.970
 set die_height 67.5
 set core_margin_x 0.54
 set core_margin_y 0.54
