@@ -15,10 +15,12 @@ No.    Unit                       Mutant
 =====  =========================  ==============================================================
 15     selection                  ``tails_held[0]`` stuck at 0
 17     selection                  the escape own-VC exception of ``head_ready`` stuck at 0
-24     egress                     bit 0 of ``packet_vc`` of the escape input VC stuck at 1
+24     egress                     bit 0 of the escape input VC's ``packet_vc`` stuck at 1 where
+                                  it is selected into ``source_packet_vc``
 26     selection                  bit 0 of ``issue & claim_sent`` stuck at 0 (``request_marked``)
 27     selection                  the level compare of candidate 1 of VC 1 stuck at 0
-28     route queue                entry 1 of VC 1 written at reset as well
+28     route queue                entry 1 of VC 1 not written at reset (``!reset_n`` stuck at 0
+                                  in its write enable)
 106    selection (control)        ``pick[0]`` stuck at 1 in ``pick_head``
 =====  =========================  ==============================================================
 
@@ -54,15 +56,123 @@ became one task; the whole bench and the change's patched bench then passed
 their 12 runs again (6.5 s and 7.2 s in Verilator), and the patched model's
 76 tests passed.
 
-Three survivors are left. None changes a pin of the quad:
+Three survivors were left. Each was rebuilt as a patch in ``tests/mutants/``
+from the draw's own record of the mutated expression, and proved or left open
+with ``tests/mutants/prove_survivors.py``. The record in the survivor table
+above has been corrected for 24 and 28: mutant 28 drops the reset write of
+entry 1, and mutant 24 changes the egress's selection of ``packet_vc``, not
+the register.
 
-- 24: packets of the escape input VC always hold output VC 3, whose bit 0 is
-  already 1, so the stuck bit shows only for a ``grant_vc`` that the
-  allocator never gives.
-- 28: a route queue entry is read only after it has been written, so its
-  reset value never reaches an output.
-- 106: ``pick_head`` changes only while ``req_valid`` is low, and the top
-  reads ``req_head`` only with ``req_valid``.
+How the proofs are built
+------------------------
+
+The script copies ``rtl/`` twice into ``build/mutants``,
+applies the patch to one copy, and reads both with Yosys (``read_slang``,
+assertions ignored). Units outside a proof's scope and the SRAM macros are
+cut out, and their pins become pins of the scope that both copies share. The
+inputs of the cut-out units are compared like outputs, so the rest of the
+design sees the same values from both copies. A miter then gives both copies
+the same inputs and compares every output in every cycle, except where the
+tables below name a mask. Every register starts at 0, which holds the
+partition in reset in the first cycle, and ``rst_n`` stays a free input
+afterwards, so resets in mid-traffic are covered. ``scan_en`` is held at 0.
+The gated registers are read as enable registers with the same enable, so
+that the proof has one clock.
+
+The miter is written as AIGER and proved unbounded with ABC
+(``fold; strash; scorr; dprove``): ``scorr`` merges the registers that are
+equal by induction, and ``dprove`` closes the rest. Where an assumption names
+the behaviour of a neighbouring unit, a second proof shows that unit's RTL
+keeps it. A case that ABC does not decide, that times out or that cannot be
+built fails. Every check also runs once on a bad input, where it must find a
+counterexample. Run them with::
+
+    python3 tests/mutants/prove_survivors.py -j 4
+
+Results
+-------
+
+=======================  ==========================================================  ===========================  =======
+Case                     Checks                                                      Result                       Time
+=======================  ==========================================================  ===========================  =======
+``m28-queue``            route queue, RTL against mutant, under the three rules      proved                       2 s
+                         below
+``m28-queue-bad``        same, entry 1 never written after reset                     counterexample, as required  1 s
+``m28-rules``            RTL selection, every other input free: a head route is      proved                       11 s
+                         issued only while present, released only while in
+                         flight, never in the cycle of a rewind
+``m28-rules-bad``        same, ``route_issue`` taken from every issue                counterexample, as required  7 s
+``m106-selection``       selection, RTL against mutant, ``req_head`` compared while  proved                       13 s
+                         ``req_valid``, ``outcome_head`` while ``outcome_live``
+                         (egress) or ``outcome_grant`` (head stage)
+``m106-selection-bad``   same, ``req_head`` compared in every cycle                  counterexample, as required  12 s
+``m106-egress``          egress, ``outcome_head`` free while ``outcome_live`` is     proved                       18 s
+                         low and ``grant_vc`` free while ``grant_valid`` is low
+``m106-egress-bad``      same, ``outcome_head`` free in every cycle                  counterexample, as required  7 s
+``m106-allocator``       allocator, ``req_head`` of each port free while its         proved                       125 s
+                         ``req_valid`` is low, ``grant_vc`` compared while
+                         ``grant_valid``
+``m106-allocator-bad``   same, ``grant_vc`` compared in every cycle                  counterexample, as required  126 s
+``m24-egress``           egress, RTL against mutant, under the packet rule: a        proved                       12 s
+                         granted body of input VC 3 finds bit 0 of its
+                         ``packet_vc`` set
+``m24-egress-bad``       same, no packet rule                                        counterexample, as required  6 s
+``m24-allocator``        RTL allocator: a granted escape head gets VC 3              proved                       74 s
+``m24-allocator-bad``    same rule asked of adaptive heads                           counterexample, as required  75 s
+``m24-rule``             RTL partition keeps the packet rule, with every flit in     undecided, PDR at frame 28   672 s
+                         the ingress register accepted, packets framed, and the      after 10 minutes
+                         escape grant rule
+``m24-rule-bad``         same, ``grant_vc`` of an escape head free                   counterexample in frame 8    74 s
+=======================  ==========================================================  ===========================  =======
+
+The last two cases are left out of the default run and are run by name.
+The default run passed again (14 of 14 as expected, about 2.5 minutes) on
+the RTL of release 1.2, whose SRAM wrappers gate the macro clocks; the
+clock gate and macro cells are read as blackboxes from their Liberty.
+
+Outcome
+-------
+
+*28 is settled.* The route queue's inputs come from the lookup stage (the
+write) and from the selection (issue, release, rewind). ``m28-rules`` shows
+that the RTL selection keeps the three rules for any other input, and under
+them ``m28-queue`` shows the mutant queue's outputs equal to the RTL queue's
+in every cycle, for any write sequence. The mutant queue therefore behaves
+the same inside the partition, and no pin of the partition changes. Entry 1
+is read only after a write since reset, so its reset value never matters.
+
+*106 is settled at the quad's pins and stays a survivor of the partition.*
+The mutant changes ``pick_head`` only when no VC is picked, so ``req_head``
+can differ only while ``req_valid`` is low, and ``outcome_head`` one cycle
+later only while ``outcome_live`` is low. The three proofs chain. The
+selection's outputs are equal outside those cycles, the egress and the head
+stage ignore ``outcome_head`` there (the head stage reads it only in
+``outcome_grant[v] & outcome_head``), and the allocator, the only reader of
+``req_head`` in the quad, changes no output but ``grant_vc`` while
+``grant_valid`` is low, which the egress ignores. ``grant_vc`` returns only
+to the ports. Each of these signals leaves a flip-flop, so the rules hold
+cycle by cycle and no pin of the quad changes. At the partition's own pins,
+however, ``req_head`` does change while ``req_valid`` is low. The interface
+specification leaves ``req_head`` free in those cycles, so no test from the
+specification can catch it, and the partition's draw, which counts an output
+in every cycle, will keep it as a survivor.
+
+*24 stays a survivor, unsettled.* ``m24-egress`` shows that the mutant
+changes no output of the egress as long as every granted body of input VC 3
+follows a head granted VC 3, and ``m24-allocator`` shows that the allocator
+grants an escape head only VC 3. What remains is that a body of VC 3 is never
+granted before the first head of VC 3 after reset, which needs packet
+framing on the west link. The interface specification leaves routing
+undefined on a framing violation, so with legal traffic the mutant cannot
+change a pin, but ``m24-rule``, the proof of that rule on the whole partition
+(2,777 registers with the SRAM data cut out), did not close in 10 minutes.
+Its bad input fails in frame 8, so its assumptions leave traffic to check.
+With a free ``grant_vc`` or a body without a head, the mutant is visible at
+the partition's ``east_flit`` VC field (``m24-egress-bad``), so no legal test
+can catch it either.
+
+Not run: the partition's draw again, which would still list 24 and 106, and
+``m24-rule`` with more time or with helper invariants.
 
 The late change's draw left survivor 15 of its own (the kept output of a
 second candidate, ``runs/e1_stall_timer_eco.rst``). Case 5 of the change's
