@@ -28,6 +28,7 @@ set scan_order_band 4.0
 # Repair margins: hold covers the flat top, 4 to 6 ps worse than the block alone
 set setup_margin 10
 set hold_margin 6
+set hold_long_setup_margin 40
 
 # Fill of each threshold voltage, since rows keep one implant between neighbours
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -367,13 +368,15 @@ proc build_clock_trees {} {
 # them as buffers, and their slew on long wires broke the limit (runs/q2_top_backend.rst). A first
 # pass may take only the level's longest delay cell, with buffers barred: with every cell free the
 # repair strung up to four short delay cells on a path that needs 85 ps (ring_clk, 100 ps of hold
-# uncertainty), where three long ones serve. Paths that the long cell would push over setup are
-# left to the second pass, which takes every delay cell.
+# uncertainty), where three long ones serve. The first pass keeps hold_long_setup_margin of setup
+# slack, since a long cell (80 ps at SS) on the top's one-cycle allocator path left it 12.7 ps,
+# which flat timing and the late change need; such paths are left to the second pass, which takes
+# every delay cell.
 proc repair_hold {} {
   if {[info exists ::hold_long_cells]} {
     unset_dont_use $::hold_long_cells
     set_dont_use $::hold_pass_barred
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_long_setup_margin
     unset_dont_use $::hold_pass_barred
     set_dont_use $::env(DONT_USE)
   }
