@@ -16,11 +16,11 @@ gds = "$root/rip_port_eco/final.gds"
 # The change starts from the frozen routed partition. Its outline, pins, pin order, ports and clock
 # tree stay, and no frozen cell moves. The exceptions are the change's own: the registers that it
 # adds are new sinks of the clock tree, and the frozen gates of the changed cones that it leaves
-# without loads are removed (synthesized gates, named _N_, and the repair buffers on those cones).
+# without loads are removed (synthesized gates, named _N_).
 [frozen]
 start = "$root/rip_port/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_selection.no_adaptive_credit*", "u_selection.*held_*", "_*_", "rebuffer*"]
+except = ["u_selection.no_adaptive_credit*", "u_selection.*held_*", "_*_"]
 reason = "the stall timer change of the specification's revision adds the registered adaptive credit view (32 registers) and the head candidates that the selection keeps while a head request is in flight (72 registers), all on the clock tree, and replaces the timers' count logic, whose old gates are removed"
 
 # Flit store banks
