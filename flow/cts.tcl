@@ -55,15 +55,22 @@ foreach iterm $sram_iterms {
 }
 set y [expr {$row_bottom - $sram_clock_buffer_gap}]
 
-# Place the trunk buffer below the middle of the buffers' row
+# Place two trunk buffers, each below the middle of its half of the buffers' row. One trunk for
+# all sixteen gates took their clock pins to 70.8 ps of slew at the slow corner (run S5), over the
+# SDC's 60 ps.
 set xs {}
 foreach sram [array names sram_pins] {
   lappend xs [lindex [iterms_centroid $sram_pins($sram)] 0]
 }
-set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set row_x0 [tcl::mathfunc::min {*}$xs]
+set row_x1 [tcl::mathfunc::max {*}$xs]
+set trunk_x [expr {($row_x0 + $row_x1) / 2.0}]
 set trunk_y [expr {$y - $sram_trunk_gap}]
-set trunk [place_clock_buffer $sram_trunk_buffer sram_clock_trunk_buffer sram_clock_trunk $trunk_x $trunk_y]
-set trunk_net [[$trunk findITerm Y] getNet]
+set trunks {}
+foreach half {0 1} half_x [list [expr {($row_x0 + $trunk_x) / 2.0}] [expr {($trunk_x + $row_x1) / 2.0}]] {
+  lappend trunks [place_clock_buffer $sram_trunk_buffer sram_clock_trunk_buffer_$half sram_clock_trunk_$half \
+    $half_x $trunk_y]
+}
 
 # Stand each buffer a little into the channel from its macro's pin edge. Along the edge the
 # access vias of the data pins fill the M5 tracks, and a clock wire there took 66.9 ps of slew
@@ -76,31 +83,36 @@ foreach sram [lsort -integer [array names sram_pins]] {
   set x [expr {$x > $macro_centre ? $x + $sram_clock_buffer_offset : $x - $sram_clock_buffer_offset}]
   set buffer [place_clock_buffer $sram_clock_buffer sram_clock_buffer_$sram sram_clock_$sram $x $y]
 
-  # Put the buffer between the gate and the SRAM's clock pin, and hang the gate on the trunk
+  # Put the buffer between the gate and the SRAM's clock pin, and hang the gate on its half's trunk
   set gate [buffer_sram_pin [lindex $sram_pins($sram) 0] $buffer]
-  [$gate findITerm CLK] connect $trunk_net
+  set trunk [lindex $trunks [expr {$x < $trunk_x ? 0 : 1}]]
+  [$gate findITerm CLK] connect [[$trunk findITerm Y] getNet]
   lappend sram_buffers [list $sram $buffer $x $y $gate]
   puts [format "cts: SRAM %s, buffer at %.1f %.1f" $sram $x $y]
 }
 
-# Feed the trunk from the tree net that fits the first guess of its delay
+# Feed both trunks from the tree net that fits the first guess of their delay
 lassign [nearest_tree_net $candidates $trunk_x $trunk_y $target $sram_trunk_delay 0.0 1e9] feed centre arrival
-[$trunk findITerm A] connect $feed
+foreach trunk $trunks {
+  [$trunk findITerm A] connect $feed
+}
 detailed_placement
 estimate_parasitics -placement
 
-# Move the trunk once to the tree net that fits its measured delay, from its feed's driver to the
-# SRAM clock pins' mean arrival
+# Move the trunks once to the tree net that fits their measured delay, from their feed's driver to
+# the SRAM clock pins' mean arrival
 set pin_names [lmap iterm $sram_iterms {iterm_name $iterm}]
 lassign [arrival_figures [lmap name $pin_names {get_pins $name}]] pin_mean
 set delay [expr {$pin_mean - [pin_arrival [iterm_name [net_driver $feed]]]}]
 lassign [nearest_tree_net $candidates $trunk_x $trunk_y $target $delay 0.0 1e9] next centre arrival
 if {$next ne $feed} {
-  [$trunk findITerm A] disconnect
-  [$trunk findITerm A] connect $next
+  foreach trunk $trunks {
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $next
+  }
 }
 estimate_parasitics -placement
-puts [format "cts: SRAM trunk, %.1f ps to the pins, fed from %s (driver at %.1f ps)" $delay [$next getName] $arrival]
+puts [format "cts: SRAM trunks, %.1f ps to the pins, fed from %s (driver at %.1f ps)" $delay [$next getName] $arrival]
 
 # Report the SRAM clock buffers and arrivals
 foreach entry $sram_buffers {

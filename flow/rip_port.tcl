@@ -9,10 +9,11 @@ set die_height 67.5
 set core_margin_x 0.54
 set core_margin_y 0.54
 
-# Utilization: routed target, and the band allowed at placement; the tree, hold buffers and repair
-# added 2.7 points after placement in P6 (runs/outline.rst)
+# Utilization: routed target, and the band allowed at placement. The tree, hold buffers and repair
+# added 2.7 points after placement in P6 (runs/outline.rst), and 1.27 in S5 (51.68% placed, 52.95%
+# routed), whose scan order takes most hold cells away, so placement may hold up to 52.0%
 set utilization_target 53.0
-set utilization_band {40.0 50.8}
+set utilization_band {40.0 52.0}
 set slvt_limit 35.0
 
 # Routing layers and pin layers
