@@ -344,3 +344,60 @@ only.
        escape grant of the VC, and a head behind an adaptive grant counts
        from 0. A raised limit and the escape input VC's timer are not
        tested.
+
+SRAM clock gates and scan order
+-------------------------------
+
+Release 1.2 gates each SRAM port's clock and stitches the scan chains again
+by clock arrival. A reviewer with no part in these changes read them, given
+only the requirements and the changed sections of the specification (Flit
+store, Clocking, scan and power, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The SRAM clock lead is set at the slow corner. At the fast corner the
+       gate, buffer and wire are about twice as fast, the lead shrinks to
+       about 27 ps, and an SRAM input launched by a flip-flop beside the
+       macro misses its 50 ps of hold by about 11 ps (estimate), in both
+       modes, since ``scan_en`` opens the gates in shift.
+     - serious
+     - The flow repairs hold at both corners and in the flow's mode, which
+       times the scan paths too, so such inputs take delay cells; the
+       specification states the lead's corner. The cells are counted.
+     - The sign-off check slack (FF hold, both modes) on run K4 (+7.9 ps)
+       and release run S5; SRAM-input hold cells in *Cells and power of
+       release 1.2*.
+   * - The outline joined the locked limits at RTL freeze, and release 1.2
+       shrinks the partition from 197.262 to 191.970 um and the top from
+       207.306 to 202.014 um, which moves every control pin.
+     - minor
+     - None needed. The locked die-area goals allow a later release to
+       shrink an outline, never to grow it, and the late change's pin compare
+       reads the new frozen partition of the same release.
+     - ``signoff lock`` and the sign-off check frozen of ``rip_port_eco``
+       in release run S5.
+   * - A chain's ends are the ungated flip-flops nearest the scan pins. The
+       first link can launch at the mean arrival into the latest band, up
+       to 35 ps later, and the last link from the earliest band into an
+       ungated flip-flop, so up to 38 links of the 19 chains miss hold.
+     - minor
+     - Hold repair pads those links. The specification says that the first
+       and last links can take hold cells.
+     - The sign-off check slack (shift mode, FF hold) and the scan shift
+       check (``make scan_port``, ``make scan_quad``) on release run S5.
+   * - The partition's sixteen gates hang on one trunk buffer, whose place
+       the plan does not give. Driving a 150 um row from one end on M5
+       would give about 100 ps of slew and 50 ps of spread (estimate).
+     - minor
+     - The trunk buffer stood below the middle of the row. Release run S5
+       still read 70.83 ps at the gates' clock pins at the slow corner, and
+       the flow now uses two trunk buffers, one for each half of the row,
+       which the specification states.
+     - The own check clock_slew: failed on release run S5 (pending row),
+       45.09 ps on run K7 with the flow's extraction.

@@ -117,7 +117,7 @@ which counts the specification's fixed power of each macro.
 Floorplan and pins
 ------------------
 
-The top is 207.306 um wide and 350.19 um tall (run QF2), with the four partitions
+The top is 202.014 um wide and 350.19 um tall (release run S5), with the four partitions
 stacked from north to south in port order. ``u_port0`` and ``u_port1`` are
 placed R0, and ``u_port2`` and ``u_port3`` are mirrored (MX). The bands are
 listed in *Falkenberg-RIP specification*, section Floorplan.
@@ -205,8 +205,8 @@ columns stand 5 um further east. The M9 straps (2.0 um wide, VDD at x = 7.54 + 1
 and VSS at x = 2.54 + 10k um) and the M8 straps at the same pitch in y put two
 straps of each rail under every bump. The IR analysis models each bump by
 sources 1.6 um apart along its two M9 straps, over each strap's whole piece
-under the pad. The bumps below fit the top's floorplans of 211.356 and 207.306
-by 350.19 um (runs quad-21 and QF2), and ``make LEVEL=rip_quad power_sources``
+under the pad. The bumps below fit the top's floorplans of 211.356, 207.306
+and 202.014 by 350.19 um (runs quad-21, QF2 and S5), and ``make LEVEL=rip_quad power_sources``
 writes their sources into the top's sign-off configuration from the power grid
 stage. Coordinates are from the lower left corner of the top:
 
@@ -222,23 +222,33 @@ VSS    28     17.5, 67.5, 117.5, 167.5        16.5, 66.5, 116.5, 166.5, 216.5,
 Sign-off status
 ---------------
 
-Release 1.1 (run S4) signs off the partition before and after the late
+Release 1.2 (run S5) signs off the partition before and after the late
 change: the sign-off command and its release bars give SIGNOFF PASS at
 ``rip_port`` and ``rip_port_eco``. The top is routed and streamed to GDS, and
 its sign-off passes every check but one goal, before and after the change:
 the workload's lowest port rate is 229.75 Gb/s against the specification's
 230.0. The run record *Workload bound by unit* shows that neither an ideal
 route lookup nor an ideal adaptive read port lifts it, and names the cause,
-an escape head that waits behind another input VC of its own port. The
-design is therefore not signed off, and ``signoff/pending`` lists the goal.
+an escape head that waits behind another input VC of its own port. Two own
+checks of the partition also failed in S5: the clock slew at its SRAM clock
+gates (70.83 ps at the slow corner against 60 ps) and its placed
+utilization against the flow's own band. The design is therefore not signed
+off, and ``signoff/pending`` lists all three.
 
-Setup slack at the slow corner is +43.2 ps in the partition and +29.5 ps at
-the top, hold slack at the fast corner +9.3 ps and +10.2 ps, and the static
-drop 0.276% in the partition and 1.54% at the top. Flat timing across both
-levels passes in both modes at both corners (+26.7 ps setup, +9.4 ps hold
-before the change, +11.7 ps and +10.2 ps after it). The scan shift check
-passes through every chain of both routed levels, and the four-state check
-finds no unknown control output after reset on the RTL.
+The partition is 191.970 by 67.5 um (12,958 um2) and the top 202.014 by
+350.19 um (70,743 um2). Setup slack at the slow corner is +46.5 ps in the
+partition and +58.0 ps at the top, hold slack at the fast corner +8.3 ps
+and +10.9 ps, and the static drop 0.269% in the partition and 0.85% at the
+top. Flat timing across both levels passes in both modes at both corners
+(+47.7 ps setup, +8.3 ps hold before the change, +16.0 ps and +8.4 ps after
+it). On the workload at the typical corner the partition takes 42.2 mW and
+the quad 184.4 mW, estimates that rest on the SRAMs' typical-only view and
+count 2.5 mW for each 128 x 64 and 1.5 mW for each 64 x 64 SRAM beside its
+Liberty power. Each SRAM port's clock is gated by its enable, with
+``scan_en`` as the test enable, so the SRAMs take clock edges only in the
+cycles that use them and in scan shift. The scan shift check passes through
+every chain of both routed levels, and the four-state check finds no
+unknown control output after reset on the RTL.
 
 The late change to the stall timer is taken as an ECO on the routed
 partition, with the outline, the pin positions and the top frozen. Its own

@@ -114,6 +114,15 @@ A slot is written in the cycle after its flit is captured and is read no
 earlier than the cycle after its write. A slot is freed, and its credit owed
 to the upstream switch, when the allocator grants its flit.
 
+Each SRAM port has a clock gate of its own in the SRAM wrapper, enabled by
+that port's enable (``write_enable`` or ``read_enable``), with ``scan_en`` as
+its test enable. The macros take their clock pins' energy on every rising
+edge, enabled or not, so an idle port would otherwise cost as much as a busy
+one. Each enable comes from registers through at most a few gates (the
+route tables' read enable from the partitions' registered lookup requests),
+so the gates, whose clock comes about 150 ps ahead of the registers', still
+see it with about 800 ps to spare at the slow corner.
+
 Head stage
 ~~~~~~~~~~
 
@@ -974,8 +983,16 @@ drives the top's own registers, the two route tables and the four partition
 clock pins. The top balances each partition's insertion delay, taken from
 the partition's timing view, against its own leaves. The SRAM clock pins are
 taken from the tree about 60 ps before the register leaves, because every
-SRAM input needs 50 ps of hold at every corner. The ring clock stays in the
-north strip.
+SRAM input needs 50 ps of hold at every corner. Each SRAM clock pin is
+driven by one buffer behind its clock gate, below the macro row in the
+partition and beside the macro in the top. In the partition the sixteen gates
+hang on two trunk buffers, each below the middle of its half of the buffers'
+row, both fed from one tree net, so that the pins take their clock within
+about 10 ps of each other. One trunk for all sixteen gave their clock pins
+70.83 ps of slew at the slow corner.
+The lead is set at the slow corner. At the fast corner it is shorter, and
+hold repair pads the SRAM inputs that then miss. The ring clock stays in the north
+strip.
 
 The slew at every pin of both clock trees (buffers, clock gates, register,
 SRAM and partition clock pins) is at most 60 ps at every corner, and both
@@ -1012,7 +1029,13 @@ Scan is full scan with mux-D flip-flops, inserted by the flow. The chains
 never mix clock domains, so they need no lockup latches. Each partition has
 four chains on ``scan_in[4p+3:4p]``, and the top has two core chains (16 and
 17) and one ring chain (18). ``scan_en`` reaches the scan flip-flops through a
-buffer tree. The chain length follows the flip-flop count. On the placed
+buffer tree. The flow stitches the chains after global placement and again
+behind the clock tree, where it orders each chain's flip-flops by clock
+arrival, latest first, in bands of 4 ps, with the nearest flip-flop next
+inside a band. A link then launches no earlier than it captures, so that
+most links need no hold cell. The ungated flip-flops nearest the scan pins
+end each chain, so the first and last links of a chain can launch before
+they capture and take hold cells. The chain length follows the flip-flop count. On the placed
 netlists with three adaptive VCs the partition's chains hold 1,683 to 1,686
 flip-flops and the top's own chains 1,988, 1,987 and 794, as the scan shift
 check counts them, so the top's core chains set the shift time.
@@ -1083,8 +1106,18 @@ taps and SRAMs):
 
     core = 6,906.2 / 0.53 = 13,030 um2 = 196.182 x 66.42 um (3,633 sites by 246 rows)
 
-The outline is 197.262 by 67.5 um (13,315 um2, ratio 2.92), and run F4
-routes at 53.01% in it. The placed utilization must stay within 40 to
+That outline, 197.262 by 67.5 um (13,315 um2, ratio 2.92), served
+releases 1.0 and 1.1, and run F4 routed at 53.01% in it. Release 1.2
+stitches the scan chains by clock arrival, shares the SRAMs' tie cells and
+takes longer hold cells, so run K3 routed 28,346 cells at 51.57% in the same
+outline. The outline is derived again from K3's routed area of 6,720.4 um2:
+
+::
+
+    core = 6,720.4 / 0.53 = 12,680 um2 = 190.890 x 66.42 um (3,535 sites by 246 rows)
+
+The outline is 191.970 by 67.5 um (12,958 um2, ratio 2.84), and run K4
+routes at 53.05% in it. The placed utilization must stay within 40 to
 50.8%. ``scripts/check_utilization.py --derive`` gives the width again from
 any routed DEF.
 
@@ -1104,14 +1137,15 @@ the partition:
     height = 15.138 + 4 x 67.5 + 2 x 10.02 + 40.008 + 5.004 = 350.19 um
 
 The width is the partition length plus side gaps of about 5 um for the port
-buffers of the edge pins, 207.306 um (run QF2), which gives a die of
-72,596 um2. The plain channels are
-10.02 um wide, below the specification's limit of 12 um.
+buffers of the edge pins, 202.014 um for the 191.970 um partition of
+release 1.2 (run KQ5), which gives a die of 70,743 um2 (72,596 um2 in
+releases 1.0 and 1.1). The plain channels are 10.02 um wide, below the
+specification's limit of 12 um.
 
 Each partition has 511 control pins, spread from 20 to 90% of its width,
-140 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
-``u_port2`` on M7 (pitch 0.064 um), which has 2,187 tracks over that span,
-so these wires take about 23% of them. The rest is left for the power stacks
+134 um. The wires of ``u_port0`` and ``u_port3`` cross ``u_port1`` and
+``u_port2`` on M7 (pitch 0.064 um), which has 2,100 tracks over that span,
+so these wires take about 24% of them. The rest is left for the power stacks
 and the top's own wires.
 
 Pins
@@ -1122,7 +1156,7 @@ Edge                                  Pins   Length (um)  Pitch (um)
 ====================================  =====  ===========  ==========
 partition west end                    269    66.6         0.25
 partition east end                    271    66.6         0.25
-partition control edge                511    140          0.27
+partition control edge                511    134          0.26
 top west edge, one port               269    66.6         0.25
 top east edge, one port               271    66.6         0.25
 top east edge, downstream credits     128    33.6         0.26
@@ -1283,49 +1317,53 @@ The plan counted 21,000 cells per partition and 17,000 of the top's own, about
 101,000 placed in all, at 4 adaptive VCs. The design is built at
 ``ADAPTIVE_VCS`` = 3, the lowest value that the specification accepts, and
 it is larger than planned at every step. The tables below give the counts of
-the routed runs P6 and Q3, without taps, end caps and fill, and what each
+the release run S5, without taps, end caps and fill, and what each
 step of the flow adds. They are the output of ``scripts/size_table.py`` on
 those runs' netlists.
 
-*Partition* ``rip_port``, run P6:
+*Partition* ``rip_port``, release run S5:
 
-===================================  ======  ======  =======  =============================================================================
+===================================  ======  ======  =======  ===========================================================================
 Stage                                Cells   Added   Removed  Added by kind
-===================================  ======  ======  =======  =============================================================================
-synthesis                            24,566  24,566  0        logic 24,566
-scan swap and floorplan              24,566  0       0        none
-scan stitch and global placement     24,785  219     0        scan 219
-placement and its repair             27,331  2,674   128      timing and slew repair 1,161, port buffers 997, SRAM pin buffers 511, logic 5
-clock tree and its repair            30,002  2,928   257      hold delay and buffers 2,538, clock tree 288, timing and slew repair 102
-global route and its repair          30,600  598     0        hold delay and buffers 598
-detailed route, ECO repair and fill  31,081  481     0        hold delay and buffers 481
-===================================  ======  ======  =======  =============================================================================
+===================================  ======  ======  =======  ===========================================================================
+synthesis                            24,972  24,972  0        logic 24,972
+scan swap and floorplan              24,972  0       0        none
+scan stitch and global placement     25,192  220     0        scan 220
+placement and its repair             26,820  1,631   3        port buffers 1,027, timing and slew repair 590, SRAM pin buffers 8, logic 6
+clock tree and its repair            27,778  1,045   87       hold delay and buffers 646, clock tree 295, timing and slew repair 104
+global route and its repair          28,050  272     0        hold delay and buffers 272
+detailed route, ECO repair and fill  28,115  65      0        hold delay and buffers 65
+===================================  ======  ======  =======  ===========================================================================
 
-*Top* ``rip_quad``, its own cells, run Q3:
+*Top* ``rip_quad``, its own cells, release run S5:
 
-===================================  ======  ======  =======  ================================================================================
+===================================  ======  ======  =======  =======================================================================================================
 Stage                                Cells   Added   Removed  Added by kind
-===================================  ======  ======  =======  ================================================================================
-synthesis                            26,051  26,051  0        logic 26,051
-scan swap and floorplan              26,051  0       0        none
-scan stitch and global placement     26,210  159     0        scan 159
-placement and its repair             39,434  13,269  45       timing and slew repair 10,735, port buffers 2,400, SRAM pin buffers 127, logic 7
-clock tree and its repair            39,563  3,772   3,643    hold delay and buffers 3,277, clock tree 267, timing and slew repair 228
-global route and its repair          42,134  2,571   0        hold delay and buffers 2,571
-detailed route, ECO repair and fill  42,611  477     0        timing and slew repair 251, hold delay and buffers 226
-===================================  ======  ======  =======  ================================================================================
+===================================  ======  ======  =======  =======================================================================================================
+synthesis                            27,430  27,430  0        logic 27,430
+scan swap and floorplan              27,430  0       0        none
+scan stitch and global placement     27,589  159     0        scan 159
+placement and its repair             34,682  7,094   1        timing and slew repair 4,589, port buffers 2,494, logic 8, SRAM pin buffers 2, hold delay and buffers 1
+clock tree and its repair            39,732  6,041   991      hold delay and buffers 3,202, timing and slew repair 2,588, clock tree 251
+global route and its repair          40,724  992     0        hold delay and buffers 992
+detailed route, ECO repair and fill  41,240  516     0        timing and slew repair 489, hold delay and buffers 27
+===================================  ======  ======  =======  =======================================================================================================
 
-Routed quad: 4 x 31,081 + 42,611 = 166,935 cells, without taps, fill and decap.
+Routed quad: 4 x 28,115 + 41,240 = 153,700 cells, without taps, fill and decap.
 
-Synthesis gives about 3,600 more partition cells than planned, mostly the
+Synthesis gives about 3,900 more partition cells than planned, mostly the
 route queues, the pending-head queue and the egress grant queue that the
 review added, and the top's allocator and credit counters alone take 28,000
 cells. Scan adds no cell at the swap, only the chains' enable buffers at
-stitching. The port buffers (997 in the partition, 2,400 at the top), the
-buffers at the SRAM pins, the hold buffers of the clock tree stage and the
-top's repair of long wires to the centre band add the rest. The routed quad
-holds about 167,000 cells, and this figure replaces the planned 101,000 as
-the design's size. No logic was added or removed to reach a count.
+stitching. The port buffers (1,027 in the partition, 2,494 at the top), the
+hold buffers of the clock tree stage, mostly on the top's ring_clk paths,
+and the top's repair of long wires to the centre band add the rest. The
+routed quad holds about 154,000 cells (167,000 in run P6 and Q3 and 171,000
+in release 1.1, before the scan chains were ordered by clock arrival), and
+this figure replaces the planned 101,000 as the design's size. No logic was
+added or removed to reach a count. The script counts 8 and 6 cells more than
+the flow's final report (28,107 and 41,234), whose counts the release
+records use; the difference was not traced.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1396,3 +1434,11 @@ The changes after the freeze are these:
      - First and second readings of the claim rule: the bound missed a
        port busy on other VCs, and the order among marked VCs was open
      - Requests
+   * - A clock gate for each SRAM port in ``rip_sram_128x64`` and
+       ``rip_sram_64x64``, enabled by the port's enable, and ``scan_en``
+       through ``rip_flit_store`` and ``rip_route_tables`` to their test
+       enables; no change of function
+     - Power breakdown of release 1.1 (*Cost of each class of cells in run
+       S4*): the SRAM clock pins took 38.7 of the partition's 51.3 mW of
+       cell power on the workload, on every edge, enabled or not
+     - Flit store

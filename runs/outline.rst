@@ -212,3 +212,18 @@ the same figures, 0.27614% and 0.267% at the same SRAM
 (``build/signoff/signoff_rip_port``, 19:45 UTC): with the delay cells in
 place of BUFx2 and BUFx4 hold cells, the buffers' rows no longer set the
 worst point.
+
+Derivation from run K3 (release 1.2)
+------------------------------------
+
+Release 1.2 orders the scan chains by clock arrival, shares the SRAMs' tie
+cells and takes long delay cells first in hold repair, so the routed
+partition lost about 3,200 cells. Run K3 routed 28,346 cells at 51.57% in
+the 197.262 by 67.5 um outline, under 53% +- 0.5. From its 6,720.4 um2 of
+cells, taps and SRAMs::
+
+    python3 scripts/check_utilization.py --derive --def BUILD/rip_port/final.def --lef ...
+    derived for 53.0%: core 3535 sites = 190.890 um wide, 53.00%; die 191.970 x 67.500 um = 12958.0 um2, ratio 2.84
+
+``die_width`` is 191.970 um. Run K4 routes at 53.05% in it and release run
+S5 at 52.95%. The top follows by query, 202.014 by 350.19 um.

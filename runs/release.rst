@@ -1,6 +1,131 @@
 Release runs
 ============
 
+Release run S5 (release 1.2)
+----------------------------
+
+S5 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit 59178a4, with an empty build folder, on 2026-12-25 from 19:47 UTC
+(``build/signoff/make_signoff``). It built both levels from their sources
+to GDS, took the late change into both, and ran the sign-off command at
+each of the four levels, the scan shift through every chain, the four-state
+run, the own checks of the frozen and the changed levels and, last, the
+release bars of every level, three steps at once, each sign-off run on 6
+cores and each layout step on 8 threads. S5E names its steps of the late
+change. The hand-off sets were built from it in the same clone (``make
+handoff_frozen`` and ``make handoff_eco``).
+
+S5 carries the fixes of *Cells and power of release 1.2*
+(``runs/cost_recovery.rst``): the scan chains stitched again by clock
+arrival, one tie cell for each SRAM's write mask, the longest delay cell
+first in hold repair, no repair kept from the timing-driven placer, a clock
+gate at each SRAM port, and the partition's outline derived again at 53%.
+
+A first run, S5a, of commit f38cfee started at 19:08. Its late change
+failed the sign-off check frozen on one item, an exception name
+(``rebuffer*``) that matched no change, since the change on the new frozen
+partition removes only synthesized gates. Commit 59178a4 dropped that name,
+and S5 started from it at 19:47. S5a was stopped at 20:07, once its
+partition, the late change's partition (frozen aside) and its top's slack
+and clocks had passed, so that the two runs would not share the machine's
+memory through the top's sign-off. S5a's layouts equal S5's in every figure
+that both runs reached.
+
+Verdicts
+~~~~~~~~
+
+=====================  ========================  ==================  ====================================
+Level                  Sign-off command          Release bars        Open or failed
+=====================  ========================  ==================  ====================================
+``rip_port``           SIGNOFF PASS (28 checks)  SIGNOFF PASS (29)   none
+``rip_quad``           SIGNOFF OPEN (28 passed)  not finished        goals: ``bench_min_port_gbps``
+                                                                     229.75 against 230 (pending row)
+``rip_port_eco``       SIGNOFF PASS (29 checks)  SIGNOFF PASS (30)   none
+``rip_quad_eco``       SIGNOFF OPEN (29 passed)  not finished        goals: ``bench_min_port_gbps``
+                                                                     229.75 (pending row)
+=====================  ========================  ==================  ====================================
+
+The numbers in brackets count the checks passed, the lock check included
+at every level. The four layouts, the scan shift through 4 chains of the
+partition and 19 of the top on the frozen and the changed netlists, and the
+four-state run passed. The own checks of the frozen set passed flat timing,
+flat clocks, SLVT share, the channels and the routed utilization, and failed
+two:
+
+- clock_slew: 16 pins of the partition's clock tree over 60 ps at the slow
+  corner, in both modes, the clock pins of the SRAM clock gates at up to
+  70.83 ps (``u_flit_store.g_slice[0].u_adaptive.u_write_gate.u_cell/CLK``).
+  One trunk buffer drove all sixteen gates along the macro row. The sign-off
+  command's check clocks passed, since it judges clock slew at the typical
+  corner. Run K7 of the fixed flow, with two trunk buffers, is recorded in
+  ``runs/cost_recovery.rst``.
+- utilization (placed): 51.68% against the flow's band of 40 to 50.8%. The
+  band came from P6, where repair added 2.7 points after placement; in S5
+  it added 1.27 (52.95% routed, within 53% +- 0.5), so the band was too
+  tight for the new flow, not the outline. The flow after S5 allows up to
+  52.0%.
+
+The own checks of the changed set failed the same two and passed the rest:
+the gates' clock pins reach 73.95 ps in the changed partition, and the
+placed utilization is the frozen placement's. Flat timing after the change
+gives +15.99 ps of setup and +8.39 ps of hold in the functional mode, and
+the port registers lie within 20.2 ps of the mean.
+
+``make signoff`` counts OPEN as a failure, since only SIGNOFF PASS signs a
+level off, so it failed on the two top levels' workload goal and on the own
+checks of both sets. The release bars of the two top levels started last,
+at about 21:50, and had not finished when this record was written at 22:20
+UTC; they were not read. With the workload goal open at both levels, they
+cannot pass.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures of each run, and the cells and power by class from ``make
+breakdown`` on each run's databases and sign-off outputs (*Cost of each
+class of cells in run S4* gives S4's). The quad's cells are four partitions
+and the top's own; its power is the top's own cells, two route tables at
+their declared 2.5 mW each, and four partitions at their own runs' power.
+
+=================================  =====================  =====================  =====================  =====================
+Figure                             S4, rip_port / quad    S5, rip_port / quad    S4E, port / quad       S5E, port / quad
+=================================  =====================  =====================  =====================  =====================
+Routed cells, level                31,585 / 45,069        28,107 / 41,234        33,398 / 45,069        29,290 / 41,234
+Routed cells, quad                 171,409                153,662 (-10.4%)       178,661                158,394 (-11.3%)
+Hold and delay cells               3,825 / 6,258          983 / 4,222            4,465 / 6,258          1,031 / 4,222
+Setup and slew repair cells        1,050 / 8,224          618 / 6,722            1,407 / 8,224          932 / 6,722
+Port buffers                       1,006 / 2,399          1,027 / 2,494          1,006 / 2,399          1,027 / 2,494
+Tie cells                          518 / 136              15 / 11                518 / 136              15 / 11
+Clock tree cells                   298 / 395              294 / 250              298 / 395              294 / 250
+Clock gates                        19 / 14                35 / 18                19 / 14                35 / 18
+Cell area (um2)                    4,757 / 5,693          4,586 / 5,579          4,937 / 5,693          4,729 / 5,579
+Die area (um2)                     13,315 / 72,596        12,958 / 70,743        13,315 / 72,596        12,958 / 70,743
+Routed utilization                 52.83%                 52.95%                 54.21%                 54.07%
+Power, workload, TT (mW)           67.33 / 293.11         42.23 / 184.42         67.68 / 294.53         42.60 / 185.88
+SRAM clock pins (mW)               38.71 / 9.68           13.88 / 1.55           38.71 / 9.68           13.88 / 1.55
+Clock network (mW)                 2.62 / 2.01            2.38 / 1.93            2.74 / 2.01            2.50 / 1.93
+Registers (mW)                     5.96 / 4.11            5.96 / 4.13            6.09 / 4.11            6.09 / 4.13
+Combinational logic (mW)           2.25 / 1.59            2.26 / 1.47            2.35 / 1.59            2.36 / 1.47
+Hold and delay cells (mW)          0.14 / 0.21            0.15 / 0.16            0.15 / 0.21            0.15 / 0.16
+Leakage at SS, cells and SRAMs     1.43 / 1.49            1.46 / 1.15            -- / 1.49              1.49 / 1.15
+Setup, sign-off (ps)               +43.2 / +29.5          +46.5 / +58.0          +15.6 / +33.0          +26.3 / +58.0
+Hold, sign-off (ps)                +9.3 / +10.2           +8.3 / +10.9           +10.6 / +10.2          +8.4 / +10.9
+Flat timing, func (ps)             +26.65 / +9.35         +47.72 / +8.26         +11.70 / +10.22        +15.99 / +8.39
+Flat port clocks (ps)              15.8                   19.3                   25.9                   20.2
+Clock slew, own check (ps)         47.0 / 54.7            70.83 / 51.82          56.45 / --             73.95 / 51.82
+Static drop                        0.276% / 1.536%        0.269% / 0.848%        0.276% / 1.537%        0.269% / 0.851%
+SLVT share                         1.63% / 17.16%         4.07% / 8.08%          -- / --                4.91% / 8.08%
+=================================  =====================  =====================  =====================  =====================
+
+The quad's power counts the top's own cells (18.80 mW in S4, 10.50 mW in
+S5 by the breakdown), the route tables' declared 5 mW and four partitions;
+the partition's counts 16 mW of declared SRAM power on top of its cells'
+26.2 mW (51.3 mW in S4). The escape bank's ports were idle in the whole
+workload, and the adaptive bank's ports enabled in 71.7% of its cycles.
+Leakage and the power of the registers and logic barely move: the fixes
+took cells that hardly switch. Flat timing gives setup and hold at the
+slow and fast corners in the functional mode.
+
 Release run S4 (release 1.1)
 ----------------------------
 
@@ -245,7 +370,11 @@ Not run or open
 ~~~~~~~~~~~~~~~
 
 - The workload goal at both top levels (pending rows): 229.75 Gb/s against
-  230, a customer decision (``runs/workload_attempts.rst``).
+  230.0, with port 2 idle 6 cycles of 2,048 where 3 are allowed. The best of
+  three attempts gives that figure (``runs/workload_attempts.rst``), and the
+  cause is an escape-class head that waits for the escape VC that another
+  input VC of its port holds until that packet's tail has left
+  (``runs/workload_bound.rst``).
 - The full sign-off of commits aeadfd5 and 73e40ad: only their bench,
   coverage and mutant checks ran (above).
 

@@ -273,12 +273,104 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,937
      - ``release.rst``
+   * - K1, scan chains by clock arrival, from S4's placement
+     - GDS
+     - +29.0
+     - 0
+     - +21.3 / +8.2
+     - --
+     - 0
+     - 4,596
+     - ``cost_recovery.rst``
+   * - K2, and shared ties, long delay cells first, SRAM clock gates on a trunk
+     - GDS
+     - +11.5
+     - 0
+     - -- / +8.1
+     - --
+     - 0
+     - 4,592
+     - ``cost_recovery.rst``
+   * - K2a, K2 with each SRAM clock gate fed from the tree on its own
+     - global routing; SRAM clock lead 18.9 to 127.2 ps, stopped
+     - --
+     - --
+     - --
+     - --
+     - not routed
+     - --
+     - ``cost_recovery.rst``
+   * - K3, and chain ends at the scan pins
+     - GDS; 51.57% routed, outline derived again
+     - +10.3
+     - 0
+     - +27.2 / +8.5
+     - 1
+     - 0
+     - 4,594
+     - ``cost_recovery.rst``
+   * - K4, and the outline of 191.970 by 67.5 um
+     - GDS; 53.05% routed; sign-off slack, electrical, clocks pass
+     - +45.2
+     - 0
+     - +17.6 / +8.3
+     - 3
+     - 0
+     - 4,599
+     - ``cost_recovery.rst``
+   * - K5, and no repair kept from the timing-driven placer
+     - GDS; 52.91% routed
+     - +31.8
+     - 0
+     - +25.3 / +8.3
+     - --
+     - 0
+     - 4,581
+     - ``cost_recovery.rst``
+   * - K6, and 40 ps of setup kept in the long-cell hold pass
+     - GDS
+     - +31.2
+     - 0
+     - +25.9 / +8.6
+     - 3
+     - 0
+     - 4,586
+     - ``cost_recovery.rst``
+   * - S5, make signoff from a clean clone of 59178a4 (release run)
+     - GDS; sign-off PASS, release bars PASS; own checks clock_slew and placed utilization failed
+     - +46.5
+     - 0
+     - +25.5 / +8.3
+     - 3
+     - 0
+     - 4,586
+     - ``release.rst``
+   * - S5E, S5's steps of the stall timer change on S5's partition
+     - ECO on the routed partition; sign-off PASS, release bars PASS; own checks as S5
+     - +26.3
+     - 0
+     - -- / +8.4
+     - 0 (incremental)
+     - 0
+     - 4,729
+     - ``release.rst``
+   * - K7, after S5: two SRAM clock trunks, placement band up to 52.0%
+     - GDS; own clock slew 45.09 ps on the flow's extraction
+     - +31.8
+     - 0
+     - -- / +8.3
+     - --
+     - 0
+     - 4,575
+     - ``cost_recovery.rst``
 
-B1 to B5, P6 and F1 to F4 run past placement: clock tree, repair, global and detailed
+B1 to B5, P6, F1 to F4 and K1 to K6 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
 Their slacks are on extracted wires, hold at SS / FF, overflow is the global
 router's (0 in both of its passes), DRC the detailed router's violations, and
-area the standard-cell area without taps and fill.
+area the standard-cell area without taps and fill. K1 to K7 give the flow's
+own figures from its final report, and overflow from its global routing
+stage, where -- marks a run that the next one overwrote first.
 
 P1 ran before the selection unit was written (see its record), so its figures
 are provisional. R1 is the first run of the whole partition, R2 and R3 the same flow
@@ -656,4 +748,58 @@ stage, and area the top's standard-cell area without taps and fill.
      - 5
      - 0
      - 5,693
+     - ``release.rst``
+   * - KQ1, scan order, shared ties, long delay cells, SRAM clock gates (S4's partition views)
+     - GDS
+     - +29.7
+     - 0
+     - +34.1 / +10.6
+     - 1
+     - 0
+     - 5,699
+     - ``cost_recovery.rst``
+   * - KQ2, and no repair kept from the timing-driven placer (S4's partition views)
+     - GDS
+     - +36.2
+     - 0
+     - +34.2 / +10.7
+     - 2
+     - 0
+     - 5,601
+     - ``cost_recovery.rst``
+   * - KQ4, on K5's views, die 202.014 um wide
+     - GDS
+     - +12.7
+     - 0
+     - +36.1 / +11.4
+     - 3
+     - 0
+     - 5,593
+     - ``cost_recovery.rst``
+   * - KQ5, on K6's views, 40 ps of setup kept in the long-cell hold pass
+     - GDS
+     - +50.5
+     - 0
+     - +35.8 / +11.3
+     - 3
+     - 0
+     - 5,580
+     - ``cost_recovery.rst``
+   * - S5, release run, top on S5's partition
+     - GDS; sign-off OPEN (workload goal), drop 0.848%
+     - +58.0
+     - 0
+     - -- / +10.9
+     - 3
+     - 0
+     - 5,579
+     - ``release.rst``
+   * - S5E, S5's top with the changed partition's views and GDS
+     - sign-off OPEN (workload goal), drop 0.851%
+     - +58.0
+     - 0
+     - -- / +10.9
+     - 3
+     - 0
+     - 5,579
      - ``release.rst``
