@@ -21,6 +21,8 @@ FIELDS = {
     "clock": ["name", "pins", "limit_ps", "worst_ps", "over", "worst_pin"],
     "kinds": None,
     "worst": ["clock", "slew_ps", "kind", "pin"],
+    "margin": ["clock", "over", "below_5", "below_10", "below_20", "rest"],
+    "kind_worst": ["clock", "kind", "pins", "worst_ps"],
     "registers": ["count", "unreached"],
     "unreached": ["pin"],
     "end": [],
@@ -95,6 +97,17 @@ def judge(args):
                     print(f"clock_slew: {tag} {clock['name']}: {clock['pins']} tree pins, worst "
                           f"{clock['worst_ps']} ps at {clock['worst_pin']}, limit {clock['limit_ps']} ps, "
                           f"{clock['over']} over")
+                    for key, values in lines:
+                        if key == "margin" and values["clock"] == clock["name"]:
+                            print(f"clock_slew: {tag} {clock['name']}: pins by margin to the limit: "
+                                  f"{values['over']} over, {values['below_5']} within 5 ps, "
+                                  f"{values['below_10']} within 5 to 10 ps, {values['below_20']} within 10 to 20 ps, "
+                                  f"{values['rest']} with 20 ps or more")
+                        if key == "kind_worst" and values["clock"] == clock["name"]:
+                            print(f"clock_slew: {tag} {clock['name']}: {values['pins']} {values['kind']} pins, "
+                                  f"worst {values['worst_ps']} ps")
+                    if not any(key == "margin" and values["clock"] == clock["name"] for key, values in lines):
+                        faults.append(f"{tag}: no margin line for the {clock['name']} tree")
                     if clock["over"] != "0":
                         worst = [values for key, values in lines
                                  if key == "worst" and values["clock"] == clock["name"]

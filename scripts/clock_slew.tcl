@@ -146,6 +146,31 @@ foreach {pattern limit} $limits {
     lassign [lindex $slews 0] worst worst_kind worst_name
     out clock $clock_name [llength $measured] [format %.2f $limit] [format %.2f $worst] [llength $over] $worst_name
     out kinds $clock_name {*}[dict get $counts]
+    # Margin of every pin to the limit, in bands of ps: over it, within 5, 5 to 10, 10 to 20, and more
+    set bands [dict create over 0 below_5 0 below_10 0 below_20 0 rest 0]
+    set kind_worst [dict create]
+    foreach entry $slews {
+      lassign $entry slew kind name
+      set margin [expr {$limit - $slew}]
+      if {$margin < 0} {
+        dict incr bands over
+      } elseif {$margin < 5} {
+        dict incr bands below_5
+      } elseif {$margin < 10} {
+        dict incr bands below_10
+      } elseif {$margin < 20} {
+        dict incr bands below_20
+      } else {
+        dict incr bands rest
+      }
+      if {![dict exists $kind_worst $kind]} {
+        dict set kind_worst $kind $slew
+      }
+    }
+    out margin $clock_name {*}[dict values $bands]
+    foreach kind [dict keys $kind_worst] {
+      out kind_worst $clock_name $kind [dict get $counts $kind] [format %.2f [dict get $kind_worst $kind]]
+    }
     foreach entry [lrange $slews 0 [expr {$worst_count - 1}]] {
       lassign $entry slew kind name
       out worst $clock_name [format %.2f $slew] $kind $name
