@@ -11,6 +11,9 @@ STAGES = [("1_synth", "synthesis"), ("2_floorplan", "scan swap and floorplan"),
           ("5_cts", "clock tree and its repair"), ("6_groute", "global route and its repair"),
           ("final", "detailed route, ECO repair and fill")]
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+# Macros: the SRAMs, and at the top the partition's instances. They are no standard cells, and the
+# flow's reports and the sign-off command leave them out of the cell count too
+MACROS = ("fakeram", "fakeregfile")
 KINDS = [("port buffers", re.compile(r"^(input|output)\d+$")),
          ("scan", re.compile(r"^scan")),
          ("SRAM pin buffers", re.compile(r".*\.u_macro_\d+$")),
@@ -19,9 +22,10 @@ KINDS = [("port buffers", re.compile(r"^(input|output)\d+$")),
          ("timing and slew repair", re.compile(r"^(rebuffer|split|max_|load_slew|load\d|gate_clone|clone|wire\d)"))]
 
 
-def read_cells(path):
-    """Instances of a netlist, without taps, fill and decap"""
+def read_cells(path, macros):
+    """Standard-cell instances of a netlist, without taps, fill and decap, and the count of macros"""
     cells = {}
+    macro_count = 0
     try:
         netlist = open(path)
     except OSError:
@@ -30,11 +34,13 @@ def read_cells(path):
         for line in netlist:
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
-                if not match.group(1).startswith(PHYSICAL):
+                if match.group(1).startswith(MACROS) or match.group(1) in macros:
+                    macro_count += 1
+                elif not match.group(1).startswith(PHYSICAL):
                     cells[match.group(2).lstrip("\\")] = match.group(1)
     if not cells:
         sys.exit(f"size_table: FAIL, no cells in {path}")
-    return cells
+    return cells, macro_count
 
 
 def kind(name):
@@ -44,11 +50,13 @@ def kind(name):
     return "logic"
 
 
-def level_rows(build, level):
+def level_rows(build, level, macros):
     rows = []
     before = {}
+    macro_counts = set()
     for stem, label in STAGES:
-        cells = read_cells(f"{build}/{level}/{stem}.v")
+        cells, macro_count = read_cells(f"{build}/{level}/{stem}.v", macros)
+        macro_counts.add(macro_count)
         added = [name for name in cells if name not in before]
         removed = len([name for name in before if name not in cells])
         kinds = {}
@@ -57,7 +65,10 @@ def level_rows(build, level):
         rows.append((label, len(cells), len(added), removed, kinds))
         print(f"size_table: {level} {stem}: {len(cells)} cells, {len(added)} added, {removed} removed", file=sys.stderr)
         before = cells
-    return rows
+    if len(macro_counts) != 1 or not macro_counts.pop():
+        sys.exit(f"size_table: FAIL, {level} has macro counts {sorted(macro_counts)} over its stages, where one "
+                 "count above zero was expected")
+    return rows, macro_count
 
 
 def main():
@@ -70,9 +81,11 @@ def main():
 
     out = []
     totals = {}
+    macro_total = {}
     for level in (args.partition, args.top):
-        rows = level_rows(args.build, level)
+        rows, macro_count = level_rows(args.build, level, {args.partition})
         totals[level] = rows[-1][1]
+        macro_total[level] = macro_count
         out.append(f"{level}\n{'~' * len(level)}\n")
         header = ("Stage", "Cells", "Added", "Removed", "Added by kind")
         table = [header] + [(label, f"{cells:,}", f"{added:,}", f"{removed:,}",
@@ -87,8 +100,10 @@ def main():
             out.append("  ".join(cell.ljust(w) for cell, w in zip(row, widths)).rstrip())
         out.append(rule + "\n")
     quad = args.instances * totals[args.partition] + totals[args.top]
-    out.append(f"Routed quad: {args.instances} x {totals[args.partition]:,} + {totals[args.top]:,} = {quad:,} cells, "
-               "without taps, fill and decap.")
+    out.append(f"Routed quad: {args.instances} x {totals[args.partition]:,} + {totals[args.top]:,} = {quad:,} "
+               "standard cells, without taps, fill and decap. The counts leave out the macros: "
+               f"{macro_total[args.partition]} in each {args.partition} and {macro_total[args.top]} in "
+               f"{args.top}, the {args.instances} partitions included.")
     print("\n".join(out))
 
 
