@@ -201,6 +201,46 @@ foreach name [dict keys $touched] {
   }
 }
 
+# Put the new loads of a frozen net behind a buffer of their own where they are many: the frozen
+# driver then sees one load more instead of dozens, so the frozen paths through it, and the port
+# slack that the top reads, keep their timing, and the repair can size the new buffer freely. On
+# run K7's partition the patch hung up to 45 new loads on frozen nets, an AND3x1 among them, whose
+# 130 ps the repair, which may not size a frozen cell, left in place: setup -116.3 ps (run K7E)
+set isolate_loads 4
+set new_cell_names [dict create]
+foreach entry $eco_cells {
+  dict set new_cell_names [lindex $entry 0] 1
+}
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match eco_net* [$net getName]]} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_cell_names [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] < $isolate_loads} {
+    continue
+  }
+  incr isolated
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco_isolate_$isolated]
+  set isolated_net [odb::dbNet_create $block eco_net_isolate_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $isolated_net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $isolated_net
+  }
+  lappend new_cells $buffer
+  touch $net
+  touch $isolated_net
+  puts "eco: [llength $new_loads] new loads of [$net getName] behind eco_isolate_$isolated"
+}
+puts "eco: $isolated frozen nets with $isolate_loads or more new loads given a buffer"
+
 # Place each new cell at the centre of the placed cells that it connects to, wide nets aside;
 # cells that connect only to new cells wait for a later pass
 proc neighbour_centre {inst} {
@@ -443,6 +483,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $untouched frozen cells held from repair"
+
+# The frozen clock tree stays held through every repair below: the cells that drive a clock net
+# (buffers, inverters and gates of the tree) are never freed for sizing
+set clock_tree_cells 0
+set freed_frozen {}
+foreach inst $held_frozen {
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
+    incr clock_tree_cells
+  } else {
+    lappend freed_frozen $inst
+  }
+}
+puts "eco: $clock_tree_cells frozen clock tree cells held through the repair"
+
+# Price period against area as a change in a routed partition should: the change adds a few
+# hundred cells into a core with room, so a ps of slack is worth far more than the area of its
+# buffers. The price alone did not close run K7's change (K7E2: -116.3 ps, as at the default
+# price in K7E); with the buffers above as well, K7E3 reached +15.4 ps. The price's own share of
+# that was not measured (runs/eco_k7.rst)
+set eco_area_per_period 20
+set_opt_config -area_per_period $eco_area_per_period
+puts "eco: area per period $eco_area_per_period"
 report_port_slack "the patch"
 hold_port_slack
 repair_design
@@ -450,11 +518,10 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 report_frozen_moves "setup repair"
 
 # Then free the frozen cells' sizes for what is left, keeping them locked in place: a frozen path
-# that the change's new loads slow can need its own gates sized up
-foreach inst $held_frozen {
+# that the change's new loads slow can need its own gates sized up. The clock tree stays held.
+foreach inst $freed_frozen {
   $inst setDoNotTouch 0
 }
-set held_frozen {}
 puts [format "eco: setup %.1f ps with the frozen cells held" [worst_slack -max -corner slow]]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 report_frozen_moves "setup repair of frozen cells"
@@ -467,9 +534,6 @@ if {$hold_slack < $hold_margin} {
 } else {
   puts [format "eco: hold %.1f ps at or above the margin, no hold repair" $hold_slack]
 }
-foreach inst $held_frozen {
-  $inst setDoNotTouch 0
-}
 
 # Back to the level's own budgets, and repair what the tight budgets left
 read_tree_constraints
@@ -477,6 +541,10 @@ report_port_slack "repair at the tight budgets"
 puts [format "eco: setup %.1f ps after repair at the tight budgets" [worst_slack -max -corner slow]]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 report_port_slack "repair"
+foreach inst $held_frozen {
+  $inst setDoNotTouch 0
+}
+set held_frozen {}
 foreach inst $locked_frozen {
   $inst setPlacementStatus PLACED
 }
