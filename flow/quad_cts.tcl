@@ -79,6 +79,13 @@ foreach iterm [lsort -command {apply {{a b} {string compare [iterm_name $a] [ite
   set index [llength $sram_buffers]
   set buffer [place_clock_buffer $sram_clock_buffer sram_clock_buffer_$index sram_clock_$index $x $y]
   set gate [buffer_sram_pin $iterm $buffer]
+  # A buffer right of its SRAM gets its gate on its right too, away from the macro: on the left
+  # the gate stood in the row's first site behind the halo, and legalization moved one gate 7.8
+  # um off, which gave 57.3 ps of slew at its buffer's input against the SDC's 60 (run S6a)
+  if {$x > $centre_x} {
+    set buffer_box [$buffer getBBox]
+    $gate setLocation [$buffer_box xMax] [$buffer_box yMin]
+  }
   lassign [nearest_tree_net $candidates $x $y $sram_target $sram_clock_buffer_delay] feed centre arrival distance
   [$gate findITerm CLK] connect $feed
   incr sram_feeds([$feed getName])
