@@ -83,52 +83,66 @@ The miter is written as AIGER and proved unbounded with ABC
 (``fold; strash; scorr; dprove``): ``scorr`` merges the registers that are
 equal by induction, and ``dprove`` closes the rest. Where an assumption names
 the behaviour of a neighbouring unit, a second proof shows that unit's RTL
-keeps it. A case that ABC does not decide, that times out or that cannot be
-built fails. Every check also runs once on a bad input, where it must find a
-counterexample. Run them with::
+keeps it. ABC is stopped after 660 s, or after 40 minutes in the
+``m24-rule`` cases. A case that ABC does not decide, that times out or that
+cannot be built fails. Every check also runs once on a bad input, where it
+must find a counterexample.
+
+A case can also cut named signals into free inputs (Yosys ``cutpoint``). A
+cut signal can take any value in every cycle, so the cut design can do all
+that the whole design can, and more. A rule proved on it therefore holds for
+the whole design, while a counterexample on it may be one that the whole
+design cannot produce. Run the checks with::
 
     python3 tests/mutants/prove_survivors.py -j 4
 
 Results
 -------
 
-=======================  ==========================================================  ===========================  =======
-Case                     Checks                                                      Result                       Time
-=======================  ==========================================================  ===========================  =======
-``m28-queue``            route queue, RTL against mutant, under the three rules      proved                       2 s
-                         below
-``m28-queue-bad``        same, entry 1 never written after reset                     counterexample, as required  1 s
-``m28-rules``            RTL selection, every other input free: a head route is      proved                       11 s
-                         issued only while present, released only while in
-                         flight, never in the cycle of a rewind
-``m28-rules-bad``        same, ``route_issue`` taken from every issue                counterexample, as required  7 s
-``m106-selection``       selection, RTL against mutant, ``req_head`` compared while  proved                       13 s
-                         ``req_valid``, ``outcome_head`` while ``outcome_live``
-                         (egress) or ``outcome_grant`` (head stage)
-``m106-selection-bad``   same, ``req_head`` compared in every cycle                  counterexample, as required  12 s
-``m106-egress``          egress, ``outcome_head`` free while ``outcome_live`` is     proved                       18 s
-                         low and ``grant_vc`` free while ``grant_valid`` is low
-``m106-egress-bad``      same, ``outcome_head`` free in every cycle                  counterexample, as required  7 s
-``m106-allocator``       allocator, ``req_head`` of each port free while its         proved                       125 s
-                         ``req_valid`` is low, ``grant_vc`` compared while
-                         ``grant_valid``
-``m106-allocator-bad``   same, ``grant_vc`` compared in every cycle                  counterexample, as required  126 s
-``m24-egress``           egress, RTL against mutant, under the packet rule: a        proved                       12 s
-                         granted body of input VC 3 finds bit 0 of its
-                         ``packet_vc`` set
-``m24-egress-bad``       same, no packet rule                                        counterexample, as required  6 s
-``m24-allocator``        RTL allocator: a granted escape head gets VC 3              proved                       74 s
-``m24-allocator-bad``    same rule asked of adaptive heads                           counterexample, as required  75 s
-``m24-rule``             RTL partition keeps the packet rule, with every flit in     undecided, PDR at frame 28   672 s
-                         the ingress register accepted, packets framed, and the      after 10 minutes
-                         escape grant rule
-``m24-rule-bad``         same, ``grant_vc`` of an escape head free                   counterexample in frame 8    74 s
-=======================  ==========================================================  ===========================  =======
+============================  ==========================================================  ===========================  =======
+Case                          Checks                                                      Result                       Time
+============================  ==========================================================  ===========================  =======
+``m28-queue``                 route queue, RTL against mutant, under the three rules      proved                       2 s
+                              below
+``m28-queue-bad``             same, entry 1 never written after reset                     counterexample, as required  1 s
+``m28-rules``                 RTL selection, every other input free: a head route is      proved                       13 s
+                              issued only while present, released only while in
+                              flight, never in the cycle of a rewind
+``m28-rules-bad``             same, ``route_issue`` taken from every issue                counterexample, as required  8 s
+``m106-selection``            selection, RTL against mutant, ``req_head`` compared while  proved                       17 s
+                              ``req_valid``, ``outcome_head`` while ``outcome_live``
+                              (egress) or ``outcome_grant`` (head stage)
+``m106-selection-bad``        same, ``req_head`` compared in every cycle                  counterexample, as required  16 s
+``m106-egress``               egress, ``outcome_head`` free while ``outcome_live`` is     proved                       20 s
+                              low and ``grant_vc`` free while ``grant_valid`` is low
+``m106-egress-bad``           same, ``outcome_head`` free in every cycle                  counterexample, as required  6 s
+``m106-allocator``            allocator, ``req_head`` of each port free while its         proved                       131 s
+                              ``req_valid`` is low, ``grant_vc`` compared while
+                              ``grant_valid``
+``m106-allocator-bad``        same, ``grant_vc`` compared in every cycle                  counterexample, as required  137 s
+``m24-egress``                egress, RTL against mutant, under the packet rule: a        proved                       17 s
+                              granted body of input VC 3 finds bit 0 of its
+                              ``packet_vc`` set
+``m24-egress-bad``            same, no packet rule                                        counterexample, as required  7 s
+``m24-allocator``             RTL allocator: a granted escape head gets VC 3              proved                       77 s
+``m24-allocator-bad``         same rule asked of adaptive heads                           counterexample, as required  79 s
+``m24-rule``                  RTL partition keeps the packet rule, with every flit in     undecided, ``dprove``        967 s
+                              the ingress register outside reset accepted, packets        gave up by itself
+                              framed, and the escape grant rule
+``m24-rule-bad``              same, ``grant_vc`` of an escape head free                   counterexample in frame 8    95 s
+``m24-rule-cut``              as ``m24-rule``, with the other VCs' state, the route       proved                       71 s
+                              entries and the readiness of outputs cut into free
+                              inputs
+``m24-rule-cut-bad``          same, ``grant_vc`` of an escape head free                   counterexample in frame 6    10 s
+``m24-rule-cut-framing-bad``  same, packets on the west link unframed                     counterexample in frame 5    9 s
+============================  ==========================================================  ===========================  =======
 
-The last two cases are left out of the default run and are run by name.
-The default run passed again (14 of 14 as expected, about 2.5 minutes) on
-the RTL of release 1.2, whose SRAM wrappers gate the macro clocks; the
-clock gate and macro cells are read as blackboxes from their Liberty.
+``m24-rule`` and ``m24-rule-bad`` are left out of the default run and are
+run by name. The default run passed again (17 of 17 as expected, 222 s with
+``-j 3``) on the RTL of release 1.2, whose SRAM wrappers gate the macro
+clocks. The clock gate and macro cells are read as blackboxes from their
+Liberty. The times above are from that run, and those of ``m24-rule`` and
+``m24-rule-bad`` from their own runs.
 
 Outcome
 -------
@@ -157,22 +171,51 @@ specification leaves ``req_head`` free in those cycles, so no test from the
 specification can catch it, and the partition's draw, which counts an output
 in every cycle, will keep it as a survivor.
 
-*24 stays a survivor, unsettled.* ``m24-egress`` shows that the mutant
-changes no output of the egress as long as every granted body of input VC 3
-follows a head granted VC 3, and ``m24-allocator`` shows that the allocator
-grants an escape head only VC 3. What remains is that a body of VC 3 is never
-granted before the first head of VC 3 after reset, which needs packet
-framing on the west link. The interface specification leaves routing
-undefined on a framing violation, so with legal traffic the mutant cannot
-change a pin, but ``m24-rule``, the proof of that rule on the whole partition
-(2,777 registers with the SRAM data cut out), did not close in 10 minutes.
-Its bad input fails in frame 8, so its assumptions leave traffic to check.
-With a free ``grant_vc`` or a body without a head, the mutant is visible at
-the partition's ``east_flit`` VC field (``m24-egress-bad``), so no legal test
-can catch it either.
+*24 is settled.* ``m24-egress`` shows that the mutant changes no output of
+the egress as long as every granted body of input VC 3 follows a head granted
+VC 3, and ``m24-allocator`` shows that the allocator grants an escape head
+only VC 3. What remained is that a body of VC 3 is never granted before the
+first head of VC 3 after reset, which needs packet framing on the west link.
+``m24-rule``, the proof of that rule on the whole partition (2,777 registers
+with the SRAM data cut out), stays undecided. Given 40 minutes, ``dprove``
+gave up by itself after 967 s, when its last PDR stage reached its own limit
+of 60 s in frame 7.
 
-Not run: the partition's draw again, which would still list 24 and 106, and
-``m24-rule`` with more time or with helper invariants.
+``m24-rule-cut`` decides it. It keeps the rule and the link and allocator
+rules of ``m24-rule``, and cuts 13 signals of the partition, or their bits of
+the adaptive VCs, into free inputs: the other VCs' flags, ready flags,
+request counts and read-ahead, the adaptive bank's fills and late reads, the
+route entries and their presence, the stall timers, the claims, the readiness
+of each head's outputs, the credit level of each packet's VC and the grant
+queue count. What is left is the escape VC's own path (181 registers): the
+ingress register, the VC's write pointer, occupancy and head flags, its
+pointers and fills in the head stage, the requests in flight with their
+denials, and ``packet_vc`` in the egress. PDR proved the rule, and the case
+took 71 s. Because the cut partition can do all that the whole one can, the
+rule holds for the whole partition. Both bad inputs fail. With a free
+``grant_vc`` the rule breaks in frame 6, and with unframed packets it breaks
+in frame 5, where a body arrives first on VC 3 after reset and is granted.
+The second shows that the framing on the west link still reaches the rule
+through the flit store and the head stage after the cuts.
+
+The three proofs chain. With framed packets within its credits on the west
+link, and with the allocator's own rule, the partition keeps the packet rule.
+Under the rule the mutant egress's outputs equal the RTL's in every cycle, so
+the rest of the partition sees the same values and no pin of the partition or
+the quad changes. No test from the specification can catch 24, and the
+partition's draw will keep listing it. Only inputs that the specification
+rules out show it: a ``grant_vc`` other than 3 for an escape head, or a body
+without a head, which makes the mutant visible in the VC field of
+``east_flit`` (``m24-egress-bad``). The interface specification leaves
+routing undefined on such a framing violation.
+
+The link rules of the ``m24-rule`` cases were widened for this run. A flit
+that is in the ingress register as a reset begins is dropped by the ingress,
+and it is now left free. Before, a reset could begin only in a cycle without
+such a flit. ``m24-rule`` and ``m24-rule-bad`` were run again with the wider
+rules.
+
+Not run: the partition's draw again, which would still list 24 and 106.
 
 The late change's draw left survivor 15 of its own (the kept output of a
 second candidate, ``runs/e1_stall_timer_eco.rst``). Case 5 of the change's

@@ -1,6 +1,6 @@
 // West link rules at the ingress register
 
-  // every flit in the input register is accepted, and packets begin with a head
+  // every flit in the input register outside reset is accepted, and packets begin with a head
   wire [2:0] input_vc = g_u_ingress_input_flit[258:256];
   reg  [3:0] in_packet = 4'd0;
 
@@ -17,10 +17,13 @@
       end
     end
 
+    // a flit in the register as a reset begins is dropped, so it is left free
     always @* begin
-      if (arrived) begin
-        assume (g_reset_n && (g_occupancy[7*v +: 7] != depth));
+      if (arrived && g_reset_n) begin
+        assume (g_occupancy[7*v +: 7] != depth);
+`ifndef UNFRAMED
         assume (g_u_ingress_input_flit[259] == !in_packet[v]);
+`endif
       end
     end
   end

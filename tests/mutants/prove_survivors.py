@@ -29,7 +29,8 @@ PROBES_24 = ["outcome_live", "outcome_vc", "outcome_head", "packet_vc", "reset_n
 # A miter case builds a gold and a mutant copy of one scope. Units outside the scope and the SRAM
 # macros become pins of the scope, shared by both copies, and every scope output is compared in every
 # cycle. A mask limits a compare (or an input's equality) to the bits where the mask expression is 1.
-# A property case checks the rules in its include file on one copy.
+# A property case checks the rules in its include file on one copy. A case may cut named signals (or
+# some of their bits) into free inputs, and may set its own limit in seconds for ABC.
 
 CASES = {
     # 28: the queue unit against the selection's rules, and the rules proved on the selection
@@ -156,13 +157,43 @@ CASES = {
         "probes": PROBES_24,
         "include": "partition_packet_rule.vh",
         "expect": "PASS",
-        "open": "PDR reached frame 28 without closing in 10 minutes",
+        "seconds": 2400,
+        "open": "dprove gave up undecided after 967 s; m24-rule-cut decides the rule",
     },
 }
+
+# The packet rule concerns the escape input VC alone. The signals below carry the other VCs' state,
+# the route entries and the readiness of outputs. Each is cut into a free input in every cycle, so the
+# cut partition can do all that the whole one can, and more, and the rule proved on it holds for both.
+CUTS_24 = {
+    "u_selection.head_ready": None,
+    "u_selection.route_present": None,
+    "u_selection.route": None,
+    "u_selection.stalled": None,
+    "u_selection.claim_sent": None,
+    "u_selection.body_ready": None,
+    "u_selection.queue_count": None,
+    "u_selection.request_flags": list(range(0, 15)),
+    "u_selection.flit_ready": [0, 1, 2],
+    "u_selection.issued": list(range(0, 6)),
+    "u_head_stage.readahead_possible": [0, 1, 2],
+    "u_head_stage.fill_wins": None,
+    "u_head_stage.late_wins": None,
+}
+
+CASES["m24-rule-cut"] = dict(CASES["m24-rule"], cuts=CUTS_24,
+                             what="24, the partition keeps the packet rule, other VCs and outputs cut free (RTL alone)")
+del CASES["m24-rule-cut"]["open"]
 
 # Bad input of the rule check: grant_vc of an escape head left free
 CASES["m24-rule-bad"] = dict(CASES["m24-rule"], defines=["FREE_GRANT_VC"], expect="FAIL", open="runs with m24-rule",
                              what="24 rule check on a bad input: grant_vc of an escape head left free")
+
+# Bad inputs of the cut rule check: grant_vc of an escape head left free, and packets without framing
+CASES["m24-rule-cut-bad"] = dict(CASES["m24-rule-cut"], defines=["FREE_GRANT_VC"], expect="FAIL",
+                                 what="24 cut rule check on a bad input: grant_vc of an escape head left free")
+CASES["m24-rule-cut-framing-bad"] = dict(CASES["m24-rule-cut"], defines=["UNFRAMED"], expect="FAIL",
+                                         what="24 cut rule check on a bad input: packets on the west link unframed")
 
 # Bad input of the egress check: outcome_head free in every cycle
 CASES["m106-egress-bad"] = dict(CASES["m106-egress"], expect="FAIL",
@@ -253,6 +284,16 @@ def build_copy(case, spec, side, folder, timeout):
         out.write("proc\n")
         out.write("flatten\n")
         out.write("delete t:ICGx1_ASAP7_75t_R\n")
+        # cut the named signals into free inputs
+        for wire, bits in spec.get("cuts", {}).items():
+            out.write(f"select -assert-count 1 w:{wire}\n")
+            if bits is None:
+                out.write(f"cutpoint w:{wire}\n")
+            else:
+                pieces = " ".join(f"w:{wire}[{b}]" for b in bits)
+                out.write(f"splitnets w:{wire}\n")
+                out.write(f"select -assert-count {len(bits)} {pieces}\n")
+                out.write(f"cutpoint {pieces}\n")
         for probe in spec.get("probes", []):
             out.write(f"expose w:{probe}\n")
         out.write("expose -evert -sep __ t:rip_* t:fakeregfile_*\n")
@@ -333,6 +374,7 @@ def write_miter(spec, folder):
 
 
 def prove(case, spec, timeout):
+    limit = spec.get("seconds", timeout + 60)
     folder = os.path.join(SCRATCH, case)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -368,11 +410,11 @@ def prove(case, spec, timeout):
         if run(["yosys", "-q", "-s", "aiger.ys"], os.path.join(folder, "aiger.log"), folder, timeout) != 0:
             raise RuntimeError(f"yosys failed on the miter, see {folder}/aiger.log")
         latches = re.search(r"(\d+)\s+\$_(?:DFF|FF)_", open(os.path.join(folder, "miter.stat")).read())
-        say(case, f"miter has {latches.group(1) if latches else 'no'} registers; running abc: {ABC_SCRIPT}")
+        say(case, f"miter has {latches.group(1) if latches else 'no'} registers; running abc for at most {limit} s: {ABC_SCRIPT}")
 
         # merge equivalent registers, then prove the rest unbounded with PDR
         abc = f"read_aiger miter.aig; {ABC_SCRIPT}"
-        code = run(["yosys-abc", "-c", abc], os.path.join(folder, "abc.log"), folder, timeout + 60)
+        code = run(["yosys-abc", "-c", abc], os.path.join(folder, "abc.log"), folder, limit)
         log = open(os.path.join(folder, "abc.log")).read()
         if code is None:
             status = "TIMEOUT"
@@ -419,9 +461,9 @@ def main():
         results = list(pool.map(lambda c: prove(c, CASES[c], args.timeout), args.cases))
 
     print()
-    print(f"{'case':<22}{'result':<10}{'expected':<10}{'seconds':>8}")
+    print(f"{'case':<26}{'result':<10}{'expected':<10}{'seconds':>8}")
     for case, status, seconds, good in results:
-        print(f"{case:<22}{status:<10}{CASES[case]['expect']:<10}{seconds:>8.0f}{'' if good else '  <- check fails'}")
+        print(f"{case:<26}{status:<10}{CASES[case]['expect']:<10}{seconds:>8.0f}{'' if good else '  <- check fails'}")
     failed = [r for r in results if not r[3]]
     print(f"\n{'FAIL' if failed else 'PASS'}: {len(results) - len(failed)} of {len(results)} cases as expected")
     return 1 if failed else 0
