@@ -363,6 +363,33 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,575
      - ``cost_recovery.rst``
+   * - K7E, the stall timer change on K7's partition (flow of 08ad924)
+     - ECO on the routed partition; missed setup: a frozen AND3x1 drove 26 new loads
+     - -122.7
+     - -6,394.7
+     - +24.7 / +6.2
+     - 0 (incremental)
+     - 0
+     - 4,689
+     - ``eco_k7.rst``
+   * - K7E2, as K7E, the frozen clock tree held and period priced at 20
+     - ECO on the routed partition; missed setup as K7E
+     - -119.4
+     - -6,082.7
+     - +25.2 / +8.5
+     - 0 (incremental)
+     - 0
+     - 4,690
+     - ``eco_k7.rst``
+   * - K7E3, as K7E2, new loads of frozen nets behind buffers of their own (7268ab1)
+     - ECO on the routed partition; own clock slew 54.37 ps on sign-off's extraction
+     - +15.4
+     - 0
+     - +25.0 / +8.5
+     - 0 (incremental)
+     - 0
+     - 4,739
+     - ``eco_k7.rst``
 
 B1 to B5, P6, F1 to F4 and K1 to K6 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -803,3 +830,12 @@ stage, and area the top's standard-cell area without taps and fill.
      - 0
      - 5,579
      - ``release.rst``
+   * - S6b, top stages from the clock tree on S6a's build, SRAM gates away from the halo (f2f00c9)
+     - GDS; own clock slew 48.74 ps on the flow's extraction (S6a: 57.32 ps)
+     - +44.4
+     - 0
+     - +33.5 / +11.2
+     - --
+     - 0
+     - 5,553
+     - ``eco_k7.rst``
