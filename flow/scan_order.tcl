@@ -218,6 +218,74 @@ proc inst_centre {inst} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Input pins and output ports on a net
+proc net_loads {net} {
+  set loads [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Whether a buffer or inverter drives only a way of buffers and inverters to one output port
+proc own_way {inst} {
+  set net [[$inst findITerm Y] getNet]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set load [lindex $loads 0]
+    if {[catch {$load getInst} cell]} {
+      return 1
+    }
+    if {!([chain_buffer $cell] || [chain_inverter $cell]) || [[$cell findITerm Y] getNet] eq "NULL"} {
+      return 0
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+}
+
+# The pin on the way from a chain's old last net to its scan_out port at which the way on carries
+# nothing else. A buffer on the way that also drives other loads (setup repair may share one
+# between a flop's functional loads and its chain) stays on its flop, and the cut goes below it;
+# inverters count in pairs, and the cut stands only where their count is even. Moving such a
+# buffer instead gave its functional loads the new last flop's output (release run S6).
+proc scan_out_cut {sink out_name} {
+  set parity 0
+  while {![catch {$sink getInst} inst]} {
+    if {!$parity && [own_way $inst]} {
+      return $sink
+    }
+    set parity [expr {$parity ^ [chain_inverter $inst]}]
+    set found ""
+    foreach load [net_loads [[$inst findITerm Y] getNet]] {
+      if {[catch {$load getInst} cell]} {
+        if {[$load getName] eq $out_name} {
+          set found $load
+        }
+      } elseif {([chain_buffer $cell] || [chain_inverter $cell]) && [[$cell findITerm Y] getNet] ne "NULL"} {
+        lassign [chain_loads [[$cell findITerm Y] getNet] [expr {$parity ^ [chain_inverter $cell]}]] inputs sinks
+        foreach entry $sinks {
+          if {[[lindex $entry 1] getName] eq $out_name} {
+            set found $load
+          }
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "scan: no way on to $out_name below [$inst getName]"
+    }
+    set sink $found
+  }
+  if {$parity} {
+    error "scan: $out_name behind an odd count of inverters"
+  }
+  return $sink
+}
+
 # Stitch each chain again in the order of its clock arrivals, so that a link's capture clock comes
 # no later than its launch clock and needs no hold cells. Flops whose names match a pinned pattern
 # lead their chain; a chain ends on flops that no clock gate reaches.
@@ -298,8 +366,12 @@ proc order_scan_chains {chains band {pinned {}}} {
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $out_sink disconnect
-    $out_sink connect $previous
+    set cut [scan_out_cut $out_sink $out_name]
+    if {$cut ne $out_sink} {
+      puts "scan: chain $chain: [[$out_sink getInst] getName] stays on the old last flop, whose other loads it drives"
+    }
+    $cut disconnect
+    $cut connect $previous
     puts "scan: chain $chain reordered, [llength $ordered] flops"
   }
   puts "scan: [remove_unloaded_buffers] buffers without loads removed"
