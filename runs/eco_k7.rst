@@ -103,25 +103,25 @@ where named). Since commit 08ad924 the check also counts the pins by their
 margin to 60 ps. The two modes gave the same figures at every level, since
 they share the tree and differ only in case analysis.
 
-=========================  ======  ========================================  ======================
-Layout                     Corner  Worst pin (ps)                            Pins within 5 / 5-10 /
-                                                                             10-20 ps of 60 ps
-=========================  ======  ========================================  ======================
-K7, partition              SS      45.09, ``sram_clock_buffer_3/A``          0 / 0 / 13
-                           FF      27.70, ``clkbuf_1_0_0_clk/A``             0 / 0 / 0
-K7E3, partition, changed   SS      55.57, a new register's clock pin         1 / 80 / 1,520
-                           FF      37.13                                     0 / 0 / 0
-K7E3, sign-off extraction  SS      54.37, the same register                  0 / 17 / 1,362
-                           FF      36.57                                     0 / 0 / 0
-S6a, top, clk              SS      57.32, ``sram_clock_buffer_0/A``          2 / 0 / 12
-                           FF      48.74, ``partition_clock_trunk_buffer/A`` 0 / 0 / 1
-S6a, top, ring_clk         SS      42.30                                     0 / 0 / 5
-                           FF      28.11                                     0 / 0 / 0
-S6b, top, clk              SS      48.74, ``clkbuf_4_1_0_clk/A``             0 / 0 / 28
-                           FF      40.16, ``partition_clock_trunk_buffer/A`` 0 / 0 / 1
-S6b, top, ring_clk         SS      42.36                                     0 / 0 / 6
-                           FF      28.72                                     0 / 0 / 0
-=========================  ======  ========================================  ======================
+=========================  ======  ==========================================  ======================
+Layout                     Corner  Worst pin (ps)                              Pins within 5 / 5-10 /
+                                                                               10-20 ps of 60 ps
+=========================  ======  ==========================================  ======================
+K7, partition              SS      45.09, ``sram_clock_buffer_3/A``            0 / 0 / 13
+                           FF      27.70, ``clkbuf_1_0_0_clk/A``               0 / 0 / 0
+K7E3, partition, changed   SS      55.57, a new register's clock pin           1 / 80 / 1,520
+                           FF      37.13                                       0 / 0 / 0
+K7E3, sign-off extraction  SS      54.37, the same register                    0 / 17 / 1,362
+                           FF      36.57                                       0 / 0 / 0
+S6a, top, clk              SS      57.32, ``sram_clock_buffer_0/A``            2 / 0 / 12
+                           FF      48.74, ``partition_clock_trunk_buffer/A``   0 / 0 / 1
+S6a, top, ring_clk         SS      42.30                                       0 / 0 / 5
+                           FF      28.11                                       0 / 0 / 0
+S6b, top, clk              SS      48.74, ``clkbuf_4_1_0_clk/A``               0 / 0 / 28
+                           FF      40.16, ``partition_clock_trunk_buffer/A``   0 / 0 / 1
+S6b, top, ring_clk         SS      42.36                                       0 / 0 / 6
+                           FF      28.72                                       0 / 0 / 0
+=========================  ======  ==========================================  ======================
 
 The sign-off command's extraction reads higher than the flow's: on S5's
 layouts the same session read 70.83 against 68.40 ps on the partition and
