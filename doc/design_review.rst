@@ -399,5 +399,63 @@ store, Clocking, scan and power, RTL freeze).
        still read 70.83 ps at the gates' clock pins at the slow corner, and
        the flow now uses two trunk buffers, one for each half of the row,
        which the specification states.
-     - The own check clock_slew: failed on release run S5 (pending row),
-       45.09 ps on run K7 with the flow's extraction.
+     - The own check clock_slew: failed on release run S5, 45.09 ps on run
+       K7 with the flow's extraction, and within the limit on release run
+       S6 (*Release runs*, S6).
+
+Release 1.2.1: the late change and the top's SRAM gates
+-------------------------------------------------------
+
+The runs before release 1.2.1 routed the late change on the new frozen
+partition and built the top on its views, and read the clock slew at every
+tree pin (*Checks before release 1.2.1*, ``runs/eco_k7.rst``). They found
+the first two cases below, and the sign-off check equiv of the top in the
+stopped release run S6 found the third (*Release runs*, S6). The table gives
+them as found and fixed, not as a review by another party.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The late change hangs up to 45 new loads on one frozen net. The
+       change's repair may not size a frozen cell, and on the new frozen
+       partition a frozen AND3x1 drove 26 new loads: 130 ps, and setup
+       missed by 122.7 ps (run K7E).
+     - serious
+     - The new loads of each frozen net with four or more go behind a
+       buffer of their own, which the repair sizes. The frozen clock tree
+       stays held through every repair, and the repair prices period at
+       20 times area.
+     - Run K7E3 (+15.4 ps) and the sign-off check slack of
+       ``rip_port_eco`` on release run S6.
+   * - A route table's clock buffer right of its SRAM stands in the first
+       site of its row behind the halo, so its gate, put on its left, was
+       legalized 7.8 um away, and the buffer's input read 57.32 ps of slew
+       at the slow corner (run S6a), about 60 ps on the sign-off command's
+       extraction.
+     - serious
+     - The gate goes on the buffer's side away from the macro. This is not
+       enough: the row there is full, and in release run S7 legalization
+       still put the two gates of ``g_copy[0]`` 8.0 and 6.4 um from their
+       buffers. The buffers' inputs read 53.67 and 50.46 ps at the slow
+       corner on the sign-off command's extraction, 6.3 ps within the
+       limit. Room beside each buffer, kept free before placement, would
+       close the gap; it is not done, and the README lists the margin.
+     - Run S6b (48.74 ps on the flow's extraction) and the own check
+       clock_slew on release run S7 (53.67 ps, passing).
+   * - The scan chains are stitched again behind the tree, and each chain's
+       way to scan_out is moved from the old last flop to the new one. On
+       the top, setup repair had shared the buffer on that way between
+       ``u_credit_counters.counter[776]``'s chain and its functional loads,
+       so the move gave those loads ``counter[775]``'s output: the routed
+       top's next state differed from synthesis at 5 registers.
+     - critical
+     - The cut goes below any buffer on the way that also drives other
+       loads, at an even count of inverters, so only the chain's own cells
+       move.
+     - The sign-off check equiv of ``rip_quad`` on run S6c (the top's
+       stages from the tree on, 6 of 6) and on release run S7.

@@ -88,10 +88,12 @@ the changed RTL, compares it with the frozen synthesized netlist register by
 register, and copies the fan-in cones of the changed and new registers into
 the frozen database. Only the new and resized cells are placed. The new
 cells are spread by an incremental global placement in which every frozen
-cell is locked, and then legalized. Timing is repaired where the change
-needs it, first with every frozen cell held in size and place, then with
-their sizes free and their places still held, and only the touched nets are
-routed again. The outline, the pins,
+cell is locked, and then legalized. Where the change hangs four or more new
+loads on one frozen net, those loads go behind a buffer of their own, so
+that the frozen driver sees one load more. Timing is repaired where the
+change needs it, first with every frozen cell held in size and place, then
+with their sizes free and their places still held, the clock tree held
+throughout, and only the touched nets are routed again. The outline, the pins,
 the SRAM placement and every frozen cell's place stay as they were. New
 registers are scan flops, clocked from the nearest leaf of the tree and
 spliced into the nearest chain. The changed partition is held to a
@@ -117,7 +119,7 @@ which counts the specification's fixed power of each macro.
 Floorplan and pins
 ------------------
 
-The top is 202.014 um wide and 350.19 um tall (release run S5), with the four partitions
+The top is 202.014 um wide and 350.19 um tall (release runs S5 and S7), with the four partitions
 stacked from north to south in port order. ``u_port0`` and ``u_port1`` are
 placed R0, and ``u_port2`` and ``u_port3`` are mirrored (MX). The bands are
 listed in *Falkenberg-RIP specification*, section Floorplan.
@@ -222,33 +224,35 @@ VSS    28     17.5, 67.5, 117.5, 167.5        16.5, 66.5, 116.5, 166.5, 216.5,
 Sign-off status
 ---------------
 
-Release 1.2 (run S5) signs off the partition before and after the late
+Release 1.2.1 (run S7) signs off the partition before and after the late
 change: the sign-off command and its release bars give SIGNOFF PASS at
 ``rip_port`` and ``rip_port_eco``. The top is routed and streamed to GDS, and
 its sign-off passes every check but one goal, before and after the change:
 the workload's lowest port rate is 229.75 Gb/s against the specification's
 230.0. The run record *Workload bound by unit* shows that neither an ideal
 route lookup nor an ideal adaptive read port lifts it, and names the cause,
-an escape head that waits behind another input VC of its own port. Two own
-checks of the partition also failed in S5: the clock slew at its SRAM clock
-gates (70.83 ps at the slow corner against 60 ps) and its placed
-utilization against the flow's own band. The design is therefore not signed
-off, and ``signoff/pending`` lists all three.
+an escape head that waits behind another input VC of its own port. Every
+own check passes at every level before and after the change, the clock slew
+at every tree pin and the partition's placed utilization included. The
+design is therefore not signed off, and ``signoff/pending`` lists the
+workload goal at both top levels.
 
 The partition is 191.970 by 67.5 um (12,958 um2) and the top 202.014 by
-350.19 um (70,743 um2). Setup slack at the slow corner is +46.5 ps in the
-partition and +58.0 ps at the top, hold slack at the fast corner +8.3 ps
-and +10.9 ps, and the static drop 0.269% in the partition and 0.85% at the
+350.19 um (70,743 um2). Setup slack at the slow corner is +26.8 ps in the
+partition and +55.7 ps at the top, hold slack at the fast corner +8.1 ps
+and +11.3 ps, and the static drop 0.260% in the partition and 0.93% at the
 top. Flat timing across both levels passes in both modes at both corners
-(+47.7 ps setup, +8.3 ps hold before the change, +16.0 ps and +8.4 ps after
+(+49.9 ps setup, +8.1 ps hold before the change, +26.4 ps and +8.2 ps after
 it). On the workload at the typical corner the partition takes 42.2 mW and
-the quad 184.4 mW, estimates that rest on the SRAMs' typical-only view and
+the quad 184.7 mW, estimates that rest on the SRAMs' typical-only view and
 count 2.5 mW for each 128 x 64 and 1.5 mW for each 64 x 64 SRAM beside its
 Liberty power. Each SRAM port's clock is gated by its enable, with
 ``scan_en`` as the test enable, so the SRAMs take clock edges only in the
-cycles that use them and in scan shift. The scan shift check passes through
-every chain of both routed levels, and the four-state check finds no
-unknown control output after reset on the RTL.
+cycles that use them and in scan shift. The highest clock slew is 53.67 ps
+at the slow corner, at the input of a route table's SRAM clock buffer in
+the top, against 60 ps. The scan shift check passes through every chain of
+both routed levels, and the four-state check finds no unknown control
+output after reset on the RTL.
 
 The late change to the stall timer is taken as an ECO on the routed
 partition, with the outline, the pin positions and the top frozen. Its own

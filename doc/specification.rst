@@ -985,7 +985,8 @@ the partition's timing view, against its own leaves. The SRAM clock pins are
 taken from the tree about 60 ps before the register leaves, because every
 SRAM input needs 50 ps of hold at every corner. Each SRAM clock pin is
 driven by one buffer behind its clock gate, below the macro row in the
-partition and beside the macro in the top. In the partition the sixteen gates
+partition and beside the macro in the top, where the gate stands on the
+buffer's side away from the macro. In the partition the sixteen gates
 hang on two trunk buffers, each below the middle of its half of the buffers'
 row, both fed from one tree net, so that the pins take their clock within
 about 10 ps of each other. One trunk for all sixteen gave their clock pins
@@ -1035,7 +1036,10 @@ arrival, latest first, in bands of 4 ps, with the nearest flip-flop next
 inside a band. A link then launches no earlier than it captures, so that
 most links need no hold cell. The ungated flip-flops nearest the scan pins
 end each chain, so the first and last links of a chain can launch before
-they capture and take hold cells. The chain length follows the flip-flop count. On the placed
+they capture and take hold cells. The re-stitch moves only cells that
+serve the chain alone: a buffer on the way to ``scan_out`` that also drives
+the old last flip-flop's functional loads stays on it, and the way is cut
+below it. The chain length follows the flip-flop count. On the placed
 netlists with three adaptive VCs the partition's chains hold 1,683 to 1,686
 flip-flops and the top's own chains 1,988, 1,987 and 794, as the scan shift
 check counts them, so the top's core chains set the shift time.
@@ -1118,7 +1122,8 @@ outline. The outline is derived again from K3's routed area of 6,720.4 um2:
 
 The outline is 191.970 by 67.5 um (12,958 um2, ratio 2.84), and run K4
 routes at 53.05% in it. The placed utilization must stay within 40 to
-50.8%. ``scripts/check_utilization.py --derive`` gives the width again from
+52.0%: repair adds about 1.3 points after placement since release 1.2 (2.7
+points before it), and 52.0% then routes within 53% +- 0.5. ``scripts/check_utilization.py --derive`` gives the width again from
 any routed DEF.
 
 The SRAM pairs are 22.72 um wide (two macros and the 6 um channel), so the
@@ -1317,39 +1322,40 @@ The plan counted 21,000 cells per partition and 17,000 of the top's own, about
 101,000 placed in all, at 4 adaptive VCs. The design is built at
 ``ADAPTIVE_VCS`` = 3, the lowest value that the specification accepts, and
 it is larger than planned at every step. The tables below give the counts of
-the release run S5, without taps, end caps and fill, and what each
-step of the flow adds. They are the output of ``scripts/size_table.py`` on
-those runs' netlists.
+the release run S7 (release 1.2.1), as standard cells without taps, end
+caps, fill and macros, and what each step of the flow adds. They are the
+output of ``scripts/size_table.py`` on that run's netlists, which counts as
+the flow's final report and the sign-off command do.
 
-*Partition* ``rip_port``, release run S5:
+*Partition* ``rip_port``, release run S7:
 
 ===================================  ======  ======  =======  ===========================================================================
 Stage                                Cells   Added   Removed  Added by kind
 ===================================  ======  ======  =======  ===========================================================================
-synthesis                            24,972  24,972  0        logic 24,972
-scan swap and floorplan              24,972  0       0        none
-scan stitch and global placement     25,192  220     0        scan 220
-placement and its repair             26,820  1,631   3        port buffers 1,027, timing and slew repair 590, SRAM pin buffers 8, logic 6
-clock tree and its repair            27,778  1,045   87       hold delay and buffers 646, clock tree 295, timing and slew repair 104
-global route and its repair          28,050  272     0        hold delay and buffers 272
-detailed route, ECO repair and fill  28,115  65      0        hold delay and buffers 65
+synthesis                            24,964  24,964  0        logic 24,964
+scan swap and floorplan              24,964  0       0        none
+scan stitch and global placement     25,184  220     0        scan 220
+placement and its repair             26,812  1,631   3        port buffers 1,027, timing and slew repair 590, SRAM pin buffers 8, logic 6
+clock tree and its repair            27,681  959     90       hold delay and buffers 553, clock tree 296, timing and slew repair 110
+global route and its repair          27,973  322     30       hold delay and buffers 278, timing and slew repair 44
+detailed route, ECO repair and fill  28,050  77      0        hold delay and buffers 77
 ===================================  ======  ======  =======  ===========================================================================
 
-*Top* ``rip_quad``, its own cells, release run S5:
+*Top* ``rip_quad``, its own cells, release run S7:
 
-===================================  ======  ======  =======  =======================================================================================================
+===================================  ======  ======  =======  =============================================================================
 Stage                                Cells   Added   Removed  Added by kind
-===================================  ======  ======  =======  =======================================================================================================
-synthesis                            27,430  27,430  0        logic 27,430
-scan swap and floorplan              27,430  0       0        none
-scan stitch and global placement     27,589  159     0        scan 159
-placement and its repair             34,682  7,094   1        timing and slew repair 4,589, port buffers 2,494, logic 8, SRAM pin buffers 2, hold delay and buffers 1
-clock tree and its repair            39,732  6,041   991      hold delay and buffers 3,202, timing and slew repair 2,588, clock tree 251
-global route and its repair          40,724  992     0        hold delay and buffers 992
-detailed route, ECO repair and fill  41,240  516     0        timing and slew repair 489, hold delay and buffers 27
-===================================  ======  ======  =======  =======================================================================================================
+===================================  ======  ======  =======  =============================================================================
+synthesis                            27,837  27,837  0        logic 27,837
+scan swap and floorplan              27,837  0       0        none
+scan stitch and global placement     27,996  159     0        scan 159
+placement and its repair             37,329  9,334   1        timing and slew repair 6,830, port buffers 2,494, logic 8, SRAM pin buffers 2
+clock tree and its repair            39,989  4,420   1,760    hold delay and buffers 3,172, timing and slew repair 978, clock tree 270
+global route and its repair          40,655  666     0        hold delay and buffers 666
+detailed route, ECO repair and fill  41,044  389     0        timing and slew repair 345, hold delay and buffers 44
+===================================  ======  ======  =======  =============================================================================
 
-Routed quad: 4 x 28,115 + 41,240 = 153,700 cells, without taps, fill and decap.
+Routed quad: 4 x 28,050 + 41,044 = 153,244 standard cells, without taps, fill and decap. The counts leave out the macros: 8 in each rip_port and 6 in rip_quad, the 4 partitions included.
 
 Synthesis gives about 3,900 more partition cells than planned, mostly the
 route queues, the pending-head queue and the egress grant queue that the
@@ -1358,12 +1364,15 @@ cells. Scan adds no cell at the swap, only the chains' enable buffers at
 stitching. The port buffers (1,027 in the partition, 2,494 at the top), the
 hold buffers of the clock tree stage, mostly on the top's ring_clk paths,
 and the top's repair of long wires to the centre band add the rest. The
-routed quad holds about 154,000 cells (167,000 in run P6 and Q3 and 171,000
-in release 1.1, before the scan chains were ordered by clock arrival), and
-this figure replaces the planned 101,000 as the design's size. No logic was
-added or removed to reach a count. The script counts 8 and 6 cells more than
-the flow's final report (28,107 and 41,234), whose counts the release
-records use; the difference was not traced.
+routed quad holds about 153,000 cells (154,000 in release 1.2, 167,000 in
+run P6 and Q3 and 171,000 in release 1.1, before the scan chains were
+ordered by clock arrival), and this figure replaces the planned 101,000 as
+the design's size. No logic was added or removed to reach a count. The
+top's synthesized count follows the partition's slow timing view, which
+synthesis reads: 27,837 in S7 against 27,424 in S5, on the same RTL. Up to
+release 1.2 the script also counted the macros, so its counts stood 8 and
+6 above the flow's final report (28,115 against 28,107 and 41,240 against
+41,234 in S5); it now leaves them out and names them below its tables.
 
 Static IR drop
 ~~~~~~~~~~~~~~

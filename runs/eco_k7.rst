@@ -92,7 +92,12 @@ ps.
 Commit f2f00c9 puts the gate of a buffer right of its SRAM on the buffer's
 right. S6b is the top's stages from the clock tree on, in S6a's build folder
 with that commit's flow: setup +44.4 ps, hold +33.5 / +11.2 ps, and the
-top's worst clock tree pin 48.74 ps at the slow corner.
+top's worst clock tree pin 48.74 ps at the slow corner. The fix did not
+bring the gates beside their buffers: the release run S7, whose top has the
+same placement, shows the two gates of ``g_copy[0]`` 8.0 and 6.4 um from
+their buffers, since the row right of them is full, and the sign-off
+command's extraction reads 53.67 ps at ``sram_clock_buffer_0/A`` (*Release
+runs*, S7).
 
 Clock slew at every tree pin
 ----------------------------
