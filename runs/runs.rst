@@ -390,6 +390,33 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,739
      - ``eco_k7.rst``
+   * - S6, make signoff from a clean clone of f2f00c9 (stopped release run); partition equal to S7's
+     - GDS; sign-off PASS, as S7
+     - +26.8
+     - 0
+     - -- / +8.1
+     - 5
+     - 0
+     - 4,575
+     - ``release.rst``
+   * - S7, make signoff from a clean clone of 4eaba3d (release run)
+     - GDS; sign-off PASS
+     - +26.8
+     - 0
+     - -- / +8.1
+     - 5
+     - 0
+     - 4,575
+     - ``release.rst``
+   * - S7E, S7's steps of the stall timer change on S7's partition
+     - ECO on the routed partition; sign-off PASS
+     - +29.9
+     - 0
+     - -- / +8.2
+     - 0 (incremental)
+     - 0
+     - 4,739
+     - ``release.rst``
 
 B1 to B5, P6, F1 to F4 and K1 to K6 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).
@@ -839,3 +866,39 @@ stage, and area the top's standard-cell area without taps and fill.
      - 0
      - 5,553
      - ``eco_k7.rst``
+   * - S6, release run stopped, top on S6's partition
+     - GDS; sign-off check equiv failed (5 registers), stopped
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``release.rst``
+   * - S6c, top stages from the clock tree on S6's build, scan way cut below shared buffers (4eaba3d)
+     - GDS; sign-off check equiv PASS (6 of 6), other checks not run
+     - --
+     - --
+     - --
+     - 1
+     - 0
+     - --
+     - ``release.rst``
+   * - S7, release run, top on S7's partition
+     - GDS; sign-off OPEN (workload goal), drop 0.934%
+     - +55.7
+     - 0
+     - -- / +11.3
+     - 1
+     - 0
+     - 5,551
+     - ``release.rst``
+   * - S7E, S7's top with the changed partition's views and GDS
+     - sign-off OPEN (workload goal), drop 0.942%
+     - +47.3
+     - 0
+     - -- / +11.3
+     - 1
+     - 0
+     - 5,551
+     - ``release.rst``
