@@ -65,8 +65,18 @@ margin, and the change routed at +15.4 ps, with no router violation and
 no frozen cell moved or resized. Its port slack loss after routing, 133.4
 ps at ``west_flit[164]``, is a delay cell (HB4xp67) that the repair left
 behind that input's buffer; the path keeps 357.7 ps of slack at the
-partition's budget of 430 ps. Commit 7268ab1 is K7E3's flow. The share of
-the price in K7E3's result was not measured.
+partition's budget of 430 ps. Commit 7268ab1 is K7E3's flow, and the
+release run S7 used it.
+
+*K7E4*, run after S7 had started, is K7E3 without the price (the repair's
+default): setup +10.1 ps, hold +25.0 / +8.5 ps, 1,153 cells added where
+K7E3 added 1,334, and a port slack loss of 15.2 ps (``credit_level[89]``)
+where K7E3 lost 133.4 ps. So the buffers behind the frozen nets close the
+change alone, and the price buys 5.3 ps of setup for 181 cells and a delay
+cell on an input path. The price is also an option of the router's own,
+outside OpenROAD's ``set_opt_config``, which the layout scripts are meant
+to keep to. It stays in the flow of release 1.2.1, whose figures rest on
+it; a later release drops it and routes the change again.
 
 The sign-off command's ``--only slack,clocks`` on K7E3 passed slack (36 of
 36 items); its clocks check was stopped unread once the next flow change

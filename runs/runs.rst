@@ -390,6 +390,15 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,739
      - ``eco_k7.rst``
+   * - K7E4, as K7E3 without the repair's price of period (after S7 started)
+     - ECO on the routed partition
+     - +10.1
+     - 0
+     - +25.0 / +8.5
+     - 0 (incremental)
+     - 0
+     - 4,711
+     - ``eco_k7.rst``
    * - S6, make signoff from a clean clone of f2f00c9 (stopped release run); partition equal to S7's
      - GDS; sign-off PASS, as S7
      - +26.8
