@@ -1,6 +1,147 @@
 Release runs
 ============
 
+Release run S7 (release 1.2.1)
+------------------------------
+
+S7 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit 4eaba3d, with an empty build folder, on 2026-12-26 from 01:56 UTC
+(``build/signoff/make_signoff``). It built both levels from their sources
+to GDS, took the late change into both, and ran the sign-off command at
+each of the four levels, the scan shift through every chain, the four-state
+run, the own checks of the frozen and the changed levels and, last, the
+release bars of every level, three steps at once, each sign-off run on 6
+cores and each layout step on 8 threads. S7E names its steps of the late
+change. The hand-off sets were built from it in the same clone (``make
+handoff_frozen`` and ``make handoff_eco``).
+
+S7 carries three fixes that release 1.2 lacked, besides the two trunk
+buffers and the placement band of commit e25bd96 (*Checks before release
+1.2.1*, ``runs/eco_k7.rst``): the new loads of a frozen net behind a buffer
+of their own in the late change (7268ab1), the top's route table clock
+gates on the far side of their buffers (f2f00c9), and the scan re-stitch
+that leaves a buffer shared with functional loads on its flop (4eaba3d).
+
+Two earlier starts did not become the release run:
+
+- S6a, of commit 08ad924, from 23:09 to 23:40 on 2026-12-25. It was stopped
+  once run K7E showed that its late change would miss setup
+  (``runs/eco_k7.rst``).
+- S6, of commit f2f00c9, from 23:55 to 01:45. Its partition and late change
+  passed the sign-off command (SIGNOFF PASS at ``rip_port`` and
+  ``rip_port_eco``), but the top's sign-off check equiv failed: 5 of 4,773
+  registers' next states differed from the synthesized netlist
+  (``u_credit_counters.counter[776]``, ``credit_level[220]``, ``[221]``,
+  ``[476]``, ``[477]``). A comparison of each stage's netlist with the
+  synthesized one, cone by cone, placed the change in the clock tree stage:
+  there the scan re-stitch had moved ``rebuffer45668``, which setup repair
+  had put on ``counter[776]``'s output to serve both its functional loads
+  and chain 17's way to ``scan_out``, onto ``counter[775]``, the chain's new
+  last flop. Commit 4eaba3d cuts the way below such a buffer. Run S6c, the
+  top's stages from the clock tree on in S6's build folder with that
+  commit's flow, passed the sign-off check equiv (6 of 6) before S7
+  started; the change moves only chain 17's way. S6 was stopped at 01:45.
+  S6's partition equals S7's in every figure of the sign-off report.
+
+Verdicts
+~~~~~~~~
+
+=====================  ========================  ==================  ====================================
+Level                  Sign-off command          Release bars        Open or failed
+=====================  ========================  ==================  ====================================
+``rip_port``           SIGNOFF PASS (28 checks)  SIGNOFF PASS (29)   none
+``rip_quad``           SIGNOFF OPEN (28 passed)  SIGNOFF FAIL (29)   goals: ``bench_min_port_gbps``
+                                                                     229.75 against 230 (pending row)
+``rip_port_eco``       SIGNOFF PASS (29 checks)  SIGNOFF PASS (30)   none
+``rip_quad_eco``       SIGNOFF OPEN (29 passed)  SIGNOFF FAIL (30)   goals: ``bench_min_port_gbps``
+                                                                     229.75 (pending row)
+=====================  ========================  ==================  ====================================
+
+The numbers in brackets count the checks passed, the lock check included
+at every level. The four layouts, the scan shift through 4 chains of the
+partition and 19 of the top on the frozen and the changed netlists, and the
+four-state run passed. At both top levels every check but the workload goal
+passed, equiv included (6 of 6). ``make signoff`` counts OPEN as a failure,
+since only SIGNOFF PASS signs a level off, so it fails on the two top
+levels' workload goal alone. The release bars of every level were read: ``rip_port`` and ``rip_port_eco`` give SIGNOFF PASS, and the two top levels SIGNOFF FAIL on the workload goal alone (29 and 30 checks passed), since the release bars take no pending row. The whole run took 9,944 s and failed on those four top-level steps and on nothing else.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed at every level, before and after the late change
+(``build/own_checks/logs`` and ``build/own_checks_eco/logs``):
+
+- clock_slew: every clock tree pin within 60 ps at both corners in both
+  modes. The highest pins at the slow corner are the partition's
+  ``sram_clock_buffer_3/A`` at 44.35 ps (54.37 ps after the change, at a new
+  register's clock pin), the top's ``sram_clock_buffer_0/A`` at 53.67 ps on
+  ``clk`` and ``clkbuf_leaf_6_ring_clk/A`` at 42.96 ps on ``ring_clk``. By
+  margin to 60 ps: the partition has no pin within 10 ps (17 within 5 to 10
+  ps after the change, all new registers), and the top 4 pins within 5 to
+  10 ps, the route tables' SRAM buffers of ``g_copy[0]`` among them. At the
+  fast corner the highest pin is 44.80 ps. The two modes give the same
+  figures, since they share the tree.
+- The top's two SRAM gates of ``g_copy[0]`` stand 8.0 and 6.4 um from their
+  buffers, though commit f2f00c9 puts them on the buffers' far side from the
+  macro: the row there is full, and legalization moved them. Their buffers'
+  inputs read 53.67 and 50.46 ps; those of ``g_copy[1]``, whose gates stand
+  beside their buffers, 38.84 and 40.22 ps. This margin of 6.3 ps is the
+  smallest of the design, and no further fix was made.
+- utilization: 51.68% placed, within the flow's band of 40 to 52.0%; 52.86%
+  routed, within 53% +- 0.5; 54.15% routed after the change, within its
+  goal of 55.0%.
+- flat timing across both levels: setup +49.94 ps and hold +8.06 ps before
+  the change, +26.43 ps and +8.22 ps after it (worst of both modes and
+  corners); the port registers lie within 24.23 ps of the mean before the
+  change and 25.52 ps after it, against 30 ps.
+- SLVT share 5.94% in the partition and 12.80% in the top (7.78% over the
+  quad), against 35%; the plain channels are 10.02 um wide, against 12 um.
+
+S5 and S7
+~~~~~~~~~
+
+Sign-off figures of each level (``signoff/*/report.json``) and the own
+checks' figures, from ``scripts/compare_release.py --run S5 BUILD --run S7
+BUILD`` on the two runs' build folders. Each cell gives the partition and
+the top; the quad's cells are four partitions and the top's own, and the
+top's power counts its own cells, the route tables and four partitions.
+Flat timing is the worst of both modes at both corners, and the clock slew
+the highest pin of each level's trees.
+
+==================================================  ===============  ================  ===============  ================
+Figure                                              S5, port / quad  S5E, port / quad  S7, port / quad  S7E, port / quad
+==================================================  ===============  ================  ===============  ================
+Routed cells, level                                 28,107 / 41,234  29,290 / 41,234   28,050 / 41,044  29,345 / 41,044
+Routed cells, quad                                  153,662          158,394           153,244          158,424
+Cell area (um2)                                     4,586 / 5,579    4,729 / 5,579     4,575 / 5,551    4,739 / 5,551
+Setup, sign-off (ps)                                +46.5 / +58.0    +26.3 / +58.0     +26.8 / +55.7    +29.9 / +47.3
+Hold, sign-off (ps)                                 +8.3 / +10.9     +8.4 / +10.9      +8.1 / +11.3     +8.2 / +11.3
+Flat setup / hold, worst of modes and corners (ps)  +47.72 / +8.26   +15.99 / +8.39    +49.94 / +8.06   +26.43 / +8.22
+Flat port clocks (ps)                               19.26            20.23             24.23            25.52
+Clock slew, SS func (ps)                            70.83 / 51.82    73.95 / 51.82     44.35 / 53.67    54.37 / 53.67
+Clock slew, FF func (ps)                            50.43 / 44.81    52.27 / 44.81     28.60 / 44.80    36.57 / 44.80
+Clock slew, SS shift (ps)                           70.83 / 51.82    73.95 / 51.82     44.35 / 53.67    54.37 / 53.67
+Clock slew, FF shift (ps)                           50.43 / 44.81    52.27 / 44.81     28.60 / 44.80    36.57 / 44.80
+Utilization, placed / routed                        51.68% / 52.95%  51.68% / 54.07%   51.68% / 52.86%  51.68% / 54.15%
+Power, workload, TT (mW)                            42.23 / 184.42   42.60 / 185.88    42.25 / 184.72   42.72 / 186.61
+Die area (um2)                                      12,958 / 70,743  12,958 / 70,743   12,958 / 70,743  12,958 / 70,743
+==================================================  ===============  ================  ===============  ================
+
+The partition's cells and power barely move from S5: its RTL and flow
+are S5's but for the two SRAM trunk buffers. Its sign-off setup slack fell
+from +46.5 to +26.8 ps; its worst path is now the ``scan_in[3]`` port to
+the first flop of its chain (``u_selection.best_level[1]``), against the
+input budget. The top's own cells fell by 190 to 41,044: its
+synthesis, which reads the partition's timing view, gave 413 cells more
+than in S5 (27,837), and its repair added fewer. After the change the top
+keeps +47.3 ps, 8.4 ps less than before it: the frozen top reads the
+changed partition's views, and the change's repair left a delay cell after
+the ``west_flit[164]`` input buffer (``runs/eco_k7.rst``). The late change
+adds 1,295 cells to the partition where S5's added 1,183, the 13 buffers
+that isolate its new loads on frozen nets and their repair among them.
+The highest clock slew fell from 70.83 to 44.35 ps in the partition, and
+rose from 51.82 to 53.67 ps in the top, as said above.
+
 Release run S5 (release 1.2)
 ----------------------------
 
