@@ -1,23 +1,30 @@
 --- a/rtl/port/rip_selection.sv
 +++ b/rtl/port/rip_selection.sv
-@@ -44,2 +44,3 @@
+@@ -44,4 +44,5 @@
+   input  logic [NUM_VCS-1:0][VC_W-1:0]      packet_vc,
    input  logic [NUM_VCS-1:0][PORT_W-1:0]    packet_port,
 +  output logic [NUM_VCS-1:0]                no_credit,
  
-@@ -67,2 +68,3 @@
+   // request issued in this cycle
+@@ -67,4 +68,5 @@
+   logic [OUTPUTS-1:0][LEVEL_W-1:0]  best_level;
    logic [OUTPUTS-1:0]               escape_ready;
 +  logic [OUTPUTS-1:0]               no_adaptive_credit;
    logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_level;
-@@ -123,2 +125,3 @@
+   logic [NUM_VCS-1:0]               body_ready;
+@@ -123,4 +125,5 @@
+   logic [OUTPUTS-1:0][LEVEL_W-1:0]  best_next;
    logic [OUTPUTS-1:0]               escape_next;
 +  logic [OUTPUTS-1:0]               no_credit_next;
    logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_level_next;
-@@ -146,3 +149,3 @@
+   logic [NUM_VCS-1:0][LEVEL_W-1:0]  packet_vc_level;
+@@ -154,9 +157,13 @@
+   logic                             last_marked;
  
 -  // best adaptive level and escape readiness of every output
 +  // best adaptive level, adaptive credit and escape readiness of every output
    always_comb begin
-@@ -150,3 +153,7 @@
+     for (int o = 0; o < OUTPUTS; o++) begin
        best_next[o] = '0;
 +      no_credit_next[o] = 1'b1;
        for (int w = 0; w < ESCAPE_VC; w++) begin
@@ -25,17 +32,23 @@
 +          no_credit_next[o] = 1'b0;
 +        end
          if (vc_avail[o * NUM_VCS + w] && (credit_level[(o * NUM_VCS + w) * LEVEL_W +: LEVEL_W] > best_next[o])) begin
-@@ -185,2 +192,3 @@
+           best_next[o] = credit_level[(o * NUM_VCS + w) * LEVEL_W +: LEVEL_W];
+@@ -200,4 +207,5 @@
+     best_level <= best_next;
      escape_ready <= escape_next;
 +    no_adaptive_credit <= no_credit_next;
      packet_level <= packet_level_next;
-@@ -234,2 +242,5 @@
+   end
+@@ -249,4 +257,7 @@
+     logic [CANDIDATES-1:0]           allowed;
      logic [CANDIDATES-1:0]           ready;
 +    logic [CANDIDATES-1:0]           judged_allowed;
 +    logic [CANDIDATES-1:0][PORT_W-1:0] judged_port;
 +    logic [CANDIDATES-1:0]           without_credit;
      logic [CANDIDATES-1:0][PORT_W-1:0] output_port;
-@@ -337,2 +348,47 @@
+     logic [CANDIDATES-1:0]           minimal;
+@@ -358,4 +369,49 @@
+     end
  
 +    // the head's candidates: those of the route, or those kept while its request is in flight
 +    if (v == ESCAPE_VC) begin : g_escape_credit
@@ -83,56 +96,74 @@
 +    assign no_credit[v] = &without_credit;
 +
      // highest score, the lowest candidate on a tie
-@@ -560,2 +616,7 @@
-   end
+     always_comb begin
+@@ -573,4 +629,9 @@
+       claim_sent <= (claim_sent & ~issue) | (claim_pick & claim_escape);
+     end
++  end
 +
 +  // an output without adaptive credit has no adaptive level to score
 +  for (genvar o = 0; o < OUTPUTS; o++) begin : g_credit_check
 +    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(no_adaptive_credit[o] && (best_level[o] != '0)));
-+  end
+   end
  
 --- a/rtl/port/rip_head_stage.sv
 +++ b/rtl/port/rip_head_stage.sv
-@@ -46,2 +46,3 @@
+@@ -45,4 +45,5 @@
+   output logic [NUM_VCS-1:0]                stalled,
    input  logic [NUM_VCS-1:0][1:0]           route_count,
 +  input  logic [NUM_VCS-1:0]                no_credit,
    input  logic [STALL_W-1:0]                cfg_stall_limit,
-@@ -212,4 +213,4 @@
+ 
+@@ -211,6 +212,6 @@
+     end
  
 -    // stall timer of the head at the front
 -    assign timer_count = boundary[v] & (occupancy[v] != '0) & (route_count[v] != 2'd0) & (timer != '1);
 +    // stall timer of the head at the front, only while it lacks a credit
 +    assign timer_count = boundary[v] & (occupancy[v] != '0) & (route_count[v] != 2'd0) & (timer != '1) & no_credit[v];
      assign timer_clear = outcome_grant[v] & outcome_head;
+     always_ff @(posedge clk) begin
 --- a/rtl/port/rip_port.sv
 +++ b/rtl/port/rip_port.sv
-@@ -104,2 +104,3 @@
+@@ -105,4 +105,5 @@
+   logic [NUM_VCS-1:0]               flit_ready;
    logic [NUM_VCS-1:0]               stalled;
 +  logic [NUM_VCS-1:0]               no_credit;
    logic [NUM_VCS-1:0]               outcome_grant;
-@@ -232,2 +233,3 @@
+   logic [NUM_VCS-1:0]               outcome_deny;
+@@ -236,4 +237,5 @@
+     .stalled               (stalled),
      .route_count           (route_count),
 +    .no_credit             (no_credit),
      .cfg_stall_limit       (stall_limit),
-@@ -265,2 +267,3 @@
+     .head_flit             (head_flit)
+@@ -270,4 +272,5 @@
+     .packet_vc       (packet_vc),
      .packet_port     (packet_port),
 +    .no_credit       (no_credit),
      .issue           (issue),
+     .issue_ahead     (issue_ahead),
 --- a/model/rip_model.py
 +++ b/model/rip_model.py
-@@ -25,3 +25,3 @@
+@@ -24,5 +24,5 @@
+ 
  # Stall timer rule: "frozen", or "eco" for the late change, which the ECO patch sets
 -STALL_RULE = "frozen"
 +STALL_RULE = "eco"
  
-@@ -245,4 +245,4 @@
+ # Flit fields
+@@ -244,6 +244,6 @@
+     """Stall timer of one input VC. The frozen rule counts every cycle in
      which the front head waits. The eco rule counts only those in which the
 -    head lacks a credit and has no request in flight. Both clear on every
 -    grant of the head, adaptive or escape."""
 +    head lacks a credit, with or without a request in flight. Both clear on
 +    every grant of the head, adaptive or escape."""
  
-@@ -257,6 +257,6 @@
+     def __init__(self, rule=None):
+@@ -256,8 +256,8 @@
+         return self.count >= limit
  
 -    def tick(self, waiting, no_credit=True, in_flight=False):
 +    def tick(self, waiting, no_credit=True):
@@ -141,7 +172,9 @@
 -        if self.rule == "eco" and (in_flight or not no_credit):
 +        if self.rule == "eco" and not no_credit:
              return
-@@ -269,6 +269,7 @@
+         self.count = min(self.count + 1, STALL_MAX)
+@@ -268,8 +268,9 @@
+ 
  def escape_request_cycle(levels_zero_from, limit=STALL_LIMIT, rule=None):
 -    """First cycle in which a head that waits at the front, with no request
 -    in flight and a credit level above 0 before levels_zero_from, has its
@@ -153,25 +186,33 @@
 +    the request follows the selection cycle. Under the eco rule a denied
 +    request of the head in between changes nothing."""
      timer = StallTimer(rule)
+     cycle = 0
 --- a/model/test_rip_model.py
 +++ b/model/test_rip_model.py
-@@ -123,3 +123,3 @@
+@@ -122,5 +122,5 @@
+     timer = model.StallTimer(rule="frozen")
      for _ in range(300):
 -        timer.tick(waiting=True, no_credit=False, in_flight=True)
 +        timer.tick(waiting=True, no_credit=False)
      assert timer.count == model.STALL_MAX and timer.expired()
-@@ -139,3 +139,2 @@
+     timer.granted()
+@@ -138,5 +138,4 @@
+     timer = model.StallTimer(rule="eco")
      timer.tick(waiting=True, no_credit=False)
 -    timer.tick(waiting=True, no_credit=True, in_flight=True)
      timer.tick(waiting=False, no_credit=True)
-@@ -205,2 +204,4 @@
+     assert timer.count == 0
+@@ -204,4 +203,6 @@
+     assert model.escape_request_cycle(0, limit=8, rule="eco") == 10
      assert model.escape_request_cycle(60, limit=8, rule="frozen") == 9
 +    # an adaptive request on the pins in cycle 60, denied in 61, levels 0 from 59
 +    assert model.escape_request_cycle(59, limit=8, rule="eco") == 69
  
+ 
 --- a/tb/rip_quad_tb.sv
 +++ b/tb/rip_quad_tb.sv
-@@ -28,2 +28,13 @@
+@@ -27,4 +27,15 @@
+   localparam int MARKED_BOUND = CLAIM_BOUND + 4 * (CLAIM_LENGTH + 5) + 2 * NUM_VCS;
    localparam int CLAIM_BUSY_LENGTH = 200;
 +  // stall timer of the late change: two limits, the owners' packets, and the cycles from a granted head on the
 +  // east pins to the escape head behind it beyond the limit (timer clear at the grant's answer, count from the
@@ -185,12 +226,17 @@
 +  localparam int STALL_HOLD_LENGTH = 12;
 +  localparam int STALL_HOLD_WAIT = 10 * STALL_SHORT;
    // lookup order: single-flit packets of the stream and its pending heads before the others arrive
-@@ -3287,2 +3298,3 @@
+   localparam int LOOKUP_STREAM = 120;
+@@ -3286,4 +3297,5 @@
+     escape_class_streams();
      escape_claim(1, 4'b1001, -1, -1, ADAPTIVE_VCS - 1);
 +    stall_count();
      check_credits_home("after escape");
-@@ -3386,2 +3398,654 @@
    endtask
+@@ -3384,4 +3396,656 @@
+       link_whole[p] = whole[p];
+     end
++  endtask
 +
 +  // late change: the stall timer counts only the cycles in which no candidate of the head has a credit
 +  task automatic stall_count();
@@ -842,5 +888,5 @@
 +      ready_mode[p] = READY_ON;
 +    end
 +    wait_quiet(2000, "wait with credit");
-+  endtask
+   endtask
  

@@ -1,8 +1,9 @@
 --- a/tb/rip_quad_tb.sv
 +++ b/tb/rip_quad_tb.sv
-@@ -1758,4 +1758,318 @@
+@@ -1757,4 +1757,411 @@
+     return 1'b1;
    endfunction
- 
++
 +  // Stall timer revision, directed cases at the pins. One output side at a time may take a larger allotment and
 +  // return each credit two cycles after it takes the flit, and its per-VC counts are kept for every cycle.
 +  localparam int CASE_WINDOW = 16384;
@@ -220,6 +221,99 @@
 +    wait_quiet(4000, "credit wait");
 +  endtask
 +
++  // Credit wait beside a busy port, stall limit 8. The other ports stream two-flit packets to output 19 as in the
++  // credit wait, while a random port P streams two-flit packets to outputs 4 to 7 on its input VCs other than a
++  // random adaptive VC v, the escape VC included, in turn. P's lone head to output 19 on v must be granted within
++  // the bound of the specification's wait with credit, counted in adaptive heads of other ports on output 19 from
++  // the east pins.
++  task automatic test_credit_busy();
++    int first;
++    int head;
++    int busy;
++    int vc;
++    int count;
++    int delay;
++    int others [$];
++    longint start;
++    longint wait_end;
++    longint short;
++    longint kept_end;
++    start_run(40, 12);
++    // destination 120: output 19 alone, also its escape output; destinations 124 to 127: outputs 4 to 7 alone
++    route_table[120] = single_route(19);
++    table_write(120, route_table[120]);
++    for (int k = 0; k < 4; k++) begin
++      route_table[124 + k] = single_route(4 + k);
++      table_write(124 + k, route_table[124 + k]);
++    end
++    config_write(CFG_STALL_LIMIT, WAIT_LIMIT);
++    ring_wait_idle(400, "credit wait beside a busy port routes");
++    case_output(19, 60, 60);
++    busy = random_below(PORTS);
++    vc = random_below(ADAPTIVE_VCS);
++    delay = WAIT_START + random_below(16);
++    for (int w = 0; w < NUM_VCS; w++) begin
++      if (w != vc) begin
++        others.push_back(w);
++      end
++    end
++    $display("[%0d] stall limit %0d: the other ports send %0d two-flit packets each to output 19, west%0d streams to outputs 4 to 7 beside its VC %0d, whose head follows %0d cycles later",
++             cycle, WAIT_LIMIT, WAIT_PACKETS, busy, vc, delay);
++    for (int p = 0; p < PORTS; p++) begin
++      link_whole[p] = 1'b1;
++    end
++    first = -1;
++    for (int n = 0; n < WAIT_PACKETS; n++) begin
++      for (int p = 0; p < PORTS; p++) begin
++        int index;
++        if (p == busy) begin
++          index = add_packet(p, others[n % others.size()], 124 + n % 4, 2, 3'b000, 0);
++        end else begin
++          index = add_packet(p, n % 2, 120, 2, 3'b000, 0);
++        end
++        if (first < 0) begin
++          first = index;
++        end
++      end
++    end
++    while (packets[first].head_west == NEVER) begin
++      @(posedge clk);
++    end
++    start = packets[first].head_west;
++    while (cycle < start + delay - 1) begin
++      @(posedge clk);
++    end
++    head = add_packet(busy, vc, 120, 2, 3'b000, 0);
++    wait_delivered(head, 4000, "credit wait beside a busy port");
++    wait_cycles(8);
++    wait_end = (packets[head].head_east == NEVER) ? cycle : packets[head].head_east;
++
++    // adaptive heads of other ports on output 19 while the head waited and every adaptive VC of it kept credits
++    short = case_first_short(packets[head].head_west, wait_end);
++    kept_end = (short == NEVER || short - 2 > wait_end) ? wait_end : short - 2;
++    count = 0;
++    for (int i = 0; i < packets.size(); i++) begin
++      if (packets[i].port != busy && packets[i].out_port == 19 && packets[i].out_vc >= 0 && packets[i].out_vc < ESCAPE_VC &&
++          packets[i].head_east >= packets[head].head_west + WAIT_FIRST && packets[i].head_east < kept_end) begin
++        count++;
++      end
++    end
++    $display("[%0d] west%0d head on the west pins in cycle %0d, on output %0d VC %0d in cycle %0d; output 19 kept adaptive credits until cycle %0d, and %0d adaptive heads of other ports left on it before then (bound %0d)",
++             cycle, busy, packets[head].head_west, packets[head].out_port, packets[head].out_vc, packets[head].head_east,
++             kept_end, count, WAIT_BOUND);
++    if (case_stalled(packets[head].head_west)) begin
++      fail("credit wait beside a busy port: an east link stalled, so the counts from the pins do not hold");
++    end else if (count > WAIT_BOUND) begin
++      fail($sformatf("credit wait beside a busy port: west%0d head waited from cycle %0d while %0d adaptive heads of other ports left on output 19 and every adaptive VC of it kept credits, the bound is %0d",
++                     busy, packets[head].head_west, count, WAIT_BOUND));
++    end else if (kept_end < wait_end) begin
++      fail("credit wait beside a busy port: an adaptive VC of output 19 may have reached level 0 before the head was granted, so the case was not exercised");
++    end else if (packets[head].out_vc == ESCAPE_VC) begin
++      fail("credit wait beside a busy port: the head moved to the escape VC while every adaptive VC of output 19 kept credits");
++    end
++    wait_quiet(4000, "credit wait beside a busy port");
++  endtask
++
 +  // Stall pair, stall limit 1. On west3 VC 0, a single-flit head H1 with output 9 alone (escape output 21) is
 +  // followed at once by a single-flit head H2 whose candidates are all non-minimal in dimension 3, so none is
 +  // allowed (escape output 22). Ports 0 to 2 load output 9 with packets of one and two flits, so that H1 is
@@ -316,23 +410,25 @@
 +      fail("stall pair: no H1 head waited for output 9, so the case was not exercised");
 +    end
 +  endtask
-+
+ 
    // run 1: all four ports streaming
-   task automatic test_workload();
-@@ -4570,4 +4884,6 @@
+@@ -4570,4 +4977,7 @@
      $display("rip_quad_tb: test %s, seed %0d, ring node %0d, master node %0d", test_name, seed, quad_node, master_node);
      case (test_name)
 +      "credit_wait": test_credit_wait();
++      "credit_busy": test_credit_busy();
 +      "stall_pair": test_stall_pair();
        "workload": test_workload();
        "latency": test_latency();
 --- a/designs/rip_quad.json
 +++ b/designs/rip_quad.json
-@@ -64,4 +64,7 @@
+@@ -64,4 +64,9 @@
      "timescale": "1ns/1ps",
      "plusargs": [
 +      "+test=credit_wait +seed=21",
 +      "+test=credit_wait +seed=22",
++      "+test=credit_busy +seed=131",
++      "+test=credit_busy +seed=149",
 +      "+test=stall_pair +seed=23",
        "+test=workload +seed=1",
        "+test=latency +seed=2",

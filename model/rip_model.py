@@ -577,15 +577,18 @@ class Allocator:
             return (request.output, request.escape)
         return (request.output, None)
 
-    def cycle(self, requests, strobes=(), credits=(), claims=None):
+    def cycle(self, requests, strobes=(), credits=(), claims=None, adaptive_claims=None):
         """One cycle. requests: {port: Request}; strobes: [(output, vc)];
         credits: [(output, vc)] from east_credit in this cycle; claims:
-        {port: output} from req_claim. Returns {port: granted output VC or
-        None}."""
+        {port: output} of escape VCs from req_claim; adaptive_claims: {port:
+        output} of the adaptive VCs of an output from req_claim. Returns
+        {port: granted output VC or None}."""
         grants = {}
         updates = []
 
-        # one head per arbiter, first in its priority order
+        # One head per arbiter, first in its priority order. Under the fixed
+        # rule an adaptive claim keeps its port's place: when the claimant
+        # comes first, no adaptive head of that output is granted.
         considered = {}
         heads = {port: request for port, request in requests.items()
                  if request.head and request.seq == self.expected[port][request.vc]}
@@ -593,6 +596,9 @@ class Allocator:
             output, escape = key
             for port in self.priority_order(output, bool(escape)):
                 if port in heads and self.arbiter(heads[port]) == key:
+                    considered[key] = port
+                    break
+                if self.priority_rule == "output" and not escape and (adaptive_claims or {}).get(port) == output:
                     considered[key] = port
                     break
 

@@ -310,6 +310,20 @@ def test_claim_clears_at_a_grant_from_idle_without_contender():
     assert allocator.available(3, ESCAPE_VC, 1)
 
 
+def test_adaptive_claim_keeps_its_place():
+    # port 0 holds output 3's first adaptive VC; port 1 comes first and waits on it by its claim
+    allocator = model.Allocator()
+    assert allocator.cycle({0: Request(vc=0, head=True, tail=False, seq=0, output=3)})[0] == 0
+    assert allocator.first[3] == 1
+    # without the claim port 2's head takes the next adaptive VC; with it, port 1's place holds
+    grants = allocator.cycle({2: Request(vc=1, head=True, tail=False, seq=0, output=3)}, adaptive_claims={1: 3})
+    assert grants == {2: None}
+    assert allocator.first[3] == 1
+    grants = allocator.cycle({2: Request(vc=1, head=True, tail=False, seq=0, output=3)}, adaptive_claims={1: 4})
+    assert grants == {2: 1}
+    assert allocator.first[3] == 3
+
+
 def test_owner_claim_is_ignored():
     allocator = model.Allocator()
     allocator.cycle({0: single_escape(0)}, claims={0: 3})

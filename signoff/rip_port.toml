@@ -94,7 +94,7 @@ input_ns = [0.0, 0.250]
 
 # Downstream state and configuration, fanned out from the top to all four partitions
 [[timing.port]]
-name = ["credit_level", "vc_avail", "cfg_*"]
+name = ["credit_level", "vc_avail_n", "cfg_*"]
 input_ns = [0.0, 0.300]
 
 # Scan: 30% of the period at the top pin, plus 500 ps for about 300 um of buffered wire

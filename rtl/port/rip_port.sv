@@ -36,6 +36,7 @@ module rip_port
   output logic                  req_escape,
   output logic                  req_claim,
   output logic [PORT_W-1:0]     req_claim_port,
+  output logic                  req_claim_escape,
   input  logic                  grant_valid,
   input  logic [VC_W-1:0]       grant_vc,
 
@@ -46,7 +47,7 @@ module rip_port
 
   // downstream state
   input  logic [LEVELS_W-1:0]   credit_level,
-  input  logic [OUT_VCS-1:0]    vc_avail,
+  input  logic [OUT_VCS-1:0]    vc_avail_n,
 
   // configuration
   input  logic [STALL_W-1:0]    cfg_stall_limit,
@@ -64,6 +65,7 @@ module rip_port
   logic                             reset_n;
   logic [STALL_W-1:0]               stall_limit;
   logic [BIAS_W-1:0]                nonmin_bias;
+  logic [OUT_VCS-1:0]               vc_avail;
 
   logic                             adaptive_write;
   logic                             escape_write;
@@ -130,6 +132,9 @@ module rip_port
     stall_limit <= cfg_stall_limit;
     nonmin_bias <= cfg_nonmin_bias;
   end
+
+  // The top drives the availability inverted, straight from its flip-flops' inverted outputs
+  assign vc_avail = ~vc_avail_n;
 
   // scan is inserted after synthesis
   assign scan_out = '0;
@@ -247,6 +252,7 @@ module rip_port
     .req_escape      (req_escape),
     .req_claim       (req_claim),
     .req_claim_port  (req_claim_port),
+    .req_claim_escape (req_claim_escape),
     .grant_valid     (grant_valid),
     .grant_vc        (grant_vc),
     .credit_level    (credit_level),

@@ -22,6 +22,7 @@ module rip_selection
   output logic                              req_escape,
   output logic                              req_claim,
   output logic [PORT_W-1:0]                 req_claim_port,
+  output logic                              req_claim_escape,
   input  logic                              grant_valid,
   input  logic [VC_W-1:0]                   grant_vc,
 
@@ -129,8 +130,15 @@ module rip_selection
   logic [NUM_VCS-1:0]               request_head_vc;
   logic [NUM_VCS-1:0]               outcome_head_vc;
 
-  // escape VC claims
+  // claims of escape VCs and of the adaptive VCs of an output
   logic [NUM_VCS-1:0]               claim_want;
+  logic [NUM_VCS-1:0]               claim_escape;
+  logic [NUM_VCS-1:0]               claim_flight;
+  logic [NUM_VCS-1:0]               claim_urgent;
+  logic [NUM_VCS-1:0]               claim_choice;
+  logic [NUM_VCS-1:0][PORT_W-1:0]   claim_target;
+  logic [NUM_VCS-1:0]               head_waiting;
+  logic                             claim_escape_pick;
   logic [NUM_VCS-1:0]               claim_after;
   logic [NUM_VCS-1:0]               claim_masked;
   logic [NUM_VCS-1:0]               claim_pick;
@@ -255,6 +263,12 @@ module rip_selection
     logic                            escape_hit_outcome;
     logic                            escape_view;
     logic                            escape_sure;
+    logic                            escape_want;
+    logic                            adaptive_want;
+    logic                            wait_found;
+    logic [PORT_W-1:0]               wait_port;
+    logic                            outcome_adaptive;
+    logic                            request_adaptive;
 
     assign local_route = route[v][LOCAL_BIT];
     assign terminal = route[v][ROUTE_ENTRY_W +: PORT_W];
@@ -367,9 +381,9 @@ module rip_selection
     assign head_escape[v] = escape_class;
 
     // a waiting escape head that does not own the escape VC claims it
-    assign claim_want[v] = request_flags[v][0] & flit_ready[v] & route_present[v] & (issued[v] == 2'd0) & escape_class &
-                           ~vc_avail[escape_port * NUM_VCS + ESCAPE_VC] &
-                           ~(own_active[v] & (packet_vc[v] == VC_W'(ESCAPE_VC)) & (packet_port[v] == escape_port));
+    assign escape_want = request_flags[v][0] & flit_ready[v] & route_present[v] & (issued[v] == 2'd0) & escape_class &
+                         ~vc_avail[escape_port * NUM_VCS + ESCAPE_VC] &
+                         ~(own_active[v] & (packet_vc[v] == VC_W'(ESCAPE_VC)) & (packet_port[v] == escape_port));
 
     // escape VC of the escape output left after the own escape head requests in flight
     assign escape_hit_request = request_escape_head & (req_port == escape_port);
@@ -381,6 +395,54 @@ module rip_selection
     assign head_sure = escape_class ? escape_sure : (|sure_ready);
     assign head_port[v] = escape_class ? escape_port : win_port;
     assign head_mask[v] = escape_class ? '0 : win_mask;
+
+    // output that a head claims while it is not eligible: its first allowed candidate's
+    always_comb begin
+      wait_found = 1'b0;
+      wait_port = output_port[0];
+      for (int c = CANDIDATES - 1; c >= 0; c--) begin
+        if (allowed[c]) begin
+          wait_found = 1'b1;
+          wait_port = output_port[c];
+        end
+      end
+    end
+
+    // a head that was denied or has claimed while it waited, until it is granted
+    if (v == ESCAPE_VC) begin : g_escape_waiting
+      assign head_waiting[v] = 1'b0;
+    end else begin : g_adaptive_waiting
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          head_waiting[v] <= 1'b0;
+        end else if (outcome_head && outcome_grant[v]) begin
+          head_waiting[v] <= 1'b0;
+        end else if ((outcome_head && outcome_deny[v]) || (claim_pick[v] && !claim_flight[v])) begin
+          head_waiting[v] <= 1'b1;
+        end
+      end
+    end
+
+    // An adaptive head claims the adaptive VCs of one output while its request is in flight, so that a
+    // denial leaves no cycle without its claim, and while it waits after a denial or for a VC. The
+    // allocator then keeps its place in that output's priority.
+    assign outcome_adaptive = outcome_head_vc[v] & ~last_ignore & ~outcome_escape;
+    assign request_adaptive = request_head_vc[v] & ~req_escape;
+    assign claim_flight[v] = outcome_adaptive | request_adaptive;
+    assign adaptive_want = room & (claim_flight[v] |
+                                   (request_flags[v][0] & flit_ready[v] & route_present[v] & (issued[v] == 2'd0) &
+                                    ~escape_class & ((head_waiting[v] & head_ready[v]) | (~head_ready[v] & wait_found))));
+
+    assign claim_want[v] = escape_want | adaptive_want;
+
+    // A waiting adaptive head's claim goes before the claim of a head that has only a request in flight,
+    // so that the other input VCs' requests leave no cycle without it.
+    assign claim_urgent[v] = adaptive_want & (head_waiting[v] | ~claim_flight[v] | (outcome_head & outcome_deny[v]));
+    assign claim_escape[v] = escape_want;
+    assign claim_target[v] = outcome_adaptive ? outcome_port :
+                             request_adaptive ? req_port :
+                             escape_class ? escape_port :
+                             head_ready[v] ? win_port : wait_port;
 
     // the next flit of the VC can be requested; a VC denied in this cycle replays in the next
     always_comb begin
@@ -469,15 +531,19 @@ module rip_selection
 
   assign route_issue = pick_head ? issue : '0;
 
-  // one claim per cycle, round robin over the input VCs
-  assign claim_masked = claim_want & claim_after;
-  assign claim_pick = (|claim_masked) ? (claim_masked & (~claim_masked + NUM_VCS'(1))) : (claim_want & (~claim_want + NUM_VCS'(1)));
+  // One claim per cycle, round robin over the input VCs: escape claims first, as the only claims of the
+  // escape bound, then those of waiting adaptive heads
+  assign claim_choice = (|claim_escape) ? claim_escape : (|claim_urgent) ? claim_urgent : claim_want;
+  assign claim_masked = claim_choice & claim_after;
+  assign claim_pick = (|claim_masked) ? (claim_masked & (~claim_masked + NUM_VCS'(1))) : (claim_choice & (~claim_choice + NUM_VCS'(1)));
 
   always_comb begin
     claim_port = '0;
+    claim_escape_pick = 1'b0;
     for (int v = 0; v < NUM_VCS; v++) begin
       if (claim_pick[v]) begin
-        claim_port = head_port[v];
+        claim_port = claim_target[v];
+        claim_escape_pick = claim_escape[v];
       end
     end
   end
@@ -487,21 +553,24 @@ module rip_selection
       claim_after <= '0;
       req_claim <= 1'b0;
       req_claim_port <= '0;
+      req_claim_escape <= 1'b0;
     end else begin
       if (|claim_want) begin
         claim_after <= ~((claim_pick << 1) - NUM_VCS'(1));
       end
       req_claim <= |claim_want;
       req_claim_port <= claim_port;
+      req_claim_escape <= claim_escape_pick;
     end
   end
 
-  // claim sent, until the VC issues; a claim sent in the cycle of an issue stays
+  // Escape claim sent, until the VC issues; a claim sent in the cycle of an issue stays. An adaptive
+  // claim marks nothing.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       claim_sent <= '0;
     end else begin
-      claim_sent <= (claim_sent & ~issue) | claim_pick;
+      claim_sent <= (claim_sent & ~issue) | (claim_pick & claim_escape);
     end
   end
 

@@ -99,6 +99,7 @@ module rip_quad
   logic [PORTS-1:0]                  req_escape;
   logic [PORTS-1:0]                  req_claim;
   logic [PORTS-1:0][PORT_W-1:0]      req_claim_port;
+  logic [PORTS-1:0]                  req_claim_escape;
   logic [PORTS-1:0]                  grant_valid;
   logic [PORTS-1:0][VC_W-1:0]        grant_vc;
   logic [PORTS-1:0]                  tail_valid;
@@ -110,6 +111,7 @@ module rip_quad
   logic [OUT_VCS-1:0]                credit_nonzero;
   logic [OUT_VCS-1:0]                credit_take;
   logic [PORTS-1:0][OUT_VCS-1:0]     vc_avail;
+  logic [PORTS-1:0][OUT_VCS-1:0]     vc_avail_n;
 
   // configuration
   logic [STALL_W-1:0]                stall_limit;
@@ -210,13 +212,14 @@ module rip_quad
     .req_escape        (req_escape[0]),
     .req_claim         (req_claim[0]),
     .req_claim_port    (req_claim_port[0]),
+    .req_claim_escape  (req_claim_escape[0]),
     .grant_valid       (grant_valid[0]),
     .grant_vc          (grant_vc[0]),
     .tail_valid        (tail_valid[0]),
     .tail_port         (tail_port[0]),
     .tail_vc           (tail_vc[0]),
     .credit_level      (credit_level[0]),
-    .vc_avail          (vc_avail[0]),
+    .vc_avail_n        (vc_avail_n[0]),
     .cfg_stall_limit   (stall_limit),
     .cfg_nonmin_bias   (nonmin_bias)
   );
@@ -248,13 +251,14 @@ module rip_quad
     .req_escape        (req_escape[1]),
     .req_claim         (req_claim[1]),
     .req_claim_port    (req_claim_port[1]),
+    .req_claim_escape  (req_claim_escape[1]),
     .grant_valid       (grant_valid[1]),
     .grant_vc          (grant_vc[1]),
     .tail_valid        (tail_valid[1]),
     .tail_port         (tail_port[1]),
     .tail_vc           (tail_vc[1]),
     .credit_level      (credit_level[0]),
-    .vc_avail          (vc_avail[1]),
+    .vc_avail_n        (vc_avail_n[1]),
     .cfg_stall_limit   (stall_limit),
     .cfg_nonmin_bias   (nonmin_bias)
   );
@@ -286,13 +290,14 @@ module rip_quad
     .req_escape        (req_escape[2]),
     .req_claim         (req_claim[2]),
     .req_claim_port    (req_claim_port[2]),
+    .req_claim_escape  (req_claim_escape[2]),
     .grant_valid       (grant_valid[2]),
     .grant_vc          (grant_vc[2]),
     .tail_valid        (tail_valid[2]),
     .tail_port         (tail_port[2]),
     .tail_vc           (tail_vc[2]),
     .credit_level      (credit_level[1]),
-    .vc_avail          (vc_avail[2]),
+    .vc_avail_n        (vc_avail_n[2]),
     .cfg_stall_limit   (stall_limit),
     .cfg_nonmin_bias   (nonmin_bias)
   );
@@ -324,13 +329,14 @@ module rip_quad
     .req_escape        (req_escape[3]),
     .req_claim         (req_claim[3]),
     .req_claim_port    (req_claim_port[3]),
+    .req_claim_escape  (req_claim_escape[3]),
     .grant_valid       (grant_valid[3]),
     .grant_vc          (grant_vc[3]),
     .tail_valid        (tail_valid[3]),
     .tail_port         (tail_port[3]),
     .tail_vc           (tail_vc[3]),
     .credit_level      (credit_level[1]),
-    .vc_avail          (vc_avail[3]),
+    .vc_avail_n        (vc_avail_n[3]),
     .cfg_stall_limit   (stall_limit),
     .cfg_nonmin_bias   (nonmin_bias)
   );
@@ -363,6 +369,9 @@ module rip_quad
     .credit_nonzero    (credit_nonzero)
   );
 
+  // availability goes to the partitions inverted
+  assign vc_avail_n = ~vc_avail;
+
   // VC allocator
   rip_vc_allocator u_vc_allocator (
     .clk            (clk),
@@ -376,6 +385,7 @@ module rip_quad
     .req_escape     (req_escape),
     .req_claim      (req_claim),
     .req_claim_port (req_claim_port),
+    .req_claim_escape (req_claim_escape),
     .tail_valid     (tail_valid),
     .tail_port      (tail_port),
     .tail_vc        (tail_vc),

@@ -15,6 +15,7 @@ module rip_vc_allocator
   input  logic [PORTS-1:0]              req_escape,
   input  logic [PORTS-1:0]              req_claim,
   input  logic [PORTS-1:0][PORT_W-1:0]  req_claim_port,
+  input  logic [PORTS-1:0]              req_claim_escape,
 
   // tail strobes
   input  logic [PORTS-1:0]              tail_valid,
@@ -63,6 +64,12 @@ module rip_vc_allocator
 
   // head arbitration, one arbiter per class and output
   logic [OUTPUTS-1:0][PORTS-1:0]             contend;
+  logic [OUTPUTS-1:0][PORTS-1:0]             claim_hit;
+  logic [OUTPUTS-1:0][PORTS-1:0]             adaptive_present;
+  logic [OUTPUTS-1:0][PORTS-1:0]             adaptive_first;
+  logic [PORTS-1:0]                          adaptive_request;
+  logic [PORTS-1:0]                          adaptive_claiming;
+  logic [PORTS-1:0]                          escape_claiming;
   logic [OUTPUTS-1:0][PORTS-1:0]             escape_contend;
   logic [OUTPUTS-1:0][PORTS-1:0]             adaptive_contend;
   logic [OUTPUTS-1:0][PORTS-1:0]             escape_winner;
@@ -141,18 +148,28 @@ module rip_vc_allocator
     assign body_grant[p] = |body_take[p];
   end
 
+  // claims by class
+  assign adaptive_request = head_ok & ~req_escape;
+  assign adaptive_claiming = req_claim & ~req_claim_escape;
+  assign escape_claiming = req_claim & req_claim_escape;
+
   // one escape head and one adaptive head per output
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_arbiter
     for (genvar p = 0; p < PORTS; p++) begin : g_contend
       assign contend[o][p] = head_ok[p] & (req_port[p] == PORT_W'(o));
       assign escape_contend[o][p] = contend[o][p] & req_escape[p];
       assign adaptive_contend[o][p] = contend[o][p] & ~req_escape[p];
+      assign claim_hit[o][p] = req_claim_port[p] == PORT_W'(o);
+      assign adaptive_present[o][p] = (adaptive_request[p] & (req_port[p] == PORT_W'(o))) | (adaptive_claiming[p] & claim_hit[o][p]);
     end
 
-    // escape heads by the escape priority, adaptive heads by the port priority
+    // Escape heads by the escape priority, adaptive heads by the port priority. A port that claims
+    // the output's adaptive VCs keeps its place without a request: when it comes first, no head is
+    // granted, so neither an owner's reuse nor a head that comes earlier passes its waiting head.
     assign escape_winner[o] = first_request(escape_contend[o], escape_first[o]);
     assign escape_winner_port[o] = winner_number(escape_winner[o]);
-    assign adaptive_winner[o] = first_request(adaptive_contend[o], first_port[o]);
+    assign adaptive_first[o] = first_request(adaptive_present[o], first_port[o]);
+    assign adaptive_winner[o] = adaptive_first[o] & adaptive_contend[o];
     assign adaptive_winner_port[o] = winner_number(adaptive_winner[o]);
 
     assign winner[o] = escape_winner[o] | adaptive_winner[o];
@@ -321,8 +338,8 @@ module rip_vc_allocator
 
         // a claim, or an escape head denied on this output, from a port that is not the owner
         for (genvar p = 0; p < PORTS; p++) begin : g_claimant
-          assign claimant[p] = ((req_claim[p] & (req_claim_port[p] == PORT_W'(o))) |
-                                (escape_contend[o][p] & ~head_grant[p])) & ~owner_next_is[p];
+          assign claimant[p] = ((escape_claiming[p] & claim_hit[o][p]) | (escape_contend[o][p] & ~head_grant[p])) &
+                               ~owner_next_is[p];
         end
 
         // a grant from idle ends the claim unless another port claims in the same cycle

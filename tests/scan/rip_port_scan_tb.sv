@@ -50,7 +50,7 @@ module rip_port_scan_tb;
     .tail_port         (),
     .tail_vc           (),
     .credit_level      ('0),
-    .vc_avail          ('0),
+    .vc_avail_n        ('1),
     .cfg_stall_limit   ('0),
     .cfg_nonmin_bias   ('0)
   );
