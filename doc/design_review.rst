@@ -263,30 +263,23 @@ only.
        fresher, while its revised timer never counts, so it waits without
        bound.
      - serious
-     - Open, a limitation of the late change with the top frozen. The
-       frozen timer counts every waiting cycle, so the frozen design moves
-       such a head to the escape VC. The revision counts as the late change
-       asks. A waiting head still presents only while its view shows a VC
-       available, and not in the cycle after its denial, so other ports'
-       heads can pass it in the output's priority. Since the selection
-       counts its own head requests against its view and gives up the
-       exception once a tail is granted (section Adaptive selection), the
-       case of the report passes. A repeat of the denied head in every free
-       request slot (run D4, ``runs/ring_selection_mends.rst``) missed setup
-       by 22.4 ps and left a port with other eligible input VCs unbounded,
-       so it is not in the design; an adaptive reservation per output in
-       the allocator changes the frozen top.
-     - The case ``credit_wait`` (``make eco_cases``, two seeds, and seeds 23
-       to 60 by hand): three ports stream two-flit packets to output 19 on
-       two input VCs each, and port 0's lone head must pass within five
-       packets on each adaptive VC and three heads of other ports (18). The
-       released change let 78 and 74 heads pass; the head now leaves with
-       none passing. The reference model's test
-       ``test_eco_rule_never_moves_a_head_with_credit_whose_vcs_others_take``
-       shows the timer's side: with its VCs taken by other ports and its
-       credits kept, the head moves to the escape VC after 8 cycles under
-       the frozen timer and has not moved after 10,000 under the revised
-       one. No bench case bounds the wait for other traffic.
+     - Fixed in the RTL and the text. A waiting adaptive head claims the
+       adaptive VCs of its output through the claim slot, with a new class
+       bit ``req_claim_escape``, also while its request is in flight, and
+       the claims of waiting heads go first in that slot. The allocator
+       counts a claimant in the output's adaptive priority as if it
+       presented a head, so while it comes first no other port's head is
+       granted on that output, an owner's reuse and an early take of an idle
+       VC included. After its claims stand, at most three heads of other
+       ports pass it (section Claims of adaptive VCs, with the assumptions).
+     - The case ``credit_busy`` (``make eco_cases``, seeds 131 and 149):
+       three ports stream two-flit packets to output 19 while the waiting
+       head's own port streams to outputs 4 to 7 on its other input VCs.
+       Under the released RTL 3 of 64 draws let 31 heads pass against the
+       bound of 18, seeds 131 and 149 among them; with the claims, at most 3
+       in 66 draws (``runs/adaptive_claims.rst``). The case ``credit_wait``
+       and the reference model's test ``test_adaptive_claim_keeps_its_place``
+       also pass.
    * - Stall timer revision. The revision stops counting while a request of
        the head is in flight, which the late change does not ask for. With
        a limit of 8 and a denied request, the escape request comes 2 cycles

@@ -273,10 +273,12 @@ Pin                    Width  Dir  Meaning and timing
 ``req_port``           5      out  output of a head, the terminal for a local
                                    route, 0 for a body
 ``req_escape``         1      out  escape class of a head, 0 for a body
-``req_claim``          1      out  claim of an escape VC that a waiting head
-                                   of this port cannot request
-``req_claim_port``     5      out  output of that escape VC, 0 without a
-                                   claim
+``req_claim``          1      out  claim of a waiting head of this port, for
+                                   the escape VC or the adaptive VCs of an
+                                   output
+``req_claim_port``     5      out  output of that claim, 0 without a claim
+``req_claim_escape``   1      out  1 for the escape VC, 0 for the adaptive
+                                   VCs, 0 without a claim
 ``grant_valid``        1      in   in cycle ``t + 1``, the outcome of the
                                    request presented in cycle ``t``. 0 means
                                    denied.
@@ -289,9 +291,9 @@ Pin                    Width  Dir  Meaning and timing
 ``credit_level``       256    in   registered in the top. Level of output VC
                                    ``(o, v)`` in bits [2i+1:2i] with
                                    ``i = o * NUM_VCS + v``.
-``vc_avail``           128    in   registered in the top. Bit ``i`` is set
+``vc_avail_n``         128    in   registered in the top. Bit ``i`` is 0
                                    when output VC ``(o, v)`` is available to
-                                   this port. All bits are 1 after reset.
+                                   this port. All bits are 0 after reset.
 ``cfg_stall_limit``    8      in   ``STALL_LIMIT``, registered in the top
 ``cfg_nonmin_bias``    2      in   ``NONMIN_BIAS``, registered in the top
 =====================  =====  ===  ============================================

@@ -289,16 +289,12 @@ gives.
 moves to the escape VC however long it waits, for example while other
 packets hold every adaptive VC of those outputs or while its requests are
 denied. The stall limit bounds only waits without credit. A head that waits
-with credit is granted once an adaptive VC of one of its outputs becomes
-available to its port. An owner reuses an adaptive VC for at most five
-packets in a row (section VC allocator), and after each adaptive head grant
-on an output the next port comes first in that output's adaptive priority,
-so the head is considered first on that output after at most three heads of
-other ports. Its wait is therefore bounded by the packets that hold the
-adaptive VCs of its outputs, their length and their east links, and not by
-the stall limit. In section Claims of escape VCs, the adaptive head that
-keeps waiting and reaches the stall limit is, under this revision, a head
-whose outputs lack credits.
+with credit claims the adaptive VCs of its output, and its claim keeps its
+place in that output's adaptive priority (section Claims of adaptive VCs).
+At most three heads of other ports are granted an adaptive VC of that
+output after its claims stand, and it is granted once the packets that hold
+those VCs have left. Its wait is therefore bounded by those packets, their
+length and their east links, and not by the stall limit.
 
 The revised RTL asserts that an output whose adaptive VCs all show level 0
 has no adaptive level for the scoring either, and that an adaptive head
@@ -413,18 +409,44 @@ that escape VC and is still active, that is, has a request in flight or a
 granted tail that has not left on the east link (section Adaptive
 selection), belongs to the owner and does not claim. The allocator ignores
 a claim of the owner anyway, so this exception only keeps the claim slot
-for other input VCs. The port presents one claim per cycle on ``req_claim`` and
-``req_claim_port``, registered beside the request flip-flops, whether or not
-it presents a request. When several input VCs may claim, it takes them in
-round-robin order, moving past the VC that it claimed for, so each of them
-is presented within ``NUM_VCS`` cycles. The allocator keeps a claim until the
-VC is next granted while idle (section Claims of escape VCs), and the port
-claims again while its head still waits.
+for other input VCs.
+
+An adaptive input VC claims the adaptive VCs of one output in the following
+cycles, so that the allocator keeps its place in that output's adaptive
+priority (section Claims of adaptive VCs):
+
+* while a head request of the VC in the adaptive class stands in the request
+  flip-flops or in its outcome cycle, for the output of that request;
+* while its front flit is a head in the adaptive class with its route entry
+  present and no request in flight, and the head was denied or has claimed
+  before and is eligible, for the output that it will request;
+* in the same cycles while the head is not eligible, for the output of its
+  first allowed candidate.
+
+Adaptive claims are made only while the grant queue has room (section
+Requests, above), because a head that cannot present would hold the output
+for nothing.
+
+The port presents one claim per cycle on ``req_claim``, ``req_claim_port``
+and ``req_claim_escape`` (1 for an escape VC, 0 for the adaptive VCs of
+the output), registered beside the request flip-flops, whether or not it
+presents a request. Escape claims go first. Next come the adaptive claims
+of waiting heads, that is, of heads that were denied, have claimed before,
+are denied in the cycle or have no request in flight, and last those of
+heads with a request in flight alone. Within the first class that has a
+claim, the port takes the claiming input VCs in round-robin order, moving
+past the VC that it claimed for, so each escape claim is presented within
+``NUM_VCS`` cycles, and each waiting adaptive head's claim too while no
+escape claim stands. The allocator keeps an escape claim
+until the VC is next granted while idle (section Claims of escape VCs), and
+the port claims again while its head still waits. An adaptive claim counts
+only in the cycle in which it stands.
 
 An input VC whose claim has been presented takes the request slot ahead of
 the round robin in the next cycle in which it is eligible, once for each
 wait. The port marks the input VC when its claim is presented and clears
-the mark when the VC presents a request. An input VC can be taken for a
+the mark when the VC presents a request. An adaptive claim sets no mark. An
+input VC can be taken for a
 claim and for a request in the same cycle, when the ``vc_avail`` pin
 already shows the escape VC as taken while the registered view still shows
 it available. Its claim and its request are then presented together, and
@@ -559,7 +581,11 @@ In one cycle the allocator does the following:
    the output's escape priority, and the other is the first such adaptive
    head in the output's adaptive priority. Each is considered even if it
    cannot be granted, and the other heads to that output are denied. A port
-   presents one request per cycle, so no port is considered in both. After
+   that claims the output's adaptive VCs in the cycle takes its place in the
+   adaptive priority as if it presented such a head. When it comes first
+   and presents no adaptive head to that output, no adaptive head of the
+   output is granted. A port presents one request per cycle, so no port is
+   considered in both. After
    an escape head grant on output ``o`` to port ``p``, port ``p + 1``
    (modulo 4) comes first in the escape priority of ``o``, and after an
    adaptive head grant, in its adaptive priority. A priority does not
@@ -573,7 +599,8 @@ In one cycle the allocator does the following:
 7. On each tail strobe it removes a pending tail. A strobe comes only from
    the port that owns the output VC.
 8. It sets and clears the claim bits of the escape VCs (section Claims of
-   escape VCs).
+   escape VCs). Adaptive claims keep no state (section Claims of adaptive
+   VCs).
 
 Every decision uses the state at the start of the cycle (registered
 counters, ownership, pending tails, run counts and claim bits). Every
@@ -612,8 +639,8 @@ Claims of escape VCs
 A head that waits for an escape VC does not request it, because the VC is
 not available to its port, so the allocator learns of the wait from a
 claim. Port ``p`` claims the escape VC of output ``o`` in a cycle in which
-it presents ``req_claim`` with ``req_claim_port`` = ``o`` (section
-Requests), or in which its escape-class head to ``o`` with the expected
+it presents ``req_claim`` with ``req_claim_port`` = ``o`` and
+``req_claim_escape`` = 1 (section Requests), or in which its escape-class head to ``o`` with the expected
 sequence number is denied. A claim by a port other than the VC's owner at
 the end of the cycle sets the VC's claim bit.
 
@@ -634,13 +661,9 @@ applied to escape VCs.
 
 Adaptive VCs keep the run limit and have no claim bit. A port that sends
 short packets without pause on one adaptive VC gives it up after five
-packets in a row, so a waiting adaptive head of another port gets an
-adaptive VC of that output without leaving its class. The limit costs a lone
-stream no rate, because its sixth head takes another adaptive VC of the
-output. A claim would have to name one adaptive VC, while an adaptive head
-takes any adaptive VC of its output. An adaptive head that keeps waiting
-reaches the stall limit and moves to the escape VC, where its claim bounds
-the wait.
+packets in a row. The limit costs a lone stream no rate, because its sixth
+head takes another adaptive VC of the output. A waiting adaptive head keeps
+its place by claims of its own (section Claims of adaptive VCs).
 
 The wait of a claimant is bounded as follows. Let port ``c`` claim the escape
 VC of ``o`` with ``req_claim`` in cycle ``t``. The owner may be granted a
@@ -686,6 +709,56 @@ packets). Both bounds assume the following:
 * ``STALL_LIMIT`` and ``NONMIN_BIAS`` are written only while the ports are
   idle (*Falkenberg-RIP interface*, section Configuration registers), so a
   head in the escape class stays in it until it is granted.
+
+Claims of adaptive VCs
+~~~~~~~~~~~~~~~~~~~~~~
+
+An adaptive head takes any adaptive VC of its output, so its claim names
+the output. The allocator keeps no state for it. In the cycle in which port
+``p`` presents ``req_claim`` with ``req_claim_port`` = ``o`` and
+``req_claim_escape`` = 0, ``p`` takes its place in the adaptive priority of
+``o`` as if it presented an adaptive head there (section VC allocator, step
+5). While ``p`` comes first, no adaptive head of another port is granted on
+``o``. That holds back an owner's reuse and a head that takes an idle VC
+before ``p``'s registered view shows it, through the exception of section
+Adaptive selection. The packets that hold the adaptive VCs of ``o`` finish,
+their VCs become idle, and the waiting head presents once its registered
+view shows one of them available to its port and its port's round robin
+reaches it. No other port's head takes that VC meanwhile, since the claim
+keeps the output. After a head grant to ``p`` on ``o``, ``p`` comes last in that
+priority, so the claims that its port still presents for a request in
+flight hold back only heads that no other port presents.
+
+The wait of a claimant is bounded as follows. Let the claims of a waiting
+adaptive head of port ``p`` for output ``o`` stand in every cycle from
+cycle ``t`` on. Each adaptive head that another port is granted on ``o``
+after ``t`` belongs to a port ahead of ``p`` in the adaptive priority of
+``o``, and the grant puts that port behind ``p``. So at most three heads of
+other ports are granted an adaptive VC of ``o`` after ``t``, and after
+them none until ``p``'s head is granted. That happens once an adaptive VC
+of ``o`` with a credit is available to ``p``, that is, once the packets
+that hold the adaptive VCs of ``o`` have left and their tails' strobes are
+in, two cycles later at the earliest and within ``NUM_VCS`` grants of its
+port after that, as its round robin moves. A head whose lookup is taken at its first
+turn is at the front with its route entry 5 cycles after it is on the west
+pins, and its claims stand from the cycle after. The bound assumes the
+following:
+
+* No other input VC of the port has a waiting claim, escape or adaptive.
+  With ``k`` of them, each claim stands in one cycle of ``k`` at least, and
+  a head of a port behind ``p`` may be granted in the others.
+* The grant queue of ``p`` has room, so its east link is ready.
+* The claim names ``o`` in every cycle. A head with several candidates
+  names the output that it requests while it is eligible or its request is
+  in flight, and its first allowed candidate otherwise. When the name
+  changes, the count starts anew on the new output.
+* Some adaptive VC of ``o`` keeps a credit. A head that is not eligible
+  names its first allowed candidate's output even when only another
+  candidate's output keeps a credit, and its wait on that other output is
+  then not bounded by its claims until a credit of the first returns.
+
+In the frozen design the stall timer also ends such a wait, since it counts
+every waiting cycle.
 
 Credit round trip and allotment
 -------------------------------
@@ -749,6 +822,12 @@ machine was loaded with 10 to 15 runnable jobs on 15 cores. The pipeline run
 took 300 s there, at the limit of five minutes for ``make model``, and 260 s
 in an earlier run at a load of about 9. It has not been timed on an idle
 machine.
+
+The models have no adaptive claims (section Claims of adaptive VCs). A claim
+only withholds a grant in the cycle in which it stands, so it can delay a
+head but not give a VC, a credit or a sequence number to a second owner.
+The reference model (``model/rip_model.py``) has them, with a test of the
+place that a claim keeps.
 
 The message model proves progress with Murphi's liveness check, which
 shows only that every packet can still complete. For the pipeline model that
@@ -1282,7 +1361,7 @@ about 100 um away. The wire and logic delays are estimates.
      - 250
      - 250
      - 826
-   * - ``credit_level``, ``vc_avail``, ``cfg_*``
+   * - ``credit_level``, ``vc_avail_n``, ``cfg_*``
      - in
      - top flip-flop, fan-out to the partitions and about 100 um of wire
      - 300
@@ -1517,3 +1596,20 @@ The changes after the freeze are these:
        VC array, where simulation gives X and gates any value, and the
        flow's equivalence proof of the placed partition ended inconclusive
      - Adaptive selection
+   * - Claims of adaptive VCs: ``req_claim_escape`` from ``rip_selection``
+       through ``rip_port`` and ``rip_quad`` gives each claim its class; a
+       waiting adaptive head claims its output, and the claim keeps the
+       port's place in that output's adaptive priority
+       (``rip_vc_allocator``)
+     - Bench case ``credit_busy`` (``make eco_cases``): under the late
+       change, a head beside its own port's stream waited while 31 heads of
+       other ports took its output, against the bound of 18
+     - Requests, VC allocator, Claims of adaptive VCs
+   * - The partitions take the availability inverted (``vc_avail_n``),
+       straight from the top's flip-flops, whose only output is inverted;
+       no change of function
+     - Size bar of the top's own cells (25,500): with the claims of
+       adaptive VCs the top synthesized to 25,930 and 26,131 cells in two
+       trials, 512 of them inverters at these pins
+       (``runs/adaptive_claims.rst``)
+     - Partition outline, Port budgets
