@@ -412,7 +412,7 @@
 +  endtask
  
    // run 1: all four ports streaming
-@@ -4570,4 +4977,7 @@
+@@ -5677,4 +6084,7 @@
      $display("rip_quad_tb: test %s, seed %0d, ring node %0d, master node %0d", test_name, seed, quad_node, master_node);
      case (test_name)
 +      "credit_wait": test_credit_wait();

@@ -3766,6 +3766,1113 @@ module rip_quad_tb;
     check_credits_home("after both resets");
   endtask
 
+  // ring requests around a core reset alone: table writes sampled while the core logic is in reset and just
+  // after its release, each of which must come back on the ring unchanged or be executed exactly once
+  localparam int RESET_DURING = 4;
+  localparam int RESET_AFTER = 8;
+  localparam int RESET_WRITES = RESET_DURING + RESET_AFTER;
+  localparam int RESET_ROUNDS = 6;
+  localparam int RESET_DEST = TRAFFIC_DESTS;
+  logic [RING_W-1:0] reset_slot [RESET_WRITES];
+  bit reset_watch;
+  bit reset_back [RESET_WRITES];
+  logic [63:0] reset_read [RESET_WRITES][2];
+  int reset_reads [RESET_WRITES][2];
+
+  // ring pins: watched writes that come back, and read responses for their entries
+  always @(posedge ring_clk) begin
+    int entry;
+    if (reset_watch && ring_out_valid === 1'b1 && !$isunknown(ring_out_data)) begin
+      for (int k = 0; k < RESET_WRITES; k++) begin
+        if (ring_out_data == reset_slot[k]) begin
+          reset_back[k] = 1'b1;
+        end
+      end
+      entry = int'(ring_out_data[72:66]) - RESET_DEST;
+      if (int'(ring_out_data[79:76]) == master_node && int'(ring_out_data[75:73]) == OP_RESPONSE &&
+          entry >= 0 && entry < RESET_WRITES) begin
+        reset_read[entry][int'(ring_out_data[65])] = ring_out_data[63:0];
+        reset_reads[entry][int'(ring_out_data[65])]++;
+      end
+    end
+  end
+
+  // send a watched write: the bench's ring model expects the slot back at any time or never
+  function automatic void reset_write_send(int k);
+    ring_request_t request;
+    request.slot = reset_slot[k];
+    request.kind = KIND_PASS;
+    request.address = RESET_DEST + k;
+    request.copy = 0;
+    request.maybe_lost = 1'b1;
+    request.certain_lost = 1'b0;
+    ring_queue.push_back(request);
+  endfunction
+
+  // read both copies of every watched entry and judge it against the old and the written value
+  task automatic reset_write_judge(int round, string when [RESET_WRITES], logic [63:0] old_value [RESET_WRITES],
+                                   logic [63:0] new_value [RESET_WRITES], output bit executed [RESET_WRITES],
+                                   inout int lost [2], inout int twice);
+    int round_lost [2];
+    round_lost[0] = 0;
+    round_lost[1] = 0;
+    for (int k = 0; k < RESET_WRITES; k++) begin
+      // the bench's response check takes either value; this task judges
+      route_table[RESET_DEST + k] = new_value[k];
+      route_alternative[RESET_DEST + k] = old_value[k];
+      route_uncertain[RESET_DEST + k] = 1'b1;
+      reset_reads[k][0] = 0;
+      reset_reads[k][1] = 0;
+      table_read(RESET_DEST + k, 0);
+      table_read(RESET_DEST + k, 1);
+    end
+    ring_wait_idle(2000, "read-back after the core reset");
+    for (int k = 0; k < RESET_WRITES; k++) begin
+      bit unchanged;
+      string path;
+      string outcome;
+      executed[k] = 1'b0;
+      if (reset_reads[k][0] != 1 || reset_reads[k][1] != 1) begin
+        fail_now($sformatf("ring core reset round %0d: entry %0d got %0d and %0d read responses from copies A and B, expected one each",
+                           round, RESET_DEST + k, reset_reads[k][0], reset_reads[k][1]));
+        continue;
+      end
+      executed[k] = (reset_read[k][0] == new_value[k] && reset_read[k][1] == new_value[k]);
+      unchanged = (reset_read[k][0] == old_value[k] && reset_read[k][1] == old_value[k]);
+      path = "taken off the ring";
+      if (reset_back[k]) begin
+        path = "came back on the ring";
+      end
+      outcome = "copies hold another value";
+      if (executed[k]) begin
+        outcome = "executed";
+      end else if (unchanged) begin
+        outcome = "not executed";
+      end
+      if (!reset_back[k] && unchanged) begin
+        outcome = "not executed, LOST";
+      end
+      $display("[%0d] round %0d write %0d (entry %0d, sampled %s): %s, %s", cycle, round, k, RESET_DEST + k, when[k],
+               path, outcome);
+      if (!executed[k] && !unchanged) begin
+        fail_now($sformatf("ring core reset round %0d: entry %0d reads %h (A) and %h (B), neither the old value %h nor the write %h sampled %s",
+                           round, RESET_DEST + k, reset_read[k][0], reset_read[k][1], old_value[k], new_value[k], when[k]));
+      end else if (reset_back[k] && executed[k]) begin
+        twice++;
+        fail_now($sformatf("ring core reset round %0d: the write to entry %0d sampled %s came back on the ring and was also executed",
+                           round, RESET_DEST + k, when[k]));
+      end else if (!reset_back[k] && unchanged) begin
+        if (k < RESET_DURING) begin
+          round_lost[0]++;
+        end else begin
+          round_lost[1]++;
+        end
+      end
+      // the model follows what the copies hold
+      route_table[RESET_DEST + k] = executed[k] ? new_value[k] : old_value[k];
+      route_uncertain[RESET_DEST + k] = 1'b0;
+    end
+    lost[0] += round_lost[0];
+    lost[1] += round_lost[1];
+    if (round_lost[0] + round_lost[1] > 0) begin
+      fail_now($sformatf("ring core reset round %0d: %0d of %0d writes sampled while rst_n was low and %0d of %0d sampled after its release were taken off the ring and never executed",
+                         round, round_lost[0], RESET_DURING, round_lost[1], RESET_AFTER));
+    end
+  endtask
+
+  // one core reset alone: four writes sampled in the reset, eight from the first ring edge after its release
+  task automatic reset_write_round(int round, inout int lost [2], inout int twice, inout int back);
+    logic [63:0] old_value [RESET_WRITES];
+    logic [63:0] new_value [RESET_WRITES];
+    bit executed [RESET_WRITES];
+    string when [RESET_WRITES];
+    realtime sampled [RESET_WRITES];
+    realtime fall_time;
+    realtime rise_time;
+    bit pushed;
+    int retried;
+    for (int k = 0; k < RESET_WRITES; k++) begin
+      old_value[k] = route_table[RESET_DEST + k];
+      do begin
+        new_value[k] = random_route((RESET_DEST + k) % 4);
+      end while (new_value[k] == old_value[k]);
+      reset_slot[k] = ring_slot(quad_node, OP_TABLE_WRITE, RESET_DEST + k, 0, new_value[k]);
+      reset_back[k] = 1'b0;
+    end
+    reset_watch = 1'b1;
+
+    // core reset alone at a random phase of both clocks
+    @(posedge clk);
+    #(real'(random_below(1000)) / 1000.0 * RING_PERIOD_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      link_hold[p] = 1'b1;
+    end
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    rise_time = fall_time + real'(CORE_RESET_CYCLES) * core_period;
+    config_defaults();
+
+    // a slot queued at a falling ring edge goes out at the next rising edge and is sampled one edge later
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    for (int k = 0; k < RESET_DURING; k++) begin
+      reset_write_send(k);
+      sampled[k] = $realtime + RING_PERIOD_NS * (1.5 + real'(k));
+    end
+    pushed = 1'b0;
+    while (!pushed) begin
+      @(negedge ring_clk);
+      if ($realtime + RING_PERIOD_NS / 2.0 < rise_time && $realtime + RING_PERIOD_NS * 1.5 > rise_time) begin
+        for (int k = RESET_DURING; k < RESET_WRITES; k++) begin
+          reset_write_send(k);
+          sampled[k] = $realtime + RING_PERIOD_NS * (1.5 + real'(k - RESET_DURING));
+        end
+        pushed = 1'b1;
+      end
+    end
+    #(rise_time - $realtime);
+    rst_n = 1'b1;
+    for (int k = 0; k < RESET_WRITES; k++) begin
+      if (sampled[k] < rise_time) begin
+        when[k] = $sformatf("%0.1f ns before rst_n rose", rise_time - sampled[k]);
+      end else begin
+        when[k] = $sformatf("%0.1f ns after rst_n rose", sampled[k] - rise_time);
+      end
+    end
+    $display("[%0d] round %0d: rst_n low for %0d cycles, writes sampled from %0.1f ns after its fall, the first after the release %s",
+             cycle, round, CORE_RESET_CYCLES, sampled[0] - fall_time, when[RESET_DURING]);
+    repeat (RESET_AFTER + 4) @(posedge ring_clk);
+
+    // both domains out of reset, links initialized
+    while (!(core_high_edge > core_low_edge && cycle > core_high_edge + PORT_RELEASE_EDGES + 2)) begin
+      @(posedge clk);
+    end
+    wait_link_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      link_hold[p] = 1'b0;
+    end
+    ring_settle();
+    reset_write_judge(round, when, old_value, new_value, executed, lost, twice);
+
+    // the ring master sends a write again that came back, and it is then executed
+    retried = 0;
+    for (int k = 0; k < RESET_WRITES; k++) begin
+      if (reset_back[k]) begin
+        back++;
+        retried++;
+        table_write(RESET_DEST + k, new_value[k]);
+        table_read(RESET_DEST + k, 0);
+        table_read(RESET_DEST + k, 1);
+      end
+    end
+    if (retried > 0) begin
+      ring_wait_idle(2000, "writes sent again");
+    end
+    reset_watch = 1'b0;
+  endtask
+
+  task automatic test_ring_core_reset();
+    int lost [2];
+    int twice;
+    int back;
+    start_run(40, 12);
+    lost[0] = 0;
+    lost[1] = 0;
+    twice = 0;
+    back = 0;
+    reset_watch = 1'b0;
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      reset_write_round(round, lost, twice, back);
+    end
+    $display("[%0d] ring core reset: %0d of %0d writes sampled in the reset and %0d of %0d after it lost, %0d came back, %0d executed although they came back",
+             cycle, lost[0], RESET_ROUNDS * RESET_DURING, lost[1], RESET_ROUNDS * RESET_AFTER, back, twice);
+    $display("FIGURE ring_reset_writes_lost %0d", lost[0] + lost[1]);
+    if (lost[0] + lost[1] + twice > 0) begin
+      fail($sformatf("ring core reset: %0d of %0d table writes sampled while rst_n was low and %0d of %0d sampled after its release were taken off the ring and never executed, %0d executed although they came back",
+                     lost[0], RESET_ROUNDS * RESET_DURING, lost[1], RESET_ROUNDS * RESET_AFTER, twice));
+    end
+    full_readback("after the core resets");
+    check_credits_home("after the core resets");
+  endtask
+
+  // spend credits of every adaptive VC of an output with its drain held: one packet on each VC from the ports
+  // other than skip_port, sent at once so that each takes another VC
+  task automatic spend_output(int out, int dest, int flits, int skip_port, string what);
+    longint noted [ADAPTIVE_VCS];
+    int senders [3];
+    int n;
+    n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != skip_port && n < 3) begin
+        senders[n] = p;
+        link_whole[p] = 1'b0;
+        n++;
+      end
+    end
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      drain_block[out][v] = 1'b1;
+      noted[v] = down_received[out][v];
+    end
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      void'(add_packet(senders[v % 3], v, dest, flits, 3'b000, 0));
+    end
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      wait_received(out, v, noted[v], flits, 800, what);
+    end
+  endtask
+
+  // give back every adaptive credit of the outputs
+  task automatic restore_outputs(int first, int second, string what);
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      drain_block[first][v] = 1'b0;
+      drain_block[second][v] = 1'b0;
+    end
+    wait_quiet(2000, what);
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      wait_credits_back(first, v, 400, what);
+      wait_credits_back(second, v, 400, what);
+    end
+    wait_cycles(10);
+  endtask
+
+  // a head right behind a single-flit packet of its input VC is scored on the allocator's state that its
+  // registered view reflects (Adaptive selection)
+  task automatic test_stale_score();
+    int previous;
+    int single;
+    int head;
+    int holders [3];
+    longint noted [ADAPTIVE_VCS];
+    longint deadline;
+    int gap;
+    int parity;
+    int failed_a;
+    int failed_b;
+    int n;
+    start_run(40, 12);
+    config_write(CFG_NONMIN_BIAS, 3);
+    // destination 100: output 2 alone; 101: output 27 alone; 102: output 20 alone
+    route_table[100] = single_route(2);
+    route_table[101] = single_route(27);
+    route_table[102] = single_route(20);
+    // destination 103: minimal candidates on output 2 (candidate 0) and output 27 (candidate 1)
+    route_table[103] = '0;
+    route_table[103][0 +: CAND_W] = candidate_field(2, 1'b0, 0);
+    route_table[103][CAND_W +: CAND_W] = candidate_field(27, 1'b0, 1);
+    route_table[103][36 +: PORT_W] = 5'd2;
+    // destination 104: minimal candidates on output 27 (candidate 0) and output 2 (candidate 1)
+    route_table[104] = '0;
+    route_table[104][0 +: CAND_W] = candidate_field(27, 1'b0, 0);
+    route_table[104][CAND_W +: CAND_W] = candidate_field(2, 1'b0, 1);
+    route_table[104][36 +: PORT_W] = 5'd27;
+    for (int d = 100; d <= 104; d++) begin
+      table_write(d, route_table[d]);
+    end
+    ring_wait_idle(400, "route entries");
+
+    // case A: every adaptive VC of output 27 holds 4 credits (level 2), and output 2 has no credit. West0 VC 0
+    // sends a packet to output 20, then a single-flit packet P to output 2, which waits. Exactly 3 credits of
+    // output VC (2, 0) come back, so P is granted (2, 0) and leaves 2 there, while the other adaptive VCs of
+    // output 2 stay at 0. A head H with minimal candidates 2 and 27 follows P at an offset from the credit
+    // return, so that its first request falls in each cycle around P's grant. Whatever H's view, output 2 shows
+    // at most level 1 and output 27 level 2, so 27 scores 5 against at most 4.
+    failed_a = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      longint held;
+      longint returned_at;
+      gap = trial / 2;
+      parity = trial % 2;
+      spend_output(2, 100, ALLOTMENT, 0, "stale score A, output 2");
+      spend_output(27, 101, ALLOTMENT - 4, 0, "stale score A, output 27");
+      previous = add_packet(0, 0, 102, 1, 3'b000, 0);
+      while (packets[previous].state != DONE) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      single = add_packet(0, 0, 100, 1, 3'b000, 0);
+      while (packets[single].head_west == NEVER) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      @(posedge clk);
+      #0.01;
+      while (cycle % 2 != parity) begin
+        @(posedge clk);
+        #0.01;
+      end
+      returned_at = cycle;
+      held = down_count[2][0];
+      fork
+        begin
+          // the model drains exactly 3 flits of (2, 0), one per cycle, and returns their credits
+          drain_block[2][0] = 1'b0;
+          while (down_count[2][0] > held - 3) begin
+            @(posedge clk);
+            #0.01;
+          end
+          drain_block[2][0] = 1'b1;
+        end
+        begin
+          repeat (gap) begin
+            @(posedge clk);
+          end
+          #0.01;
+          head = add_packet(0, 0, 103, 2, 3'b000, 0);
+        end
+      join
+      deadline = cycle + 400;
+      while ((packets[single].state != DONE || packets[head].state != DONE) && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (packets[single].state != DONE || packets[head].state != DONE) begin
+        fail($sformatf("stale score A trial %0d: west0 packets not delivered", trial));
+      end else begin
+        $display("[%0d] stale score A trial %0d: credits back from cycle %0d, P on output %0d VC %0d at cycle %0d, H (west pins at %0d) on output %0d VC %0d at cycle %0d",
+                 cycle, trial, returned_at, packets[single].out_port, packets[single].out_vc, packets[single].head_east,
+                 packets[head].head_west, packets[head].out_port, packets[head].out_vc, packets[head].head_east);
+        if (packets[single].out_port != 2 || packets[single].out_vc != 0 || packets[single].head_east < returned_at) begin
+          fail($sformatf("stale score A trial %0d: P left on output %0d VC %0d at cycle %0d, so the case was not exercised",
+                         trial, packets[single].out_port, packets[single].out_vc, packets[single].head_east));
+        end else if (packets[head].out_port != 27 || packets[head].out_vc == ESCAPE_VC) begin
+          failed_a++;
+          fail($sformatf("stale score A trial %0d: H left on output %0d VC %0d, %0d cycles after P, expected an adaptive VC of output 27 (level 2, score 5, against at most level 1 and score 4 on output 2)",
+                         trial, packets[head].out_port, packets[head].out_vc,
+                         packets[head].head_east - packets[single].head_east));
+        end
+      end
+      restore_outputs(2, 27, "stale score A");
+    end
+
+    // case B: west1 VC 1 sends a two-flit packet on output 27, then ports 0, 2 and 3 hold every adaptive VC of
+    // output 27 while every adaptive VC of output 2 is at level 0. A single-flit packet P to output 2 and a head
+    // H with minimal candidates 27 and 2 wait on west1 VC 1. When credits of output 2 come back, P is granted,
+    // and H has no VC of output 27 available, so it requests output 2 right behind P and is granted at once.
+    failed_b = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      previous = add_packet(1, 1, 101, 2, 3'b000, 0);
+      while (packets[previous].state != DONE) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      spend_output(2, 100, ALLOTMENT, 1, "stale score B, output 2");
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        noted[v] = down_received[27][v];
+      end
+      n = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 1) begin
+          link_idle_pct[p] = 60;
+          holders[n] = add_packet(p, 0, 101, 160, 3'b000, 0);
+          n++;
+        end
+      end
+      while (!all_taken(27, noted)) begin
+        @(posedge clk);
+      end
+      wait_cycles(4 + trial);
+      single = add_packet(1, 1, 100, 1, 3'b000, 0);
+      head = add_packet(1, 1, 104, 2, 3'b000, 0);
+      while (packets[head].head_west == NEVER) begin
+        @(posedge clk);
+      end
+      wait_cycles(24);
+      if (packets[single].head_east != NEVER) begin
+        fail($sformatf("stale score B trial %0d: P left before output 2 had credits, so the case was not exercised", trial));
+      end
+      drain_block[2][0] = 1'b0;
+      deadline = cycle + 400;
+      while ((packets[single].state != DONE || packets[head].state != DONE) && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (packets[single].state != DONE || packets[head].state != DONE) begin
+        fail($sformatf("stale score B trial %0d: west1 packets not delivered", trial));
+      end else begin
+        $display("[%0d] stale score B trial %0d: P on output %0d VC %0d at cycle %0d, H on output %0d VC %0d at cycle %0d",
+                 cycle, trial, packets[single].out_port, packets[single].out_vc, packets[single].head_east,
+                 packets[head].out_port, packets[head].out_vc, packets[head].head_east);
+        if (packets[single].out_port != 2) begin
+          fail($sformatf("stale score B trial %0d: P left on output %0d, so the case was not exercised", trial,
+                         packets[single].out_port));
+        end else if (packets[holders[0]].tail_east < packets[head].head_east ||
+                     packets[holders[1]].tail_east < packets[head].head_east ||
+                     packets[holders[2]].tail_east < packets[head].head_east) begin
+          fail($sformatf("stale score B trial %0d: a holder of output 27 ended before H left, so the case was not exercised",
+                         trial));
+        end else if (packets[head].out_port != 2 || packets[head].out_vc == ESCAPE_VC ||
+                     packets[head].head_east > packets[single].head_east + 2) begin
+          failed_b++;
+          fail($sformatf("stale score B trial %0d: H left on output %0d VC %0d %0d cycles after P, expected an adaptive VC of output 2 within 2 cycles (no adaptive VC of output 27 is available to west1, so H requests output 2 right behind P)",
+                         trial, packets[head].out_port, packets[head].out_vc,
+                         packets[head].head_east - packets[single].head_east));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        link_idle_pct[p] = 0;
+      end
+      restore_outputs(2, 27, "stale score B");
+    end
+    $display("[%0d] stale score: %0d of 24 heads of case A and %0d of 2 of case B misrouted or late", cycle, failed_a, failed_b);
+    $display("FIGURE stale_score_failures %0d", failed_a + failed_b);
+    config_write(CFG_NONMIN_BIAS, NONMIN_BIAS_RESET);
+    ring_wait_idle(400, "bias");
+    check_credits_home("after stale score");
+  endtask
+
+  // short packets from several input VCs of one port to one output after a backlog: one flit per cycle
+  localparam int SHORT_PACKETS = 240;
+  localparam int SHORT_READY_LOW = 200;
+  localparam int SHORT_OUTPUT = 12;
+  localparam real SHORT_LIMIT_GBPS = 230.0;
+
+  task automatic test_short_stream();
+    int allotment [NUM_VCS];
+    int order [PORTS];
+    longint deadline;
+    longint start_cycle;
+    longint start_flits;
+    real rate;
+    real lowest;
+    bit complete;
+    start_run(40, 12);
+    route_table[100] = single_route(SHORT_OUTPUT);
+    table_write(100, route_table[100]);
+    ring_wait_idle(400, "route entry");
+
+    // allotments of 60 to 100 on every VC of the output: the model returns the credits beyond its own
+    for (int v = 0; v < NUM_VCS; v++) begin
+      allotment[v] = random_range(60, 100);
+      down_owed[SHORT_OUTPUT][v] += allotment[v] - ALLOTMENT;
+      down_owed_total[SHORT_OUTPUT] += allotment[v] - ALLOTMENT;
+    end
+    $display("[%0d] output %0d allotments %0d %0d %0d %0d", cycle, SHORT_OUTPUT, allotment[0], allotment[1], allotment[2],
+             allotment[3]);
+    deadline = cycle + 1000;
+    do begin
+      @(posedge clk);
+      complete = 1'b1;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        complete &= (down_returned[SHORT_OUTPUT][v] - down_received[SHORT_OUTPUT][v] == allotment[v]);
+      end
+    end while (!complete && cycle < deadline);
+    if (!complete) begin
+      fail("short stream: the extra allotment did not come back");
+    end
+    wait_cycles(10);
+
+    // port 1 first, as the case was found, then the others, each alone
+    order = '{1, 0, 2, 3};
+    lowest = 1.0e9;
+    foreach (order[k]) begin
+      int port;
+      port = order[k];
+      $display("[%0d] west%0d: %0d packets of 2 to 7 flits on random adaptive VCs to output %0d, east%0d not ready for %0d cycles",
+               cycle, port, SHORT_PACKETS, SHORT_OUTPUT, port, SHORT_READY_LOW);
+      ready_mode[port] = READY_OFF;
+      for (int n = 0; n < SHORT_PACKETS; n++) begin
+        void'(add_packet(port, random_below(ADAPTIVE_VCS), 100, random_range(2, 7), 3'b000, 0));
+      end
+      wait_cycles(SHORT_READY_LOW);
+      ready_mode[port] = READY_ON;
+      // the window starts once ready is high and ends when the upstream has sent its last flit, so the port
+      // holds a backlog of several packets throughout
+      wait_cycles(8);
+      @(posedge clk);
+      #0.01;
+      start_cycle = cycle;
+      start_flits = east_transfers[port];
+      while (!links_empty()) begin
+        @(posedge clk);
+      end
+      #0.01;
+      rate = port_gbps(east_transfers[port] - start_flits, cycle - start_cycle);
+      $display("[%0d] east%0d: %0d flits in %0d cycles, %0.2f Gb/s", cycle, port, east_transfers[port] - start_flits,
+               cycle - start_cycle, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      if (rate < SHORT_LIMIT_GBPS) begin
+        fail($sformatf("short stream: east%0d moved %0d flits in %0d cycles after the backlog (%0.2f Gb/s), below %0.1f Gb/s",
+                       port, east_transfers[port] - start_flits, cycle - start_cycle, rate, SHORT_LIMIT_GBPS));
+      end
+      wait_quiet(4000, "short stream");
+    end
+    $display("FIGURE short_stream_gbps %0.2f", lowest);
+
+    // every credit is home, the larger allotment on the stream's output
+    wait_cycles(120);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_credit[p][v] != vc_depth(v)) begin
+          fail($sformatf("after the short stream: west%0d partner holds %0d credits for VC %0d, expected %0d", p,
+                         link_credit[p][v], v, vc_depth(v)));
+        end
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (down_returned[o][v] - down_received[o][v] != ((o == SHORT_OUTPUT) ? allotment[v] : ALLOTMENT)) begin
+          fail($sformatf("after the short stream: output %0d VC %0d returned %0d credits for %0d flits", o, v,
+                         down_returned[o][v], down_received[o][v]));
+        end
+      end
+    end
+  endtask
+
+  // Two heads of one port on the last two adaptive VCs of an output (Adaptive selection). The selection's
+  // view counts the adaptive VCs of each output that are available with a level above 0, so while one head's
+  // request is in flight, the other head still scores the output on the VC that is left.
+  localparam int LAST_OUTPUT = 21;
+  localparam int LAST_OTHER = 22;
+  localparam int LAST_TRIALS = 8;
+
+  task automatic test_last_two_vcs();
+    longint noted [ADAPTIVE_VCS];
+    int spent [ADAPTIVE_VCS];
+    int heads [2];
+    int holders [2];
+    int failed;
+    longint deadline;
+    start_run(40, 12);
+    config_write(CFG_NONMIN_BIAS, 3);
+    // destination 105: the output alone; 106: the output minimal (candidate 0), another non-minimal (candidate 1)
+    route_table[105] = single_route(LAST_OUTPUT);
+    route_table[106] = '0;
+    route_table[106][0 +: CAND_W] = candidate_field(LAST_OUTPUT, 1'b0, 0);
+    route_table[106][CAND_W +: CAND_W] = candidate_field(LAST_OTHER, 1'b1, 0);
+    route_table[106][36 +: PORT_W] = PORT_W'(LAST_OUTPUT);
+    table_write(105, route_table[105]);
+    table_write(106, route_table[106]);
+    ring_wait_idle(400, "route entries");
+
+    // With the output's drain held, a 16-flit packet spends adaptive VC 0 to level 0 (the allocator gives a
+    // head the lowest usable VC), and two 12-flit packets sent at once leave VCs 1 and 2 at 4 credits
+    // (level 2). West0 then sends two single-flit heads, on VC 0 and, 0 to 3 cycles later, on VC 1, each with
+    // the output as minimal candidate 0 (level 2 and bias 3, score 5) and a non-minimal candidate 1 at level 3
+    // (score 3). Whichever head is scored first takes one of the two VCs, and one is left for the other,
+    // whether or not the first head's request is in flight when the other is scored. Both heads must leave
+    // on an adaptive VC of the output.
+    failed = 0;
+    for (int trial = 0; trial < LAST_TRIALS; trial++) begin
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        drain_block[LAST_OUTPUT][v] = 1'b1;
+        noted[v] = down_received[LAST_OUTPUT][v];
+      end
+      void'(add_packet(1, 0, 105, ALLOTMENT, 3'b000, 0));
+      wait_received(LAST_OUTPUT, 0, noted[0], ALLOTMENT, 800, "last two VCs, VC 0 spent");
+      holders[0] = add_packet(2, 0, 105, ALLOTMENT - 4, 3'b000, 0);
+      holders[1] = add_packet(3, 0, 105, ALLOTMENT - 4, 3'b000, 0);
+      while (packets[holders[0]].state != DONE || packets[holders[1]].state != DONE) begin
+        @(posedge clk);
+      end
+      wait_cycles(10);
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        spent[v] = int'(down_received[LAST_OUTPUT][v] - noted[v]);
+      end
+      if (spent[0] != ALLOTMENT || spent[1] != ALLOTMENT - 4 || spent[2] != ALLOTMENT - 4) begin
+        fail($sformatf("last two VCs trial %0d: output %0d VCs 0 to 2 took %0d, %0d and %0d flits, so the case was not exercised",
+                       trial, LAST_OUTPUT, spent[0], spent[1], spent[2]));
+      end
+      heads[0] = add_packet(0, 0, 106, 1, 3'b000, 0);
+      wait_cycles(trial % 4);
+      heads[1] = add_packet(0, 1, 106, 1, 3'b000, 0);
+      deadline = cycle + 400;
+      while ((packets[heads[0]].state != DONE || packets[heads[1]].state != DONE) && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (packets[heads[0]].state != DONE || packets[heads[1]].state != DONE) begin
+        failed++;
+        fail($sformatf("last two VCs trial %0d: west0 heads not delivered", trial));
+      end else begin
+        $display("[%0d] last two VCs trial %0d: VC 0 head (west pins at %0d) on output %0d VC %0d at cycle %0d, VC 1 head (west pins at %0d) on output %0d VC %0d at cycle %0d",
+                 cycle, trial, packets[heads[0]].head_west, packets[heads[0]].out_port, packets[heads[0]].out_vc,
+                 packets[heads[0]].head_east, packets[heads[1]].head_west, packets[heads[1]].out_port,
+                 packets[heads[1]].out_vc, packets[heads[1]].head_east);
+        if (packets[heads[0]].out_port != LAST_OUTPUT || packets[heads[0]].out_vc == ESCAPE_VC ||
+            packets[heads[1]].out_port != LAST_OUTPUT || packets[heads[1]].out_vc == ESCAPE_VC) begin
+          failed++;
+          fail($sformatf("last two VCs trial %0d: the heads on west0 VCs 0 and 1 left on output %0d VC %0d and output %0d VC %0d, %0d cycles apart, expected adaptive VCs of output %0d (two available with level 2, score 5 against 3)",
+                         trial, packets[heads[0]].out_port, packets[heads[0]].out_vc, packets[heads[1]].out_port,
+                         packets[heads[1]].out_vc, packets[heads[1]].head_east - packets[heads[0]].head_east,
+                         LAST_OUTPUT));
+        end
+      end
+      restore_outputs(LAST_OUTPUT, LAST_OTHER, "last two VCs");
+    end
+    $display("[%0d] last two VCs: %0d of %0d trials misrouted", cycle, failed, LAST_TRIALS);
+    $display("FIGURE last_two_vcs_failures %0d", failed);
+    config_write(CFG_NONMIN_BIAS, NONMIN_BIAS_RESET);
+    ring_wait_idle(400, "bias");
+    check_credits_home("after the last two VCs");
+  endtask
+
+  // Body flits of the adaptive bank that arrive while the flit before them is in flight (Head stage). A body
+  // of a VC alone is written in the cycle after it is on the west pins (w + 1), and its read starts in that
+  // cycle: as a late read-ahead while the request of the flit before it is in flight, up to and including
+  // the cycle of that request's grant, or as a fill of the empty head register after it. The head register
+  // takes it two cycles later either way, so it is on the east pins in w + 5 as in empty queues, or in the
+  // cycle after the flit before it, whichever is later. The escape bank has no late read, so its VC is left
+  // out.
+  localparam int LATE_OUTPUT = 14;
+  localparam int LATE_BODY_CYCLES = 5;
+  localparam int LATE_GAPS = 12;
+
+  task automatic test_late_body();
+    int index;
+    int failed;
+    int empty_latency;
+    longint body_west;
+    longint expected;
+    start_run(40, 12);
+    route_table[107] = single_route(LATE_OUTPUT);
+    table_write(107, route_table[107]);
+    ring_wait_idle(400, "route entry");
+    failed = 0;
+    // every adaptive VC alone on west0, idle link cycles after the head from 1 to LATE_GAPS, twice
+    for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+      for (int gap = 1; gap <= LATE_GAPS; gap++) begin
+        for (int turn = 0; turn < 2; turn++) begin
+          link_gap[0] = gap;
+          wait_cycles(turn);
+          index = add_packet(0, v, 107, 2, 3'b000, 0);
+          wait_quiet(400, "late body");
+          link_gap[0] = 0;
+          wait_cycles(10);
+          if (packets[index].state != DONE) begin
+            failed++;
+            fail($sformatf("late body VC %0d gap %0d: packet not delivered", v, gap));
+            continue;
+          end
+          // the link sends the body gap cycles after the head
+          body_west = packets[index].head_west + gap;
+          expected = body_west + LATE_BODY_CYCLES;
+          if (packets[index].head_east + 1 > expected) begin
+            expected = packets[index].head_east + 1;
+          end
+          // with the head gone, the body is read by a fill: the case's reference
+          if (gap == LATE_GAPS) begin
+            empty_latency = int'(packets[index].tail_east - body_west);
+            if (empty_latency != LATE_BODY_CYCLES) begin
+              fail($sformatf("late body VC %0d: a body after its head has left took %0d cycles, so the case's reference of %0d does not hold",
+                             v, empty_latency, LATE_BODY_CYCLES));
+            end
+          end
+          if (packets[index].tail_east > expected) begin
+            failed++;
+            fail($sformatf("late body VC %0d gap %0d: head on the west pins in cycle %0d and the east pins in %0d, body on the west pins in %0d and the east pins in %0d, expected by %0d",
+                           v, gap, packets[index].head_west, packets[index].head_east, body_west,
+                           packets[index].tail_east, expected));
+          end
+        end
+      end
+    end
+    $display("[%0d] late body: %0d of %0d bodies late", cycle, failed, ADAPTIVE_VCS * LATE_GAPS * 2);
+    $display("FIGURE late_body_failures %0d", failed);
+    check_credits_home("after the late bodies");
+  endtask
+
+  // Runs of one port on one adaptive output VC (VC allocator). The other adaptive VCs of the output are spent
+  // with the drain held, so a stream of two-flit packets from one input VC has one output VC left. The owner
+  // reuses it while its run count is below 4, so five packets leave in a row, and the sixth waits until the VC
+  // is idle, which clears the count. Twelve packets therefore leave in runs of 5, 5 and 2.
+  localparam int ORDER_DEST = TRAFFIC_DESTS;
+  localparam int ORDER_STREAM = 12;
+  localparam int ORDER_HOLDER_LENGTH = 24;
+
+  // run lengths of a stream on one output VC: a head more than REUSE_CYCLES after the tail before it waited
+  // for the VC to be idle
+  function automatic string stream_runs(int stream [$], int out, int vc, output bit wrong_vc);
+    string text;
+    int length;
+    text = "";
+    length = 0;
+    wrong_vc = 1'b0;
+    foreach (stream[n]) begin
+      if (packets[stream[n]].out_port != out || packets[stream[n]].out_vc != vc) begin
+        wrong_vc = 1'b1;
+      end
+      if (n > 0 && packets[stream[n]].head_east > packets[stream[n - 1]].tail_east + REUSE_CYCLES) begin
+        text = {text, $sformatf("%0d ", length)};
+        length = 0;
+      end
+      length++;
+    end
+    return {text, $sformatf("%0d", length)};
+  endfunction
+
+  // expected run lengths of a stream of ORDER_STREAM packets
+  function automatic string expected_runs();
+    string text;
+    int left;
+    text = "";
+    left = ORDER_STREAM;
+    while (left > RUN_PACKETS) begin
+      text = {text, $sformatf("%0d ", RUN_PACKETS)};
+      left -= RUN_PACKETS;
+    end
+    return {text, $sformatf("%0d", left)};
+  endfunction
+
+  // one adaptive VC of four outputs, one output for each port
+  task automatic run_round(int vc, int group, inout int failed);
+    int out [PORTS];
+    int input_vc [PORTS];
+    longint noted [PORTS][ADAPTIVE_VCS];
+    int stream [PORTS][$];
+    longint deadline;
+    bit done;
+    for (int p = 0; p < PORTS; p++) begin
+      out[p] = PORTS * group + p;
+    end
+
+    // spend every adaptive VC: three packets of a full allotment in a row take VCs 0, 1 and 2
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < ADAPTIVE_VCS; w++) begin
+        drain_block[out[p]][w] = 1'b1;
+        noted[p][w] = down_received[out[p]][w];
+      end
+      for (int w = 0; w < ADAPTIVE_VCS; w++) begin
+        void'(add_packet(p, 0, ORDER_DEST + out[p], ALLOTMENT, 3'b000, 0));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < ADAPTIVE_VCS; w++) begin
+        wait_received(out[p], w, noted[p][w], ALLOTMENT, 800, $sformatf("allocator runs, output %0d spent", out[p]));
+      end
+    end
+
+    // give back the credits of the VC under test alone
+    for (int p = 0; p < PORTS; p++) begin
+      drain_block[out[p]][vc] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_credits_back(out[p], vc, 400, $sformatf("allocator runs, output %0d VC %0d", out[p], vc));
+    end
+
+    // stream two-flit packets from one input VC of each port
+    for (int p = 0; p < PORTS; p++) begin
+      input_vc[p] = random_below(ADAPTIVE_VCS);
+      for (int n = 0; n < ORDER_STREAM; n++) begin
+        stream[p].push_back(add_packet(p, input_vc[p], ORDER_DEST + out[p], 2, 3'b000, 0));
+      end
+    end
+    deadline = cycle + 1000;
+    do begin
+      @(posedge clk);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (stream[p][n]) begin
+          done &= (packets[stream[p][n]].state == DONE);
+        end
+      end
+    end while (!done && cycle < deadline);
+
+    for (int p = 0; p < PORTS; p++) begin
+      string runs;
+      bit wrong_vc;
+      if (!done) begin
+        failed++;
+        fail($sformatf("allocator runs: west%0d stream to output %0d VC %0d not delivered", p, out[p], vc));
+        continue;
+      end
+      runs = stream_runs(stream[p], out[p], vc, wrong_vc);
+      $display("[%0d] output %0d VC %0d: west%0d VC %0d sent %0d packets in runs of %s", cycle, out[p], vc, p,
+               input_vc[p], ORDER_STREAM, runs);
+      if (wrong_vc) begin
+        fail($sformatf("allocator runs: west%0d packets to output %0d left on another VC than %0d, the only one with credits, so the case was not exercised",
+                       p, out[p], vc));
+      end else if (runs != expected_runs()) begin
+        failed++;
+        fail($sformatf("allocator runs: west%0d sent %0d two-flit packets on output %0d VC %0d in runs of %s, expected %s (reuse while the run count is below 4, cleared when the VC is idle)",
+                       p, ORDER_STREAM, out[p], vc, runs, expected_runs()));
+      end
+    end
+
+    // give back every credit
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < ADAPTIVE_VCS; w++) begin
+        drain_block[out[p]][w] = 1'b0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < ADAPTIVE_VCS; w++) begin
+        wait_credits_back(out[p], w, 400, $sformatf("allocator runs, output %0d", out[p]));
+      end
+    end
+  endtask
+
+  // Three ports wait for the escape VC of an output that a fourth port holds. Each takes it once, in the
+  // output's escape priority, which starts at the port after the holder. The holder alternates between ports
+  // 2 and 3, so that the first turn differs from that of a priority left at port 0 or 1.
+  task automatic escape_passes(int out, inout int failed);
+    int holder;
+    int held;
+    int waiter [PORTS - 1];
+    longint deadline;
+    bit ordered;
+    holder = 2 + out % 2;
+    held = add_packet(holder, ESCAPE_VC, ORDER_DEST + out, ORDER_HOLDER_LENGTH, 3'b000, 0);
+    deadline = cycle + 400;
+    while (packets[held].head_east == NEVER && cycle < deadline) begin
+      @(posedge clk);
+    end
+    for (int k = 0; k < PORTS - 1; k++) begin
+      waiter[k] = add_packet((holder + 1 + k) % PORTS, ESCAPE_VC, ORDER_DEST + out, 2, 3'b000, 0);
+    end
+    wait_quiet(1000, $sformatf("escape passes on output %0d", out));
+    if (packets[held].state != DONE) begin
+      failed++;
+      return;
+    end
+    ordered = 1'b1;
+    for (int k = 0; k < PORTS - 1; k++) begin
+      if (packets[waiter[k]].state != DONE) begin
+        failed++;
+        return;
+      end
+      if (packets[waiter[k]].head_west + CLAIM_ARRIVAL >= packets[held].tail_east) begin
+        fail($sformatf("escape passes on output %0d: the head of west%0d arrived in cycle %0d, too late before the holder's tail in cycle %0d, so the case was not exercised",
+                       out, packets[waiter[k]].port, packets[waiter[k]].head_west, packets[held].tail_east));
+      end
+      if (k > 0 && packets[waiter[k]].head_east <= packets[waiter[k - 1]].head_east) begin
+        ordered = 1'b0;
+      end
+    end
+    $display("[%0d] output %0d escape VC: west%0d held it until cycle %0d, then west%0d, west%0d and west%0d in cycles %0d, %0d and %0d",
+             cycle, out, holder, packets[held].tail_east, packets[waiter[0]].port, packets[waiter[1]].port,
+             packets[waiter[2]].port, packets[waiter[0]].head_east, packets[waiter[1]].head_east,
+             packets[waiter[2]].head_east);
+    if (!ordered) begin
+      failed++;
+      fail($sformatf("escape passes on output %0d: after west%0d, the heads of west%0d, west%0d and west%0d left in cycles %0d, %0d and %0d, expected in that port order (escape priority from the port after the holder)",
+                     out, holder, packets[waiter[0]].port, packets[waiter[1]].port, packets[waiter[2]].port,
+                     packets[waiter[0]].head_east, packets[waiter[1]].head_east, packets[waiter[2]].head_east));
+    end
+  endtask
+
+  task automatic test_allocator_order();
+    int run_failed;
+    int pass_failed;
+    start_run(40, 12);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      route_table[ORDER_DEST + o] = single_route(o);
+      table_write(ORDER_DEST + o, route_table[ORDER_DEST + o]);
+    end
+    ring_wait_idle(1000, "route entries");
+
+    run_failed = 0;
+    for (int vc = 0; vc < ADAPTIVE_VCS; vc++) begin
+      $display("[%0d] runs on adaptive VC %0d of every output, the other adaptive VCs without credits", cycle, vc);
+      for (int group = 0; group < OUTPUTS / PORTS; group++) begin
+        run_round(vc, group, run_failed);
+      end
+    end
+    $display("[%0d] allocator runs: %0d of %0d streams failed", cycle, run_failed, OUTPUTS * ADAPTIVE_VCS);
+
+    pass_failed = 0;
+    $display("[%0d] three ports wait for the escape VC of every output while a fourth holds it", cycle);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      escape_passes(o, pass_failed);
+    end
+    $display("[%0d] escape passes: %0d of %0d outputs out of order", cycle, pass_failed, OUTPUTS);
+    $display("FIGURE allocator_order_failures %0d", run_failed + pass_failed);
+    check_credits_home("after the allocator order");
+  endtask
+
+  // Heads of one port scored beside the port's own head request (Adaptive selection). The port holds its east
+  // link low behind a filler packet, so that a single-flit head A on input VC u and a head B on input VC v both
+  // wait with their route entries. Once the link is ready, the round robin takes A first, and B is scored in
+  // the cycle in which A's request stands in the request flip-flops. B has a minimal candidate on output x
+  // and a non-minimal one on output y, both with every credit, so B must leave on output x. A's output either
+  // is x, whose three VCs leave one for B, or has one adaptive VC left, which A takes. That closes A's output
+  // for B, so B leaves on x when A's output is another one, and on y when it is x.
+  localparam int VIEW_SINGLE = TRAFFIC_DESTS;
+  localparam int VIEW_PAIR = TRAFFIC_DESTS - OUTPUTS;
+  localparam int VIEW_FILLER_LENGTH = 8;
+  localparam int VIEW_WAIT = 16;
+  localparam int VIEW_X = 9;
+  localparam int VIEW_Y = 20;
+  localparam int VIEW_FILLER_OUTPUT = 30;
+  // same-output part: in round r, port k takes x = r + 8k, its other candidate x + 4 and its filler x + 2, so
+  // the twelve outputs of a round differ
+  localparam int VIEW_PAIR_STEP = 4;
+  localparam int VIEW_FILLER_STEP = 2;
+
+  // route entry with a minimal candidate 0 on x and a non-minimal candidate 1 on y
+  function automatic logic [ROUTE_W-1:0] pair_route(int x, int y);
+    logic [ROUTE_W-1:0] entry;
+    entry = '0;
+    entry[0 +: CAND_W] = candidate_field(x, 1'b0, 0);
+    entry[CAND_W +: CAND_W] = candidate_field(y, 1'b1, 1);
+    entry[36 +: PORT_W] = PORT_W'(x);
+    return entry;
+  endfunction
+
+  // input VCs u and v and the filler's VC f: the round-robin pointer after f puts u first and v second
+  function automatic void view_vcs(int rotation, output int u, output int v, output int f);
+    u = rotation % ADAPTIVE_VCS;
+    v = (u + 1) % ADAPTIVE_VCS;
+    f = (u + ADAPTIVE_VCS - 1) % ADAPTIVE_VCS;
+  endfunction
+
+  task automatic view_round(int count, int port [PORTS], int rotation [PORTS], int a_out [PORTS], int pair_dest [PORTS],
+                            int x_out [PORTS], int filler_out [PORTS], string what, inout int failed);
+    int filler [PORTS];
+    int a [PORTS];
+    int b [PORTS];
+    int u;
+    int v;
+    int f;
+    longint deadline;
+    longint released;
+    bit sent;
+
+    // fill the egress while the east link is not ready
+    for (int k = 0; k < count; k++) begin
+      view_vcs(rotation[k], u, v, f);
+      ready_mode[port[k]] = READY_OFF;
+      filler[k] = add_packet(port[k], f, VIEW_SINGLE + filler_out[k], VIEW_FILLER_LENGTH, 3'b000, 0);
+    end
+    deadline = cycle + 400;
+    do begin
+      @(posedge clk);
+      sent = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        sent &= (packets[filler[k]].next_west == VIEW_FILLER_LENGTH);
+      end
+    end while (!sent && cycle < deadline);
+    wait_cycles(8);
+
+    // both heads wait with their route entries
+    for (int k = 0; k < count; k++) begin
+      view_vcs(rotation[k], u, v, f);
+      a[k] = add_packet(port[k], u, VIEW_SINGLE + a_out[k], 1, 3'b000, 0);
+      b[k] = add_packet(port[k], v, pair_dest[k], 2, 3'b000, 0);
+    end
+    deadline = cycle + 400;
+    do begin
+      @(posedge clk);
+      sent = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        sent &= (packets[a[k]].head_west != NEVER && packets[b[k]].head_west != NEVER);
+      end
+    end while (!sent && cycle < deadline);
+    wait_cycles(VIEW_WAIT);
+    released = cycle;
+    for (int k = 0; k < count; k++) begin
+      ready_mode[port[k]] = READY_ON;
+    end
+    wait_quiet(1000, what);
+
+    for (int k = 0; k < count; k++) begin
+      view_vcs(rotation[k], u, v, f);
+      if (packets[a[k]].state != DONE || packets[b[k]].state != DONE) begin
+        failed++;
+        continue;
+      end
+      $display("[%0d] %s: west%0d VC %0d head A on output %0d VC %0d at cycle %0d, VC %0d head B on output %0d VC %0d at cycle %0d",
+               cycle, what, port[k], u, packets[a[k]].out_port, packets[a[k]].out_vc, packets[a[k]].head_east, v,
+               packets[b[k]].out_port, packets[b[k]].out_vc, packets[b[k]].head_east);
+      if (packets[a[k]].out_port != a_out[k] || packets[a[k]].out_vc == ESCAPE_VC ||
+          packets[b[k]].head_west + VIEW_WAIT / 2 > released || packets[a[k]].head_east >= packets[b[k]].head_east) begin
+        fail($sformatf("%s: west%0d heads A and B did not wait, or A did not leave first on an adaptive VC of output %0d, so the case was not exercised",
+                       what, port[k], a_out[k]));
+      end else if (packets[b[k]].out_port != x_out[k] || packets[b[k]].out_vc == ESCAPE_VC) begin
+        failed++;
+        fail($sformatf("%s: west%0d VC %0d head B left on output %0d VC %0d, expected an adaptive VC of output %0d while A's request to output %0d stood in the request flip-flops",
+                       what, port[k], v, packets[b[k]].out_port, packets[b[k]].out_vc, x_out[k], a_out[k]));
+      end
+    end
+  endtask
+
+  task automatic test_selection_views();
+    int port [PORTS];
+    int rotation [PORTS];
+    int a_out [PORTS];
+    int pair_dest [PORTS];
+    int x_out [PORTS];
+    int filler_out [PORTS];
+    longint noted [2];
+    int failed_shared;
+    int failed_last;
+    int z;
+    int helper;
+    start_run(40, 12);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      route_table[VIEW_SINGLE + o] = single_route(o);
+      table_write(VIEW_SINGLE + o, route_table[VIEW_SINGLE + o]);
+      route_table[VIEW_PAIR + o] = pair_route(o, (o + VIEW_PAIR_STEP) % OUTPUTS);
+      table_write(VIEW_PAIR + o, route_table[VIEW_PAIR + o]);
+    end
+    ring_wait_idle(1000, "route entries");
+
+    // A and B on the same output x, with every VC free: four ports at once, each on its own outputs, until
+    // every port has had every output
+    $display("[%0d] heads A and B of one port on the same output, for every output and port", cycle);
+    failed_shared = 0;
+    for (int round = 0; round < OUTPUTS; round++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        port[k] = k;
+        rotation[k] = round + k;
+        x_out[k] = (round + k * OUTPUTS / PORTS) % OUTPUTS;
+        a_out[k] = x_out[k];
+        pair_dest[k] = VIEW_PAIR + x_out[k];
+        filler_out[k] = (x_out[k] + VIEW_FILLER_STEP) % OUTPUTS;
+      end
+      view_round(PORTS, port, rotation, a_out, pair_dest, x_out, filler_out, $sformatf("same output, round %0d", round),
+                 failed_shared);
+    end
+
+    // A on output z with one adaptive VC left, B on x = z with one bit changed: one port at a time, every port
+    // with every pair of input VCs
+    $display("[%0d] head A on an output with one VC left, head B on outputs one bit apart", cycle);
+    route_table[VIEW_PAIR - 1] = pair_route(VIEW_X, VIEW_Y);
+    table_write(VIEW_PAIR - 1, route_table[VIEW_PAIR - 1]);
+    for (int bit_index = 0; bit_index < PORT_W; bit_index++) begin
+      route_table[VIEW_PAIR - 2 - bit_index] = pair_route(VIEW_X ^ (1 << bit_index), VIEW_Y);
+      table_write(VIEW_PAIR - 2 - bit_index, route_table[VIEW_PAIR - 2 - bit_index]);
+    end
+    ring_wait_idle(400, "route entry");
+    failed_last = 0;
+    for (int bit_index = 0; bit_index < PORT_W; bit_index++) begin
+      z = VIEW_X ^ (1 << bit_index);
+
+      // spend adaptive VCs 0 and 1 of output z with the drain held
+      helper = bit_index % PORTS;
+      for (int w = 0; w < 2; w++) begin
+        drain_block[z][w] = 1'b1;
+        noted[w] = down_received[z][w];
+      end
+      void'(add_packet(helper, 0, VIEW_SINGLE + z, ALLOTMENT, 3'b000, 0));
+      void'(add_packet(helper, 0, VIEW_SINGLE + z, ALLOTMENT, 3'b000, 0));
+      for (int w = 0; w < 2; w++) begin
+        wait_received(z, w, noted[w], ALLOTMENT, 800, $sformatf("selection views, output %0d spent", z));
+      end
+
+      // then B with its minimal candidate on z itself, whose last VC A takes, so B leaves on y
+      for (int trial = 0; trial < PORTS * (ADAPTIVE_VCS + 1); trial++) begin
+        port[0] = trial % PORTS;
+        rotation[0] = trial / PORTS;
+        a_out[0] = z;
+        pair_dest[0] = (trial < PORTS * ADAPTIVE_VCS) ? VIEW_PAIR - 1 : VIEW_PAIR - 2 - bit_index;
+        x_out[0] = (trial < PORTS * ADAPTIVE_VCS) ? VIEW_X : VIEW_Y;
+        filler_out[0] = VIEW_FILLER_OUTPUT;
+        view_round(1, port, rotation, a_out, pair_dest, x_out, filler_out,
+                   $sformatf("one VC left on output %0d, trial %0d", z, trial), failed_last);
+      end
+
+      for (int w = 0; w < 2; w++) begin
+        drain_block[z][w] = 1'b0;
+      end
+      for (int w = 0; w < 2; w++) begin
+        wait_credits_back(z, w, 400, "selection views");
+      end
+    end
+    $display("[%0d] selection views: %0d of %0d heads B misrouted beside A on the same output, %0d of %0d beside A on an output with one VC left",
+             cycle, failed_shared, OUTPUTS * PORTS, failed_last, PORT_W * PORTS * (ADAPTIVE_VCS + 1));
+    $display("FIGURE selection_view_failures %0d", failed_shared + failed_last);
+    check_credits_home("after the selection views");
+  endtask
+
   // run control
   initial begin
     // from a random start, nothing is judged before the power-on reset has acted; the design's
@@ -3917,6 +5024,13 @@ module rip_quad_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
+      "ring_core_reset": test_ring_core_reset();
+      "stale_score": test_stale_score();
+      "short_stream": test_short_stream();
+      "last_two_vcs": test_last_two_vcs();
+      "late_body": test_late_body();
+      "allocator_order": test_allocator_order();
+      "selection_views": test_selection_views();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
