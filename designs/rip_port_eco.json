@@ -63,19 +63,7 @@
       "+test=ring +seed=9",
       "+test=core_reset +seed=10",
       "+test=ring_reset +seed=11",
-      "+test=both_resets +seed=12",
-      "+test=ring_core_reset +seed=21",
-      "+test=stale_score +seed=22",
-      "+test=short_stream +seed=23",
-      "+test=last_two_vcs +seed=24",
-      "+test=late_body +seed=25",
-      "+test=allocator_order +seed=26",
-      "+test=selection_views +seed=27",
-      "+test=credit_wait +seed=21",
-      "+test=credit_wait +seed=22",
-      "+test=credit_busy +seed=131",
-      "+test=credit_busy +seed=149",
-      "+test=stall_pair +seed=23"
+      "+test=both_resets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

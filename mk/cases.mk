@@ -13,3 +13,15 @@ cases:
 # One run of the bench: make cases_one RUN=test=latency,seed=2
 cases_one:
 	@$(MAKE) --no-print-directory sim-one RUN=$(RUN)
+
+# Extra bench of the sign-off command: the bench under a top of its own, for the runs beyond the twelve
+# that the design description holds (tests/cases/extra_bench.py writes it)
+CASES_BENCH_DIR := $(BUILD_ROOT)/cases/bench
+CASES_BENCH := $(CASES_BENCH_DIR)/rip_quad_cases_tb.sv
+$(CASES_BENCH): tb/rip_quad_tb.sv signoff/rip_quad.toml designs/rip_quad.json tests/cases/extra_bench.py
+	@mkdir -p $(CASES_BENCH_DIR)
+	python3 tests/cases/extra_bench.py --bench tb/rip_quad_tb.sv --top rip_quad_cases_tb \
+	  --config signoff/rip_quad.toml --design designs/rip_quad.json -o $@
+
+.PHONY: cases_bench
+cases_bench: $(CASES_BENCH)

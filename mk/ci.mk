@@ -34,7 +34,7 @@ test-bench:
 	cat $(CI_OUT)/ci_rip_quad.log $(CI_OUT)/ci_rip_port.log; \
 	[ $$quad_status -eq 0 ] && [ $$port_status -eq 0 ]
 
-test-bench-quad:
+test-bench-quad: cases_bench
 	signoff run signoff/rip_quad.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/ci_rip_quad
 
 test-bench-port:

@@ -108,11 +108,11 @@ signoff-step-eco_quad:
 	$(MAKE) --no-print-directory LEVEL=rip_quad eco_change
 signoff-step-signoff_eco_port: $(ECO_DESIGN_DIR)/rip_port_eco.json
 	$(call signoff_eco_level,rip_port_eco,$(SIGNOFF_PORT_ECO_OUT))
-signoff-step-signoff_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json
+signoff-step-signoff_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json eco_cases_bench
 	$(call signoff_eco_level,rip_quad_eco,$(SIGNOFF_QUAD_ECO_OUT),-D partition_run=$(SIGNOFF_PORT_ECO_OUT))
 signoff-step-release_eco_port: $(ECO_DESIGN_DIR)/rip_port_eco.json
 	$(call signoff_eco_level,rip_port_eco,$(RELEASE_PORT_ECO_OUT),,$(SIGNOFF_RELEASE_ARGS))
-signoff-step-release_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json
+signoff-step-release_eco_quad: $(ECO_DESIGN_DIR)/rip_quad_eco.json eco_cases_bench
 	$(call signoff_eco_level,rip_quad_eco,$(RELEASE_QUAD_ECO_OUT),-D partition_run=$(SIGNOFF_PORT_ECO_OUT),$(SIGNOFF_RELEASE_ARGS))
 signoff-step-scan_eco_port:
 	$(MAKE) --no-print-directory scan_port VERIF_DIR=$(BUILD_ROOT)/verif_eco SCAN_PORT_NETLIST=$(BUILD_ROOT)/rip_port_eco/final.v

@@ -201,11 +201,11 @@ signoff-step-quad_gds:
 	$(MAKE) --no-print-directory LEVEL=rip_quad gds
 signoff-step-signoff_port:
 	$(call signoff_level,signoff/rip_port.toml,$(SIGNOFF_PORT_OUT))
-signoff-step-signoff_quad:
+signoff-step-signoff_quad: cases_bench
 	$(call signoff_level,signoff/rip_quad.toml,$(SIGNOFF_QUAD_OUT))
 signoff-step-release_port:
 	$(call signoff_level,signoff/rip_port.toml,$(RELEASE_PORT_OUT),$(SIGNOFF_RELEASE_ARGS))
-signoff-step-release_quad:
+signoff-step-release_quad: cases_bench
 	$(call signoff_level,signoff/rip_quad.toml,$(RELEASE_QUAD_OUT),$(SIGNOFF_RELEASE_ARGS))
 signoff-step-scan_port:
 	$(MAKE) --no-print-directory scan_port SCAN_PORT_NETLIST=$(OWN_PORT_NETLIST)

@@ -1,4 +1,4 @@
-Claims of adaptive VCs (trials A1 to A4, Y1 to Y11, L1 to L4)
+Claims of adaptive VCs (trials A1 to A5, Y1 to Y11, L1 to L4)
 ==============================================================
 
 Under the late change a head whose candidates keep their credits never moves
@@ -33,12 +33,16 @@ A1          release 1.4                                           64       3 (31
 A2          claims, one round robin over all claims               64       4 (128 heads)  128
 A3          claims, waiting heads' claims first                   66       0              3
 A4          release 1.4, six adaptive VCs (bound 33)              64       0              17
+A5          claims, six adaptive VCs (bound 33)                   64       0              2
 ==========  ====================================================  =======  =============  ============
 
 The three failing draws of A1 (seeds 131, 149 and 152) are one arrangement:
 port 3, input VC 2, the head 73 cycles after the streams. Seeds 131 and 149
 are the runs of ``make eco_cases``. With six adaptive VCs no draw of A4
-failed, so this bench shows the defect with three adaptive VCs only.
+failed, so this bench shows the defect with three adaptive VCs only. A3 and
+A5 ran on the final RTL, A1 and A4 on release 1.4's, each with the late
+change applied; A4 and A5 set ``ADAPTIVE_VCS`` to 6 in a copy of the
+package.
 
 In A2 the waiting head's claims shared the port's one claim slot in a round
 robin with the claims of the port's other heads whose requests were in

@@ -52,6 +52,23 @@ scheme = "qualified"
 from = ["u_request_fifo.*", "u_response_fifo.*"]
 reason = "FIFO storage, read only behind the synchronized Gray pointer"
 
+# The released bench's runs of the defects mended after the RTL freeze, beyond its twelve runs: the bench
+# under a top of its own, run beside it by the mutant and coverage checks (make cases_bench writes the
+# file; tests/cases/extra_bench.py holds this list to the bench)
+[[extra_bench]]
+top = "rip_quad_cases_tb"
+files = ["tb/rip_tb_pkg.sv", "build/cases/bench/rip_quad_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=ring_core_reset +seed=21",
+  "+test=stale_score +seed=22",
+  "+test=short_stream +seed=23",
+  "+test=last_two_vcs +seed=24",
+  "+test=late_body +seed=25",
+  "+test=allocator_order +seed=26",
+  "+test=selection_views +seed=27",
+]
+
 # Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0 }
