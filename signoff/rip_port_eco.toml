@@ -20,8 +20,8 @@ gds = "$root/rip_port_eco/final.gds"
 [frozen]
 start = "$root/rip_port/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_selection.no_adaptive_credit*", "u_selection.*g_adaptive_credit.request_*", "u_selection.*g_adaptive_credit.outcome_*", "_*_", "hold6512"]
-reason = "the stall timer change of the specification's revision adds the registered adaptive credit view (32 registers) and the head candidates that the selection keeps for a head request in the request flip-flops and in its outcome cycle (144 registers), all on the clock tree, and replaces the timers' count logic, whose old gates are removed, with the one hold buffer of the frozen layout that sits between two of them (hold6512)"
+except = ["u_selection.no_adaptive_credit*", "u_selection.*g_adaptive_credit.request_*", "u_selection.*g_adaptive_credit.outcome_*", "_*_"]
+reason = "the stall timer change of the specification's revision adds the registered adaptive credit view (32 registers) and the head candidates that the selection keeps for a head request in the request flip-flops and in its outcome cycle (144 registers), all on the clock tree, and replaces the timers' count logic, whose old gates are removed"
 
 # Flit store banks
 [[macro]]
