@@ -228,31 +228,31 @@ VSS    28     17.5, 67.5, 117.5, 167.5        16.5, 66.5, 116.5, 166.5, 216.5,
 Sign-off status
 ---------------
 
-Release 1.4 (run S11) signs off the partition: the sign-off command and its
-release bars give SIGNOFF PASS at ``rip_port`` and, after the late change,
-at ``rip_port_eco``, which meets both of the change's goals (54.97%
-utilization against 55.0%, 1,386 cells added against 2,000). The top is
-routed and streamed to GDS, and its sign-off gives SIGNOFF OPEN before and
-after the change: every check passes but one goal, the workload's lowest
-port rate, 229.86 Gb/s against the specification's 230.0, the figure that a
-port sending every flit as early as the pipeline allows gives on the same
-arrivals. The top's release bars also count the mutant bar on the released
-bench alone, which catches 24 of 30 against 85%. ``signoff/pending`` lists
-the goal. The design is therefore not signed off.
+Release 1.5 (run S14) signs off the partition: the sign-off command and its
+release bars give SIGNOFF PASS at ``rip_port``. After the late change,
+``rip_port_eco`` gives SIGNOFF OPEN on the change's utilization goal,
+55.82% against 55.0%, while it meets its cell goal (1,990 cells added
+against 2,000). The top is routed and streamed to GDS, and its sign-off
+gives SIGNOFF OPEN before and after the change: every check passes but one
+goal, the workload's lowest port rate, 229.86 Gb/s against the
+specification's 230.0, the figure that a port sending every flit as early
+as the pipeline allows gives on the same arrivals. At a release the top's
+mutant bar counts the released bench's twelve runs alone, which catch 24 of
+30 against 85%. ``signoff/pending`` lists both goals. The design is
+therefore not signed off.
 
 The partition is 191.970 by 67.5 um (12,958 um2) and the top 202.014 by
-350.19 um (70,743 um2). Setup slack at the slow corner is +29.5 ps in the
-partition and +53.4 ps at the top, hold slack at the fast corner +7.9 ps
-and +8.7 ps, and the static drop 0.287% in the partition and 0.849% at
+350.19 um (70,743 um2). Setup slack at the slow corner is +41.8 ps in the
+partition and +32.1 ps at the top, hold slack at the fast corner +7.9 ps
+and +10.9 ps, and the static drop 0.257% in the partition and 0.852% at
 the top. Flat timing across both levels passes in both modes at both
-corners (+45.7 ps setup, +8.0 ps hold before the change, +22.4 ps and +7.9
+corners (+31.7 ps setup, +7.9 ps hold before the change, +17.7 ps and +8.2
 ps after it). On the workload at the typical corner the partition takes
-42.5 mW and the quad 185.4 mW, estimates that rest on the SRAMs' typical-only
-view. The clock slew is at most 45.28 ps in the partition and 53.32 ps at
-the top's SRAM clock buffers, but 62.47 ps at the slow corner at the input
-of the clock buffer in front of ``u_port0``'s clock pin, against 60 ps. The
-scan shift check passes through every chain of both routed levels, and the
-four-state check finds no unknown control output after reset on the RTL.
+42.6 mW and the quad 186.1 mW, estimates that rest on the SRAMs' typical-only
+view. The clock slew is at most 55.61 ps in the partition and 53.77 ps at
+the top, against 60 ps. The scan shift check passes through every chain of
+both routed levels, and the four-state check finds no unknown control
+output after reset on the RTL.
 
 The late change to the stall timer is taken as an ECO on the routed
 partition, with the outline, the pin positions and the top frozen. Its own

@@ -1440,52 +1440,53 @@ The plan counted 21,000 cells per partition and 17,000 of the top's own, about
 101,000 placed in all, at 4 adaptive VCs. The design is built at
 ``ADAPTIVE_VCS`` = 3, the lowest value that the specification accepts, and
 it is larger than planned at every step. The tables below give the counts of
-the release run S11 (release 1.4), as standard cells without taps, end
+the release run S14 (release 1.5), as standard cells without taps, end
 caps, fill and macros, and what each step of the flow adds. They are the
 output of ``scripts/size_table.py`` on that run's netlists, which counts as
 the flow's final report and the sign-off command do.
 
-*Partition* ``rip_port``, release run S11:
+*Partition* ``rip_port``, release run S14:
 
 ===================================  ======  ======  =======  ===========================================================================
 Stage                                Cells   Added   Removed  Added by kind
 ===================================  ======  ======  =======  ===========================================================================
-synthesis                            25,163  25,163  0        logic 25,163
-scan swap and floorplan              25,163  0       0        none
-scan stitch and global placement     25,385  222     0        scan 222
-placement and its repair             27,021  1,639   3        port buffers 1,027, timing and slew repair 598, SRAM pin buffers 8, logic 6
-clock tree and its repair            28,091  1,193   123      hold delay and buffers 586, clock tree 513, timing and slew repair 94
-global route and its repair          28,408  348     31       hold delay and buffers 302, timing and slew repair 46
-detailed route, ECO repair and fill  28,472  64      0        hold delay and buffers 64
+synthesis                            25,715  25,715  0        logic 25,715
+scan swap and floorplan              25,715  0       0        none
+scan stitch and global placement     25,937  222     0        scan 222
+placement and its repair             27,519  1,593   11       port buffers 1,028, timing and slew repair 551, SRAM pin buffers 8, logic 6
+clock tree and its repair            28,519  1,079   79       hold delay and buffers 582, clock tree 386, timing and slew repair 111
+global route and its repair          28,895  376     0        hold delay and buffers 376
+detailed route, ECO repair and fill  29,002  107     0        hold delay and buffers 107
 ===================================  ======  ======  =======  ===========================================================================
 
-*Top* ``rip_quad``, its own cells, release run S11:
+*Top* ``rip_quad``, its own cells, release run S14:
 
-===================================  ======  ======  =======  =============================================================================
+===================================  ======  ======  =======  =======================================================================================================
 Stage                                Cells   Added   Removed  Added by kind
-===================================  ======  ======  =======  =============================================================================
-synthesis                            25,410  25,410  0        logic 25,410
-scan swap and floorplan              25,410  0       0        none
-scan stitch and global placement     25,569  159     0        scan 159
-placement and its repair             32,854  7,286   1        timing and slew repair 4,782, port buffers 2,494, logic 8, SRAM pin buffers 2
-clock tree and its repair            36,873  5,038   1,019    hold delay and buffers 3,241, timing and slew repair 1,509, clock tree 288
-global route and its repair          37,840  967     0        hold delay and buffers 967
-detailed route, ECO repair and fill  38,213  373     0        timing and slew repair 332, hold delay and buffers 41
-===================================  ======  ======  =======  =============================================================================
+===================================  ======  ======  =======  =======================================================================================================
+synthesis                            25,419  25,419  0        logic 25,419
+scan swap and floorplan              25,419  0       0        none
+scan stitch and global placement     25,578  159     0        scan 159
+placement and its repair             32,846  7,269   1        timing and slew repair 4,764, port buffers 2,494, logic 8, SRAM pin buffers 2, hold delay and buffers 1
+clock tree and its repair            37,583  5,737   1,000    hold delay and buffers 3,235, timing and slew repair 2,196, clock tree 306
+global route and its repair          38,280  697     0        hold delay and buffers 697
+detailed route, ECO repair and fill  38,683  403     0        timing and slew repair 350, hold delay and buffers 53
+===================================  ======  ======  =======  =======================================================================================================
 
-Routed quad: 4 x 28,472 + 38,213 = 152,101 standard cells, without taps, fill and decap. The counts leave out the macros: 8 in each rip_port and 6 in rip_quad, the 4 partitions included.
+Routed quad: 4 x 29,002 + 38,683 = 154,691 standard cells, without taps, fill and decap. The counts leave out the macros: 8 in each rip_port and 6 in rip_quad, the 4 partitions included.
 
-Synthesis gives about 4,200 more partition cells than planned, mostly the
+Synthesis gives about 4,700 more partition cells than planned, mostly the
 route queues, the pending-head queue and the egress grant queue that the
 review added, and the top's allocator and credit counters take most of its
-25,410. Synthesis keeps every register by name and polarity and builds the
-logic between them freely at the highest effort, which gives 25,410 top
-cells where medium effort with the logic kept as written gave 27,837 in S7.
+25,419. Synthesis keeps every register by name and polarity and builds the
+logic between them freely at the highest effort, which gave 25,410 top
+cells in run S11 where medium effort with the logic kept as written gave
+27,837 in S7.
 Scan adds no cell at the swap, only the chains' enable buffers at
-stitching. The port buffers (1,027 in the partition, 2,494 at the top), the
+stitching. The port buffers (1,028 in the partition, 2,494 at the top), the
 hold buffers of the clock tree stage, mostly on the top's ring_clk paths,
 and the top's repair of long wires to the centre band add the rest. The
-routed quad holds about 152,000 cells (171,000 in release 1.1, before the
+routed quad holds about 155,000 cells (171,000 in release 1.1, before the
 scan chains were ordered by clock arrival), and this figure replaces the
 planned 101,000 as the design's size. No logic was added or removed to
 reach a count. The top's synthesized count follows the partition's slow

@@ -543,6 +543,53 @@ every slack that passes through an SRAM is an estimate.
      - 0
      - 4,842.2
      - ``release.rst``
+   * - L1, claims of adaptive VCs with a credit check, both level and
+       availability pins inverted
+     - GDS; routed 54.52%
+     - +24.6
+     - 0
+     - +26.2 / +8.8
+     - --
+     - 0
+     - 4,786.0
+     - ``adaptive_claims.rst``
+   * - L3, claims of adaptive VCs, availability pins inverted
+     - GDS; placed 52.48%, routed 53.92%
+     - +37.8
+     - 0
+     - +25.2 / +8.2
+     - --
+     - 0
+     - 4,709.7
+     - ``adaptive_claims.rst``
+   * - L4, L3's change of the stall timer
+     - ECO on the routed partition; 1,934 cells, 55.82%
+     - +8.2
+     - 0
+     - +25.5 / +8.4
+     - 0 (incremental)
+     - 0
+     - 4,950.0
+     - ``adaptive_claims.rst``
+   * - S14, release run (18f8a4b), partition equal to L3's
+     - GDS; sign-off PASS, drop 0.257%; placed 52.48%, routed 53.92%
+     - +41.8
+     - 0
+     - -- / +7.9
+     - --
+     - 0
+     - 4,709.7
+     - ``release.rst``
+   * - S14E, S14's steps of the stall timer change
+     - ECO on the routed partition; sign-off OPEN (utilization goal 55.82%,
+       1,990 cells added)
+     - +26.3
+     - 0
+     - -- / +8.2
+     - 0 (incremental)
+     - 0
+     - 4,950.0
+     - ``release.rst``
 
 B1 to B5, P6, F1 to F4 and K1 to K6 run past placement: clock tree, repair, global and detailed
 routing, a hold repair on the extracted layout, fill and GDS (``make gds``).

@@ -3,65 +3,65 @@ rip_port,bench_escape_short_gbps,230.42
 rip_port,bench_head_latency_cycles,8
 rip_port,bench_long_packet_gbps,230.42
 rip_port,bench_min_port_gbps,229.86
-rip_port,cell_area_um2,4661.88
+rip_port,cell_area_um2,4709.72
 rip_port,core_area_um2,12678.9
 rip_port,die_area_um2,12958
 rip_port,excepted_endpoints,0
 rip_port,exceptions,1
-rip_port,hold_slack_ns,0.007946
+rip_port,hold_slack_ns,0.007931
 rip_port,period_ns,1.111
-rip_port,power_mw,42.5159
-rip_port,setup_slack_ns,0.029496
-rip_port,synth_cells,25163
-rip_port,timed_endpoints,29232
-rip_port,wire_length_um,252156
+rip_port,power_mw,42.5574
+rip_port,setup_slack_ns,0.041792
+rip_port,synth_cells,25715
+rip_port,timed_endpoints,29250
+rip_port,wire_length_um,258706
 rip_port_eco,bench_escape_short_gbps,230.42
 rip_port_eco,bench_head_latency_cycles,8
 rip_port_eco,bench_long_packet_gbps,230.42
 rip_port_eco,bench_min_port_gbps,229.86
-rip_port_eco,cell_area_um2,4842.24
+rip_port_eco,cell_area_um2,4950.01
 rip_port_eco,core_area_um2,12678.9
 rip_port_eco,die_area_um2,12958
 rip_port_eco,excepted_endpoints,0
 rip_port_eco,exceptions,1
-rip_port_eco,hold_slack_ns,0.007936
+rip_port_eco,hold_slack_ns,0.008193
 rip_port_eco,period_ns,1.111
-rip_port_eco,power_mw,42.9662
-rip_port_eco,setup_slack_ns,0.032845
-rip_port_eco,synth_cells,26279
-rip_port_eco,timed_endpoints,29936
-rip_port_eco,wire_length_um,267378
+rip_port_eco,power_mw,43.1276
+rip_port_eco,setup_slack_ns,0.026252
+rip_port_eco,synth_cells,26545
+rip_port_eco,timed_endpoints,29954
+rip_port_eco,wire_length_um,281296
 rip_quad,bench_escape_short_gbps,230.42
 rip_quad,bench_head_latency_cycles,8
 rip_quad,bench_long_packet_gbps,230.42
 rip_quad,bench_min_port_gbps,229.86
-rip_quad,cell_area_um2,5362.32
+rip_quad,cell_area_um2,5379.58
 rip_quad,core_area_um2,70148.1
 rip_quad,die_area_um2,70743.3
 rip_quad,excepted_endpoints,688
 rip_quad,exceptions,7
-rip_quad,hold_slack_ns,0.008718
+rip_quad,hold_slack_ns,0.010901
 rip_quad,max_delays_ns,1
 rip_quad,period_ns,1.111
-rip_quad,power_mw,185.438
-rip_quad,setup_slack_ns,0.053436
-rip_quad,synth_cells,25410
+rip_quad,power_mw,186.055
+rip_quad,setup_slack_ns,0.032133
+rip_quad,synth_cells,25419
 rip_quad,timed_endpoints,27496
-rip_quad,wire_length_um,462290
+rip_quad,wire_length_um,486738
 rip_quad_eco,bench_escape_short_gbps,230.42
 rip_quad_eco,bench_head_latency_cycles,8
 rip_quad_eco,bench_long_packet_gbps,230.42
 rip_quad_eco,bench_min_port_gbps,229.86
-rip_quad_eco,cell_area_um2,5362.32
+rip_quad_eco,cell_area_um2,5379.58
 rip_quad_eco,core_area_um2,70148.1
 rip_quad_eco,die_area_um2,70743.3
 rip_quad_eco,excepted_endpoints,688
 rip_quad_eco,exceptions,7
-rip_quad_eco,hold_slack_ns,0.008707
+rip_quad_eco,hold_slack_ns,0.010901
 rip_quad_eco,max_delays_ns,1
 rip_quad_eco,period_ns,1.111
-rip_quad_eco,power_mw,187.239
-rip_quad_eco,setup_slack_ns,0.044974
-rip_quad_eco,synth_cells,25410
+rip_quad_eco,power_mw,188.336
+rip_quad_eco,setup_slack_ns,0.032133
+rip_quad_eco,synth_cells,25419
 rip_quad_eco,timed_endpoints,27496
-rip_quad_eco,wire_length_um,462290
+rip_quad_eco,wire_length_um,486738
